@@ -1,0 +1,696 @@
+Publisher interface
+===================
+
+The publisher keeps an exact order book for each of four instruments and
+publishes every change to it as a delta message. Beside the deltas it streams
+full-depth images of each book, level by level, from which a late joiner can
+rebuild every order queue while deltas keep flowing. A gap request replays any
+of the last 512 published beats. Four identical shards each hold one book. The
+top level stamps events, steers them to the shards and multiplexes the shards'
+beats onto one egress port in fixed time slots.
+
+This document is the register-transfer contract of the design. What is seen at
+the ports and registers of ``publisher`` and of ``shard`` is defined here, fully
+enough to verify from.
+
+Conventions
+-----------
+
+All signals are active high unless their name ends in ``_n``. A cycle is one
+period of ``clk`` (1.000 ns in functional mode). A transfer on a valid/ready
+interface happens at a rising edge at which both are high. A valid, once
+asserted, stays asserted with its data unchanged until the transfer. Bit 0 is
+the least significant bit. Reserved fields are written as zero and ignored on
+input. Counters wrap at their width.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Function
+   * - ``clk``
+     - clock
+     - Core clock, 1.000 ns in ``func`` and 10.0 ns in ``shift``
+   * - ``ring_clk``
+     - clock
+     - Register ring front end, 10.0 ns, asynchronous to ``clk``
+   * - ``rst_n``
+     - reset
+     - Core reset, active low, asynchronous to both clocks
+   * - ``ring_rst_n``
+     - reset
+     - Ring front end reset, active low, asynchronous to both clocks
+   * - ``scan_en``
+     - static
+     - Held 0 in ``func`` and 1 in ``shift``
+
+Each raw reset reaches only a two-stage synchronizer in its own domain and a
+second one in the other domain. Every register has a synchronous reset or
+none. The shard receives a reset that is synchronous to ``clk`` and registers
+it once more before use.
+
+Each reset must be held low for at least 60 ns. This covers two ``ring_clk``
+periods of synchronizer in the other domain, the ring handshake that it must
+clear (two more periods), and two periods of margin, and it is far longer than
+the core pipeline, which clears in three ``clk`` cycles.
+
+.. list-table:: Effect of each reset
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` low
+     - Clears the core: books (by a table clear after release), event and
+       beat queues, sequence stamp (next stamp 1), beat number (next 0),
+       gap-fill window (no beat held), all core registers to their reset
+       values. ``ingest_ready``, ``gap_ready`` and ``egress_valid`` are low.
+       ``ring_req_ready`` is low. A ring request accepted and not yet answered
+       completes with ``ring_rsp_error`` high.
+   * - ``ring_rst_n`` low
+     - Clears the ring front end. ``ring_req_ready`` and ``ring_rsp_valid``
+       are low. A ring packet already in the core completes there (a write
+       takes effect) but its response is discarded. Core registers, books
+       and traffic are not affected.
+   * - both low
+     - Both of the above.
+
+After ``rst_n`` rises, ``ingest_ready`` and ``gap_ready`` rise within 4
+cycles, and ``egress_valid`` rises within 4 cycles and then carries idle beats.
+The shards clear their tables in 256 cycles; events accepted before that wait
+in the top. After ``ring_rst_n`` rises (with the core out of reset),
+``ring_req_ready`` rises within 4 ``ring_clk`` cycles. An access presented in
+the first cycle after a reset ends is accepted once the ready rises and never
+earlier.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``ingest_valid``
+     - in
+     - 1
+     - clk
+     - An event is offered
+   * - ``ingest_ready``
+     - out
+     - 1
+     - clk
+     - The publisher can take an event
+   * - ``ingest_data``
+     - in
+     - 256
+     - clk
+     - Event, see `Event format`_
+   * - ``egress_valid``
+     - out
+     - 1
+     - clk
+     - A beat is offered (every cycle once out of reset)
+   * - ``egress_ready``
+     - in
+     - 1
+     - clk
+     - The framer takes the beat
+   * - ``egress_data``
+     - out
+     - 256
+     - clk
+     - Beat of two messages, see `Beats`_
+   * - ``egress_replay``
+     - out
+     - 1
+     - clk
+     - The beat answers a gap request
+   * - ``gap_valid``
+     - in
+     - 1
+     - clk
+     - A gap request is offered
+   * - ``gap_ready``
+     - out
+     - 1
+     - clk
+     - The publisher can take a gap request
+   * - ``gap_data``
+     - in
+     - 64
+     - clk
+     - First beat number [47:0], count [57:48], reserved [63:58]
+   * - ``ring_req_valid``, ``ring_req_ready``
+     - in, out
+     - 1, 1
+     - ring_clk
+     - Register request handshake
+   * - ``ring_req_write``
+     - in
+     - 1
+     - ring_clk
+     - 1 for a write, 0 for a read
+   * - ``ring_req_addr``
+     - in
+     - 16
+     - ring_clk
+     - Node [15:12], register [11:0]
+   * - ``ring_req_wdata``
+     - in
+     - 32
+     - ring_clk
+     - Write data
+   * - ``ring_rsp_valid``, ``ring_rsp_ready``
+     - out, in
+     - 1, 1
+     - ring_clk
+     - Response handshake
+   * - ``ring_rsp_rdata``
+     - out
+     - 32
+     - ring_clk
+     - Read data (0 for a write)
+   * - ``ring_rsp_error``
+     - out
+     - 1
+     - ring_clk
+     - No node answered, the register is not defined or read-only on a
+       write, or the request was lost to a core reset
+   * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
+     - in
+     - 1 each
+     -
+     - Clocks and resets
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 21, 21
+     - clk, ring_clk
+     - Chains 0 to 3 top core, 4 ring domain, 5 + 4i + k chain k of shard i
+
+Shard ports
+-----------
+
+Every shard port is registered inside the shard, and every top-side
+counterpart is registered in the top, so each boundary path runs from one
+register to another through one wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``event_valid``
+     - in
+     - 1
+     - One event per pulse, sent only against a credit
+   * - ``event_data``
+     - in
+     - 256
+     - Stamped event
+   * - ``event_credit``
+     - out
+     - 1
+     - One pulse returns one credit
+   * - ``publish_valid``
+     - out
+     - 1
+     - A beat is offered
+   * - ``publish_data``
+     - out
+     - 256
+     - The offered beat
+   * - ``publish_delta``
+     - out
+     - 1
+     - The offered beat is from the delta queue
+   * - ``publish_taken``
+     - in
+     - 1
+     - The top took the offer of two cycles before
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - Ring flits from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - Ring flits to the next node
+   * - ``shard_index``
+     - in
+     - 2
+     - Tied to i in ``u_shard``\ i
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - Clock and synchronous reset from the top
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - Scan
+
+Credits
+~~~~~~~
+
+The shard's event queue holds four events. After reset the top holds no
+credit. When its table clear has finished, the shard pulses ``event_credit``
+once for each free entry (four pulses, one a cycle), and afterwards once for
+each event that leaves the queue. The top sends an event only while it holds a
+credit and spends one with each ``event_valid`` pulse.
+
+Taken pulse
+~~~~~~~~~~~
+
+``publish_taken`` high in cycle c means that the top took the offer that stood
+on ``publish_valid``, ``publish_data`` and ``publish_delta`` in cycle c - 2.
+The offer is chosen again every cycle (deltas first), so the shard records the
+source of each offer until its taken pulse can return, and pops that queue.
+The offer from cycle c + 2 on reflects the pop. The top takes from one shard at
+most once in any four cycles, so an offer is never taken twice. A beat, once
+offered, is never changed: later messages go into a beat behind it.
+
+Event format
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Notes
+   * - [3:0]
+     - type
+     - 1 add, 2 reduce, 3 execute, 4 delete; any other value is rejected
+   * - [19:4]
+     - instrument
+     - Matched against the steering table
+   * - [20]
+     - side
+     - 0 bid, 1 ask
+   * - [30:21]
+     - handle
+     - Order handle from the matching engine, 0 to 1023
+   * - [31]
+     - reserved
+     -
+   * - [63:32]
+     - price
+     - In ticks, unsigned
+   * - [95:64]
+     - quantity
+     - Add: the order's size. Reduce and execute: the amount taken off.
+       Delete: ignored
+   * - [159:96]
+     - order ID
+     - Add only
+   * - [191:160]
+     - engine timestamp
+     - Carried, not published
+   * - [255:192]
+     - stamp
+     - Ignored at ingest; the top writes the sequence stamp here
+
+The level of an event is its price minus the shard's ``BAND_BASE``, taken as an
+unsigned 32-bit difference. Levels 0 to 255 exist on each side.
+
+Steering and stamps
+~~~~~~~~~~~~~~~~~~~
+
+The top compares the instrument of each ingested event with the four entries
+of its steering table (``INSTRUMENT0`` to ``INSTRUMENT3``). The lowest-numbered
+matching shard receives the event. An event that matches no entry is dropped
+and counted in ``DROPPED``; it receives no stamp. Every other event receives
+the next sequence stamp, starting at 1 after a core reset and rising by one
+per steered event. Events leave the ingest in their arrival order; an event
+whose shard holds no credit stops the ingest until a credit returns.
+
+Book rules
+~~~~~~~~~~
+
+A shard applies its events in stamp order. Each event publishes exactly one
+message in the delta stream: its delta, or a reject.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Accepted when
+     - Effect and delta
+   * - add
+     - Level in range, quantity not 0, handle not in use, and the level is
+       empty or holds the event's price
+     - The order joins the tail of its level's queue. ``ADD`` delta
+   * - reduce
+     - Handle in use, quantity not 0, side and level equal the order's
+     - Quantity falls by the amount. If the amount is at least the
+       remaining quantity the order leaves its queue. ``REDUCE`` delta with
+       the remaining quantity (0 when it left)
+   * - execute
+     - As for reduce
+     - As for reduce. ``EXECUTE`` delta
+   * - delete
+     - Handle in use, side and level equal the order's
+     - The order leaves its queue. ``DELETE`` delta
+
+Reject reasons, checked in this order: 1 bad type, 2 level out of range,
+3 quantity 0, 4 handle in use (add), 5 unknown handle, 6 side, level or price
+does not match. A rejected event changes nothing.
+
+Banks and event rate
+~~~~~~~~~~~~~~~~~~~~
+
+Order nodes lie in four single-port banks: bank = handle[1:0], row =
+handle[9:2], so that handles assigned in sequence fall in different banks.
+Node accesses per event are: add 4 (read own node and old tail, write both),
+reduce or execute 2, or 6 when the order leaves, delete 6 (read own node and
+both neighbours, write both neighbours and clear its own). The shard applies
+one event every three cycles while no bank receives more than three accesses
+from one event. Where all accesses of an event fall in one bank, that event
+takes as many cycles as it has accesses in that bank (at most 6). The walker
+uses the cycles that updates leave free.
+
+Messages
+--------
+
+A message is 128 bits. Bits [127:124] give the type and [123:122] the shard.
+Every message of a shard except ``STAMP``, the pass markers and ``IDLE``
+carries the low seven bits of a stamp in [121:115].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Stream
+     - Fields
+   * - 0
+     - ``EMPTY``
+     - any
+     - Fills the second half of a beat; all other bits 0
+   * - 1
+     - ``IDLE``
+     - none
+     - Shard field = the slot; all other bits 0
+   * - 2
+     - ``ADD``
+     - delta
+     - stamp [121:115], side [114], level [113:106], handle [105:96],
+       quantity [95:64], order ID [63:0]
+   * - 3
+     - ``REDUCE``
+     - delta
+     - stamp, side, level, handle, remaining [95:64], amount [63:32]
+   * - 4
+     - ``EXECUTE``
+     - delta
+     - stamp, side, level, handle, remaining [95:64], amount [63:32]
+   * - 5
+     - ``DELETE``
+     - delta
+     - stamp, side, level, handle, quantity removed [95:64]
+   * - 6
+     - ``REJECT``
+     - delta
+     - stamp, handle [105:96], reason [95:92], event type [91:88]
+   * - 7
+     - ``STAMP``
+     - either
+     - stream [121] (0 delta, 1 image), full stamp [63:0]
+   * - 8
+     - ``LEVEL``
+     - image
+     - as-of stamp, side, level, count [105:95], price [63:32]
+   * - 9
+     - ``ORDER``
+     - image
+     - as-of stamp, handle [105:96], quantity [95:64], order ID [63:0]
+       (side and level are those of the last ``LEVEL``)
+   * - 10
+     - ``LEVEL_END``
+     - image
+     - as-of stamp, side, level, changed [105]
+   * - 11
+     - ``PASS_START``
+     - image
+     - full stamp [63:0], the as-of stamp at the start of the pass
+   * - 12
+     - ``PASS_END``
+     - image
+     - full stamp [63:0], the as-of stamp at the end of the pass
+   * - 13
+     - ``REPLAY_MISS``
+     - none
+     - count [105:96] (1 to 512), first beat number [47:0]
+
+The as-of stamp of an image message is the stamp of the last event that the
+shard had applied (accepted or rejected) when the walker read the entry that
+the message reports, or 0 before the first event.
+
+Stamp extension
+~~~~~~~~~~~~~~~
+
+Each shard has two streams, deltas and images, and in each the stamps never
+fall. A ``STAMP`` message stands, in the same beat, directly ahead of any
+stream message whose stamp[63:7] differs from that of the previous stamped
+message of the same stream and shard, and ahead of the first one after reset.
+``PASS_START`` and ``PASS_END`` also set the image stream's upper bits. A
+joiner therefore extends the seven low bits of each message with the upper bits
+of the last ``STAMP`` or pass marker of that stream and shard.
+
+Beats
+-----
+
+A beat is 256 bits: message 0 in [127:0] and message 1 in [255:128], in that
+order. A beat holds messages of one shard and one stream, or a replay answer,
+or an idle marker. Two deltas share a beat when the second is ready before the
+beat is first offered; a lone message has ``EMPTY`` beside it.
+
+Egress frame
+~~~~~~~~~~~~
+
+The egress runs a frame of four slots, slot i for shard i. The slot advances
+with every transfer at the egress port, and ``egress_valid`` stays high once
+out of reset. In slot i the egress sends the first of:
+
+1. shard i's offer, if it is a delta beat;
+2. the next replay beat, if a replay is under way;
+3. shard i's offer, if it is an image beat;
+4. an idle beat (``IDLE`` with the slot number, then ``EMPTY``).
+
+Every beat that is neither idle nor a replay receives the next beat number,
+starting at 0 after a core reset, and is written into the gap-fill buffer,
+which holds the last 512 numbered beats.
+
+Gap requests and replay
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A gap request names a first beat number F and a count N (0 to 1023; counts
+above 512 are taken as 512, and a count of 0 gives no answer). At acceptance,
+with next beat number B, the held beats are those numbered from max(0, B - 512)
+to B - 1. The answer, with ``egress_replay`` high on every beat, is:
+
+1. if any requested beat is not held, one beat of ``REPLAY_MISS`` messages:
+   message 0 for the range below the window and message 1 for the range at
+   or above B, each ``EMPTY`` where that range is empty;
+2. each held requested beat in ascending order, bit for bit as first sent.
+
+``gap_ready`` is low from acceptance until the last beat of the answer has
+been transferred. While the answer is under way, a beat that would overwrite a
+held beat not yet replayed does not go out; its slot carries the next replay
+beat instead, and the shard keeps its offer. Every beat held at acceptance is
+therefore replayed.
+
+Images
+------
+
+With ``WALKER_ENABLE`` set, each shard runs passes over its book without end.
+A pass is ``PASS_START``, then for each non-empty level in order (bid levels 0
+to 255, then ask levels 0 to 255) a ``LEVEL`` message, one ``ORDER`` message for
+each order from head to tail, and ``LEVEL_END``, and finally ``PASS_END``.
+Clearing ``WALKER_ENABLE`` lets the current level image finish with its
+``LEVEL_END``, and no further image message is sent; setting it again starts a
+new pass.
+
+Events keep applying while a level is imaged, on that level too. Each image
+message carries its own as-of stamp. An order that leaves the queue ahead of
+the walker is skipped; an order that joins the tail before the walker reaches
+the tail is included. ``LEVEL_END`` has ``changed`` set when an update reached
+the level while its image was under way.
+
+Rebuilding a book
+~~~~~~~~~~~~~~~~~
+
+A joiner that starts at a ``PASS_START`` keeps every delta of the shard from
+then on. For each level it takes the image's orders in order, then applies each
+kept delta of that level whose stamp is above the header's as-of stamp, by this
+rule: a delta for an order that the image holds applies if its stamp is above
+that order's as-of stamp; any other delta applies if its stamp is above the
+``LEVEL_END`` as-of stamp. After ``PASS_END``, with every later delta applied,
+the joiner's book equals the shard's.
+
+Register ring
+-------------
+
+A request at the ring port travels the internal ring as a packet of four
+16-bit flits on consecutive cycles: the address, a control flit, write data
+[15:0] and write data [31:16]. Control bit 0 is the write bit, bit 1 is set by
+the node that answers, and bit 2 is set by that node when the register is not
+defined or is read-only on a write. The packet passes the top's node, shard 0,
+shard 1, shard 2 and shard 3, one register stage each, and returns to the
+controller. The answering node replaces the data flits with the read data. One
+request is outstanding at a time. A write takes effect at the node as the
+packet passes.
+
+Node 0 is the top and node 1 + i is shard i. Registers are 32 bits; unused
+bits read 0.
+
+.. list-table:: Top registers (node 0)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D445031
+     - Identifies the publisher
+   * - 0x001
+     - ``STAMP_LO``
+     - RO
+     - 1
+     - Next sequence stamp [31:0]
+   * - 0x002
+     - ``STAMP_HI``
+     - RO
+     - 0
+     - Next sequence stamp [63:32]
+   * - 0x003
+     - ``DROPPED``
+     - RO
+     - 0
+     - Events that matched no shard
+   * - 0x004
+     - ``BEATS``
+     - RO
+     - 0
+     - Next beat number [31:0]
+   * - 0x005
+     - ``GAP_REQUESTS``
+     - RO
+     - 0
+     - Gap requests accepted
+   * - 0x006
+     - ``REPLAY_MISSES``
+     - RO
+     - 0
+     - Beats reported as missing
+   * - 0x010 + i
+     - ``INSTRUMENT``\ i
+     - RW
+     - i
+     - Instrument of shard i [15:0]
+
+.. list-table:: Shard registers (node 1 + i)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x000
+     - ``BAND_BASE``
+     - RW
+     - 0
+     - Price of level 0
+   * - 0x001
+     - ``WALKER_ENABLE``
+     - RW
+     - 1
+     - Bit 0 enables images
+   * - 0x002
+     - ``EVENTS_APPLIED``
+     - RO
+     - 0
+     - Events accepted
+   * - 0x003
+     - ``EVENTS_REJECTED``
+     - RO
+     - 0
+     - Events rejected
+   * - 0x004
+     - ``LEVELS_IMAGED``
+     - RO
+     - 0
+     - ``LEVEL_END`` messages sent
+   * - 0x005
+     - ``PASSES``
+     - RO
+     - 0
+     - ``PASS_END`` messages sent
+   * - 0x006
+     - ``COLLISIONS``
+     - RO
+     - 0
+     - Updates that reached a level during its image
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Two events on one level or one handle, back to back
+     - Applied in stamp order; the second sees every write of the first
+   * - An event and the walker on one level
+     - The event applies; the image follows the rules under `Images`_
+   * - Events and the walker on one bank or level table
+     - The event goes first; the walker waits
+   * - A replay and a shard's delta beat in one slot
+     - The delta goes first, unless it would overwrite a held beat not yet
+       replayed
+   * - A replay and a shard's image beat in one slot
+     - The replay goes first
+   * - Steering table written while events flow
+     - Events steered after the write's packet passes node 0 use the new
+       entry
+   * - ``BAND_BASE`` written while the book holds orders
+     - Events that reach the shard after the write use the new base. An add
+       to a level that holds another price is rejected (reason 6)
+   * - A ring request and a core reset
+     - The request completes with ``ring_rsp_error``
+   * - A ring request and a ring reset
+     - The response is discarded; a write may have taken effect
+
+Latency and throughput
+----------------------
+
+Without contention, a delta leaves the egress port at most 14 cycles after
+the rising edge at which its event was accepted at the ingest port: 10 cycles
+of registers to the top's side of the shard boundary and up to three cycles of
+slot wait, then the egress register. The bound that the design must meet is
+16 cycles. The testbench measures it as the number of rising edges from the
+ingest transfer to the egress transfer of the beat that carries the delta,
+with ``egress_ready`` held high.
+
+Each shard sustains one event every three cycles under the bank rule above.
+The egress gives each shard one beat every four cycles, which carries two
+deltas when they queue.

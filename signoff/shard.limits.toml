@@ -1,0 +1,26 @@
+# Shard partition: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# Twice the planned 22,000 cells
+cells = 44000
+
+# Share of the 3% static drop left to the inside of a shard; the top takes 2%
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
