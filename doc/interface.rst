@@ -366,8 +366,11 @@ message in the delta stream: its delta, or a reject.
      - The order leaves its queue. ``DELETE`` delta
 
 Reject reasons, checked in this order: 1 bad type, 2 level out of range,
-3 quantity 0, 4 handle in use (add), 5 unknown handle, 6 side, level or price
-does not match. A rejected event changes nothing.
+3 quantity 0, 4 handle in use (add), 5 unknown handle, 6 mismatch (the side or
+level of a reduce, execute or delete differs from the order's, or an add's
+price differs from that of the non-empty level it joins). A rejected event
+changes nothing. The amount published by ``REDUCE`` and ``EXECUTE`` is the
+amount in the event, even where it exceeds the remaining quantity.
 
 Banks and event rate
 ~~~~~~~~~~~~~~~~~~~~
@@ -466,8 +469,9 @@ Each shard has two streams, deltas and images, and in each the stamps never
 fall. A ``STAMP`` message stands, in the same beat, directly ahead of any
 stream message whose stamp[63:7] differs from that of the previous stamped
 message of the same stream and shard, and ahead of the first one after reset.
-``PASS_START`` and ``PASS_END`` also set the image stream's upper bits. A
-joiner therefore extends the seven low bits of each message with the upper bits
+``PASS_START`` and ``PASS_END`` carry the full stamp and set the image
+stream's upper bits, so no ``STAMP`` is needed ahead of them. A joiner
+therefore extends the seven low bits of each message with the upper bits
 of the last ``STAMP`` or pass marker of that stream and shard.
 
 Beats
@@ -475,8 +479,18 @@ Beats
 
 A beat is 256 bits: message 0 in [127:0] and message 1 in [255:128], in that
 order. A beat holds messages of one shard and one stream, or a replay answer,
-or an idle marker. Two deltas share a beat when the second is ready before the
-beat is first offered; a lone message has ``EMPTY`` beside it.
+or an idle marker. A message joins the last beat of its queue when that beat
+holds one message and has never been offered; otherwise it starts a new beat.
+A lone message has ``EMPTY`` beside it.
+
+The shard offers the head of its delta queue first, with one exception that
+keeps images flowing under load. When the shard's last taken beat was a delta
+beat, another event is already waiting to be applied, the delta head holds one
+message and has never been offered, and an image beat is ready, the image beat
+is offered instead. The delta head can then take a second delta before its
+turn. At the full event rate delta beats so carry two deltas and leave about a
+third of the slot to images. Without contention no event is waiting, and a
+delta is offered at once.
 
 Egress frame
 ~~~~~~~~~~~~
@@ -533,13 +547,27 @@ the level while its image was under way.
 Rebuilding a book
 ~~~~~~~~~~~~~~~~~
 
-A joiner that starts at a ``PASS_START`` keeps every delta of the shard from
-then on. For each level it takes the image's orders in order, then applies each
-kept delta of that level whose stamp is above the header's as-of stamp, by this
-rule: a delta for an order that the image holds applies if its stamp is above
-that order's as-of stamp; any other delta applies if its stamp is above the
-``LEVEL_END`` as-of stamp. After ``PASS_END``, with every later delta applied,
-the joiner's book equals the shard's.
+A joiner that starts at a ``PASS_START`` with as-of stamp P keeps every delta
+of the shard whose stamp is above P, including deltas that the egress sent
+ahead of the ``PASS_START`` beat. At ``PASS_END`` it builds each level as
+follows.
+
+* A level imaged in the pass starts as the image's orders in order. Each kept
+  delta of that level with a stamp above the ``LEVEL`` as-of stamp is then
+  applied in stamp order, by this rule: a delta for an order that the image
+  holds (the first order in queue order with its handle) applies if its stamp
+  is above that order's as-of stamp; any other delta applies if its stamp is
+  above the ``LEVEL_END`` as-of stamp.
+* A level not imaged in the pass was empty when the walker passed it. It
+  starts empty, and every kept delta of that level applies in stamp order; a
+  delta for an order that the joiner does not hold is ignored.
+
+The ``LEVEL_END`` as-of stamp is that of the read that found the end of the
+queue. One image can hold the same handle twice (an order imaged, then
+deleted and its handle added again at the tail before the walker reached the
+tail). The price of a level is ``BAND_BASE`` plus the level. After
+``PASS_END``, with every later delta applied, the joiner's book equals the
+shard's.
 
 Register ring
 -------------
@@ -549,8 +577,10 @@ A request at the ring port travels the internal ring as a packet of four
 [15:0] and write data [31:16]. Control bit 0 is the write bit, bit 1 is set by
 the node that answers, and bit 2 is set by that node when the register is not
 defined or is read-only on a write. The packet passes the top's node, shard 0,
-shard 1, shard 2 and shard 3, one register stage each, and returns to the
-controller. The answering node replaces the data flits with the read data. One
+shard 1, shard 2 and shard 3, and returns to the controller. Every boundary
+between them is registered on both sides, so the time a packet takes around
+the ring is a fixed number of cycles that the controller does not need to
+know. The answering node replaces the data flits with the read data. One
 request is outstanding at a time. A write takes effect at the node as the
 packet passes.
 
