@@ -78,6 +78,12 @@ the core pipeline, which clears in three ``clk`` cycles.
    * - both low
      - Both of the above.
 
+A reset takes effect when its synchronized copy asserts, two to three cycles
+of the domain's clock after the pin falls. A transfer accepted in that window
+is lost to the reset. ``ring_req_ready`` may stay high for up to 40 ns after
+``rst_n`` falls; a request accepted then completes with ``ring_rsp_error``. A
+response presented when ``ring_rst_n`` falls is withdrawn.
+
 After ``rst_n`` rises, ``ingest_ready`` and ``gap_ready`` rise within 4
 cycles, and ``egress_valid`` rises within 4 cycles and then carries idle beats.
 The shards clear their tables in 256 cycles; events accepted before that wait
@@ -379,11 +385,14 @@ Order nodes lie in four single-port banks: bank = handle[1:0], row =
 handle[9:2], so that handles assigned in sequence fall in different banks.
 Node accesses per event are: add 4 (read own node and old tail, write both),
 reduce or execute 2, or 6 when the order leaves, delete 6 (read own node and
-both neighbours, write both neighbours and clear its own). The shard applies
-one event every three cycles while no bank receives more than three accesses
-from one event. Where all accesses of an event fall in one bank, that event
-takes as many cycles as it has accesses in that bank (at most 6). The walker
-uses the cycles that updates leave free.
+both neighbours, write both neighbours and clear its own). Each event reads at
+most one node in each of its three cycles (own node, then old tail or first
+neighbour, then second neighbour), and its writes wait in buffers until their
+bank is free. The shard so sustains one event every three cycles on handles
+spread over the banks, whether assigned at random or in sequence. Where every
+access of a run of events falls in one bank, each event takes as many cycles
+as it has accesses (at most six). The walker uses the cycles that updates
+leave free.
 
 Messages
 --------
@@ -514,7 +523,9 @@ Gap requests and replay
 A gap request names a first beat number F and a count N (0 to 1023; counts
 above 512 are taken as 512, and a count of 0 gives no answer). At acceptance,
 with next beat number B, the held beats are those numbered from max(0, B - 512)
-to B - 1. The answer, with ``egress_replay`` high on every beat, is:
+to B - 1. B counts the numbered beats issued to the egress register, so it
+includes the beat presented at the port in the cycle of acceptance and, under
+backpressure, one more beat held behind it. The answer, with ``egress_replay`` high on every beat, is:
 
 1. if any requested beat is not held, one beat of ``REPLAY_MISS`` messages:
    message 0 for the range below the window and message 1 for the range at
@@ -522,7 +533,10 @@ to B - 1. The answer, with ``egress_replay`` high on every beat, is:
 2. each held requested beat in ascending order, bit for bit as first sent.
 
 ``gap_ready`` is low from acceptance until the last beat of the answer has
-been transferred. While the answer is under way, a beat that would overwrite a
+been transferred. For three cycles after acceptance, while the answer is
+prepared, no numbered beat is issued, and afterwards a slot carries a replay
+beat only once one has been read from the buffer; until then such slots carry
+what rules 3 and 4 give. While the answer is under way, a beat that would overwrite a
 held beat not yet replayed does not go out; its slot carries the next replay
 beat instead, and the shard keeps its offer. Every beat held at acceptance is
 therefore replayed.
@@ -534,6 +548,13 @@ With ``WALKER_ENABLE`` set, each shard runs passes over its book without end.
 A pass is ``PASS_START``, then for each non-empty level in order (bid levels 0
 to 255, then ask levels 0 to 255) a ``LEVEL`` message, one ``ORDER`` message for
 each order from head to tail, and ``LEVEL_END``, and finally ``PASS_END``.
+
+The shard keeps a map of 512 bits, one per level and side, of the levels that
+may hold orders. An accepted add sets its level's bit, and the walker clears
+the bit of a level that it finds empty. A pass visits only the levels whose bit
+is set, so a pass over a sparse book is short. After a core reset every bit is
+clear, and a pass over an empty book is a ``PASS_START`` followed by a
+``PASS_END``.
 Clearing ``WALKER_ENABLE`` lets the current level image finish with its
 ``LEVEL_END``, and no further image message is sent; setting it again starts a
 new pass.
@@ -555,7 +576,8 @@ follows.
 * A level imaged in the pass starts as the image's orders in order. Each kept
   delta of that level with a stamp above the ``LEVEL`` as-of stamp is then
   applied in stamp order, by this rule: a delta for an order that the image
-  holds (the first order in queue order with its handle) applies if its stamp
+  holds (the first order in queue order with its handle, when the delta is
+  applied) applies if its stamp
   is above that order's as-of stamp; any other delta applies if its stamp is
   above the ``LEVEL_END`` as-of stamp.
 * A level not imaged in the pass was empty when the walker passed it. It
@@ -609,7 +631,8 @@ bits read 0.
      - ``STAMP_HI``
      - RO
      - 0
-     - Next sequence stamp [63:32]
+     - Next sequence stamp [63:32]; the two halves are read by two
+       requests, between which the stamp can advance
    * - 0x003
      - ``DROPPED``
      - RO
