@@ -391,8 +391,11 @@ neighbour, then second neighbour), and its writes wait in buffers until their
 bank is free. The shard so sustains one event every three cycles on handles
 spread over the banks, whether assigned at random or in sequence. Where every
 access of a run of events falls in one bank, each event takes as many cycles
-as it has accesses (at most six). The walker uses the cycles that updates
-leave free.
+as it has accesses (at most six): the applier holds its next event until the
+buffers can take its writes. It also holds it while the delta queue is full.
+Held events wait in the shard's queue and then in the top, which stops
+sending them when the shard's credits run out. The walker uses the cycles that
+updates leave free.
 
 Messages
 --------
@@ -494,9 +497,10 @@ A lone message has ``EMPTY`` beside it.
 
 The shard offers the head of its delta queue first, with one exception that
 keeps images flowing under load. When the shard's last taken beat was a delta
-beat, another event is already waiting to be applied, the delta head holds one
-message and has never been offered, and an image beat is ready, the image beat
-is offered instead. The delta head can then take a second delta before its
+beat, another event is waiting to be applied (or has waited since that beat was
+taken), the delta head holds one message, has never been offered and is the
+only beat in the delta queue, and an image beat is ready, the image beat is
+offered instead. The delta head can then take a second delta before its
 turn. At the full event rate delta beats so carry two deltas and leave about a
 third of the slot to images. Without contention no event is waiting, and a
 delta is offered at once.
@@ -560,7 +564,9 @@ Clearing ``WALKER_ENABLE`` lets the current level image finish with its
 new pass.
 
 Events keep applying while a level is imaged, on that level too. Each image
-message carries its own as-of stamp. An order that leaves the queue ahead of
+message carries its own as-of stamp, and the walker's reads see every write of
+the events that the stamp counts, including writes still waiting for their
+bank. An order that leaves the queue ahead of
 the walker is skipped; an order that joins the tail before the walker reaches
 the tail is included. ``LEVEL_END`` has ``changed`` set when an update reached
 the level while its image was under way.
@@ -568,10 +574,13 @@ the level while its image was under way.
 Rebuilding a book
 ~~~~~~~~~~~~~~~~~
 
-A joiner that starts at a ``PASS_START`` with as-of stamp P keeps every delta
-of the shard whose stamp is above P, including deltas that the egress sent
-ahead of the ``PASS_START`` beat. At ``PASS_END`` it builds each level as
-follows.
+A joiner extends the stamps of the delta stream from that stream's own
+``STAMP`` messages. It therefore first waits for a delta-stream ``STAMP`` of
+the shard and keeps every delta from then on. It then starts at the first
+``PASS_START`` whose as-of stamp P is at or above that ``STAMP``'s stamp, drops
+kept deltas with stamps at or below P, and keeps the rest, including deltas
+that the egress sent ahead of the ``PASS_START`` beat. At ``PASS_END`` it builds
+each level as follows.
 
 * A level imaged in the pass starts as the image's orders in order. Each kept
   delta of that level with a stamp above the ``LEVEL`` as-of stamp is then
@@ -584,8 +593,11 @@ follows.
   starts empty, and every kept delta of that level applies in stamp order; a
   delta for an order that the joiner does not hold is ignored.
 
-The ``LEVEL_END`` as-of stamp is that of the read that found the end of the
-queue. One image can hold the same handle twice (an order imaged, then
+A delta that arrives after ``PASS_END`` with a stamp at or below the
+``PASS_END`` as-of stamp is judged by the same rule, because the egress can
+send an image beat ahead of an older delta. The ``LEVEL_END`` as-of stamp is
+that of the read that found the end of the queue, or of the update that moved
+the walker's cursor past the last order. One image can hold the same handle twice (an order imaged, then
 deleted and its handle added again at the tail before the walker reached the
 tail). The price of a level is ``BAND_BASE`` plus the level. After
 ``PASS_END``, with every later delta applied, the joiner's book equals the

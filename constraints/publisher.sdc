@@ -1,0 +1,131 @@
+# Publisher top-level constraints
+
+# Select the mode
+set timing_mode func
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+    set timing_mode $::env(SIGNOFF_MODE)
+}
+if {$timing_mode ni {func shift}} {
+    error "publisher.sdc: unknown mode '$timing_mode', expected func or shift"
+}
+
+# Core clock
+set clk_period [dict get {func 1000 shift 10000} $timing_mode]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Ring clock
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks ring_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Hold scan enable for the mode
+if {$timing_mode eq "func"} {
+    # Functional mode: scan enable is held low, so scan multiplexers select data and clock gates follow their enables
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Shift mode: scan enable is held high, so every chain shifts and every clock gate stays open
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# Derate for on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAM macros twice as much, since their Liberty view is typical only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# Drive and load the ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets count from the mean clock arrival at the top's own registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+set ingest_inputs [get_ports {ingest_valid ingest_data[*]}]
+set egress_outputs [get_ports {egress_valid egress_data[*] egress_replay}]
+set gap_inputs [get_ports {gap_valid gap_data[*]}]
+set ring_inputs [get_ports {ring_req_valid ring_req_write ring_req_addr[*] ring_req_wdata[*] ring_rsp_ready}]
+set ring_outputs [get_ports {ring_req_ready ring_rsp_valid ring_rsp_rdata[*] ring_rsp_error}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20]}]
+set ring_scan_input [get_ports {scan_in[4]}]
+set ring_scan_output [get_ports {scan_out[4]}]
+
+if {$timing_mode eq "func"} {
+    # Ingest interface
+    set_input_delay {*}$core_clock -max 450 $ingest_inputs
+    set_input_delay {*}$core_clock -min 0 $ingest_inputs
+    set_output_delay {*}$core_clock -max 450 [get_ports ingest_ready]
+    set_output_delay {*}$core_clock -min 0 [get_ports ingest_ready]
+
+    # Egress interface
+    set_input_delay {*}$core_clock -max 400 [get_ports egress_ready]
+    set_input_delay {*}$core_clock -min 0 [get_ports egress_ready]
+    set_output_delay {*}$core_clock -max 400 $egress_outputs
+    set_output_delay {*}$core_clock -min 0 $egress_outputs
+
+    # Gap request interface
+    set_input_delay {*}$core_clock -max 500 $gap_inputs
+    set_input_delay {*}$core_clock -min 0 $gap_inputs
+    set_output_delay {*}$core_clock -max 500 [get_ports gap_ready]
+    set_output_delay {*}$core_clock -min 0 [get_ports gap_ready]
+
+    # Register ring interface
+    set_input_delay {*}$ring_clock -max 5000 $ring_inputs
+    set_input_delay {*}$ring_clock -min 0 $ring_inputs
+    set_output_delay {*}$ring_clock -max 5000 $ring_outputs
+    set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+    # Scan data moves only in shift mode. In functional mode the chain ends keep a fifth of their clock's
+    # period, which leaves room for the wire inside the shard's own 250 ps at its scan pins.
+    set_input_delay {*}$core_clock -max 200 $core_scan_inputs
+    set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+    set_output_delay {*}$core_clock -max 200 $core_scan_outputs
+    set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+    set_input_delay {*}$ring_clock -max 2000 $ring_scan_input
+    set_input_delay {*}$ring_clock -min 0 $ring_scan_input
+    set_output_delay {*}$ring_clock -max 2000 $ring_scan_output
+    set_output_delay {*}$ring_clock -min 0 $ring_scan_output
+} else {
+    # Tester budget on the core clock
+    set core_inputs [concat $ingest_inputs [get_ports egress_ready] $gap_inputs $core_scan_inputs]
+    set core_outputs [concat [get_ports ingest_ready] $egress_outputs [get_ports gap_ready] $core_scan_outputs]
+    set_input_delay {*}$core_clock -max 3000 $core_inputs
+    set_input_delay {*}$core_clock -min 0 $core_inputs
+    set_output_delay {*}$core_clock -max 3000 $core_outputs
+    set_output_delay {*}$core_clock -min 0 $core_outputs
+
+    # Tester budget on the ring clock, ring chain included
+    set_input_delay {*}$ring_clock -max 3000 [concat $ring_inputs $ring_scan_input]
+    set_input_delay {*}$ring_clock -min 0 [concat $ring_inputs $ring_scan_input]
+    set_output_delay {*}$ring_clock -max 3000 [concat $ring_outputs $ring_scan_output]
+    set_output_delay {*}$ring_clock -min 0 [concat $ring_outputs $ring_scan_output]
+}
+
+# Clock domain crossings, both ways through synchronizers or held data
+# The ring and core clocks are asynchronous. A clock group would remove every check, so each direction
+# keeps the specification's 1 ns bound and drops only its hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Hold between asynchronous clocks has no meaning; the bound above stays
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# The same bound from the ring clock into the core
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Hold between asynchronous clocks has no meaning; the bound above stays
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Asynchronous reset inputs
+# Each reset reaches only two-stage synchronizers in both domains, so it is bounded like a crossing
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# A raw reset has no hold relation to either clock; the bound above stays
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reading the
+requirements and the plan only and working concrete cases through it. Each
+row gives the failing case, its severity, the fix that the specification now
+carries (or the reason for none) and the test or run that covers it. Test
+names are runs of the testbench (``+test=NAME``); see the testbench guide.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two adds on one level back to back: the second reads the old tail
+       before the first one's writes are posted, links behind it, and the
+       first order drops out. An add followed by a cancel of the same handle
+       rejects the cancel.
+     - serious
+     - Read data is forwarded from every write of an event still in flight,
+       including writes issued in the same cycle.
+     - ``same_level``; pipeline model
+   * - 2
+     - With one in-order staging FIFO, a delta waits behind image beats and
+       reaches the egress about 32 cycles after ingest. Under a replay, a
+       shard whose offered beat is an image loses its slots while its deltas
+       wait.
+     - serious
+     - Separate delta and image queues; the offer is chosen again every
+       cycle, deltas first, and ``publish_delta`` marks a delta offer.
+     - ``latency`` (walker on); ``gap``
+   * - 3
+     - A level that updates reach faster than its image completes is aborted
+       on every attempt and the pass never ends.
+     - serious
+     - Superseded by second-review case 1: images are no longer aborted, so
+       every pass ends after one image of each level.
+     - ``busy_level``; message model
+   * - 4
+     - A delete reads both neighbours, which share a bank one time in four,
+       and writes three words that can land in one bank.
+     - serious
+     - The second neighbour read takes the W cycle; posted-write buffers of
+       three entries per macro; a delete counts six accesses.
+     - ``workload`` (``event_interval_cycles``); pipeline model
+   * - 5
+     - After a core reset the order banks keep stale valid bits, so a late
+       cancel of an old handle rewrites live neighbours. At power-up the bits
+       are unknown.
+     - serious
+     - ``table_clear`` clears the valid bit of all 1,024 nodes with the
+       levels, in 256 cycles.
+     - ``reset_core``; four-state simulation
+   * - 6
+     - A ring reset alone while a read is in the core: the core's
+       acknowledge arrives after the ring side was cleared and answers a
+       request never made. A core reset alone leaves ``ring_req_ready``
+       high.
+     - serious
+     - Each reset is synchronized into the other domain; ``ring_req_ready``
+       is low while either domain is in reset; a request lost to a core reset
+       completes with ``ring_rsp_error``; each reset lasts at least 60 ns.
+     - ``reset_core``, ``reset_ring``, ``reset_sweep``
+   * - 7
+     - A gap request for the oldest held beats under load: publishes
+       overwrite them before they are replayed.
+     - serious
+     - While a replay is under way, a publish that would overwrite a beat
+       still to be replayed gives its slot to the replay; what is held is
+       decided at acceptance.
+     - ``gap``
+   * - 8
+     - A 115 um shard leaves room for about 3,000 um2 of cells at 56%
+       against 3,100 to 3,500 needed, and one band of macros hides 420 um of
+       pin edge behind other macros.
+     - serious
+     - Shard outline recomputed from the first synthesis; macros in column
+       pairs facing shared logic strips; top about 340 x 255 um.
+     - first synthesis and floorplan runs (runs/)
+   * - 9
+     - Hold across the 2,064 boundary bits needs about 80 ps of buffering
+       each at FF, about 4,100 buffers, above the 10% hold-buffer share.
+     - serious
+     - Boundary registers hang on their shard's branch, launch about 20 ps
+       late and capture about 20 ps early.
+     - flat timing at FF in both modes; hold-buffer share per level
+   * - 10
+     - SRAM pins leading by 40 ps and 20 ps between levels reach the 100 ps
+       skew limit with nothing left for extraction.
+     - minor
+     - Skew split: shard registers 15 ps, instance means 5 ps, SRAM lead at
+       most 20 ps, top registers 15 ps, about 35 ps left.
+     - skew and insertion report across both levels
+   * - 11
+     - An add on a handle still in use overwrites a linked node, and one
+       level's list runs into another.
+     - minor
+     - Rejected with reason 4.
+     - ``errors``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A level of 1,000 orders on its second image attempt holds its events
+       at R1 for about 2,000 cycles; the queue fills, credits run out and the
+       in-order ingest stops all four shards. Under a run of gap requests the
+       image gets no slot and the feed stops for as long as they last.
+     - serious
+     - Events always apply. The walker follows a cursor that the collision
+       check moves past an unlinked node, each image message carries its own
+       as-of stamp, and a joiner applies later deltas order by order.
+     - ``busy_level``; message model
+   * - 2
+     - Top registers balanced to the shards are clocked about 500 ps after
+       the clock port, which leaves no room for the 500 ps output budget of
+       ``gap_ready``.
+     - none
+     - The budgets count from the mean clock arrival at the registers, as
+       the sign-off timing and the chip's integration do, so the insertion
+       delay does not consume them. The case holds only for budgets counted
+       from the clock port.
+     - timing of each mode at SS and FF after clock tree synthesis
+   * - 3
+     - An add message has room for seven stamp bits. A delayed add that
+       other shards overtake by more than 128 stamps is extended wrongly by
+       a joiner, which then applies it twice.
+     - serious
+     - Stamps are extended per shard and stream; a ``STAMP`` message with the
+       full stamp stands ahead of any message whose upper stamp bits differ
+       from the previous one's.
+     - ``stamps``; message model
+   * - 4
+     - The taken pulse returns after the shard's next slot: a beat is
+       published twice, a delta packed into an offered beat is lost, and a
+       pulse can pop the wrong queue.
+     - serious
+     - The shard records the source of each offer until its taken pulse can
+       return, never changes an offered beat, and chooses the next offer as
+       if the pop had already happened.
+     - ``workload``, ``backpressure``
+   * - 5
+     - Banking on handle[9:8] puts sequentially assigned handles below 256
+       in one bank, and a delete then takes six cycles.
+     - serious
+     - Bank = handle[1:0], row = handle[9:2].
+     - ``workload`` (sequential half)

@@ -1,0 +1,330 @@
+Goldeneye-MDP publisher: specification
+======================================
+
+The publisher sits between the matching engines and the market-data framer of
+an exchange matching ASIC. It takes order events, keeps an exact
+market-by-order book for four instruments, publishes every change as a delta
+and streams full-depth book images from which a late joiner rebuilds each
+order queue while deltas keep flowing. The last 512 published beats can be
+replayed on request. The chip carries two publishers.
+
+The design is one top level, ``publisher``, over four copies of one hardened
+partition, ``shard``, in ASAP7 at 1.0 GHz. What is seen at the ports and
+registers is defined in the interface specification, *Publisher interface*.
+This document gives the structure, the sizes and margins, the clock and power
+plans, the floorplan and the scan plan.
+
+Levels and partitions
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+     - Planned cells
+   * - ``publisher``
+     - one
+     - ingest, steering and stamping, four shard ports, TDMA egress,
+       gap-fill buffer in two 256x256 macros, ring controller and the top's
+       ring node
+     - 14,000 and two macros
+   * - ``shard``
+     - ``u_shard0`` to ``u_shard3``
+     - event queue, applier, bank scheduler, walker, collision check,
+       dirty map, merge, egress staging, ring node, table clear, six macros
+     - 22,000 and six macros
+
+About 102,000 cells and 26 macros are placed in all. The sign-off limits for
+synthesis are 1.5 times twice the planned cells of each level (the
+specification's ``cells`` of 28,000 and 44,000).
+
+Clocks, modes and corners
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Reaches
+   * - ``clk``
+     - 1.000 ns
+     - 10.0 ns
+     - every register of the core and all 26 macros, at both levels
+   * - ``ring_clk``
+     - 10.0 ns
+     - 10.0 ns
+     - the ring controller's front end in the top only
+
+``scan_en`` is held 0 in ``func`` and 1 in ``shift`` by case analysis. Setup
+is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip
+variation on cells and nets, 10% on the macros (their Liberty view is
+typical only), 30 ps setup and 10 ps hold uncertainty. The two clocks are
+asynchronous; the only crossing is in the ring controller.
+
+Data flow
+---------
+
+An event enters at the west edge, is registered and passes a skid buffer
+(``ingest``). ``steer`` matches its instrument against the steering table,
+writes the next 64-bit sequence stamp into its upper 64 bits and sends it to
+the shard through that shard's boundary registers (``shard_port``) when the
+shard holds a credit. Inside the shard the event waits in a four-entry queue
+that is bypassed when empty, and the applier runs it through three phases of
+one cycle each.
+
+.. list-table:: Applier phases
+   :header-rows: 1
+
+   * - Phase
+     - Level table
+     - Order banks
+   * - R1
+     - read the level (side, price minus ``BAND_BASE``)
+     - read the event's own node
+   * - R2
+     -
+     - read the old tail (add) or the first neighbour (delete)
+   * - W
+     - write the level
+     - post the node writes; read the second neighbour of a delete whose
+       neighbours share a bank
+
+A delta needs only the R1 reads, so it is formed in the cycle after the read
+data register and leaves before the write-back is complete. Writes are posted
+into buffers of three entries per macro and drain in any cycle in which their
+macro is free. Because the next event's R1 comes one cycle before the previous
+event's writes are posted, R1 and R2 read data is forwarded from every write
+of an event still in flight. The bank scheduler gives each macro one access a
+cycle: applier reads first, posted writes next, the walker last.
+
+Order nodes are banked on the low handle bits (bank = handle[1:0], row =
+handle[9:2]). The plan first used the high bits, which put every handle below
+256 in one bank: an engine that assigns handles in sequence then drove every
+access of a delete into one single-port macro and halved the event rate. On
+the low bits, consecutive handles fall in different banks.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Use
+     - Word
+   * - ``fakeram_256x64``
+     - 16.72 x 42
+     - 2 per shard
+     - bid and ask level tables
+     - price 32, head 10, tail 10, count 11, valid 1
+   * - ``fakeram_256x128``
+     - 16.72 x 84
+     - 4 per shard
+     - order nodes
+     - order ID 64, quantity 32, previous 10, next 10, level 8, side 1,
+       valid 1, head and tail flags 2
+   * - ``fakeram7_256x256``
+     - 33.25 x 84
+     - 2 in the top
+     - gap-fill buffer, beat n in macro n[0], row n[8:1]
+     - one beat
+
+Every macro sits behind a wrapper (``sram_256x64``, ``sram_256x128``,
+``sram_256x256``). Read data is registered in the cycle after the read and
+never used later, because the macro drives unknown data when it is not
+enabled. After a core reset, ``table_clear`` writes zero words into all six
+macros of a shard in parallel for 256 cycles, which empties every level and
+frees every handle; the shard returns no credit until it is done.
+
+Latency
+-------
+
+.. list-table:: Registers on the delta path
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 1
+     - ingest port register
+   * - 2
+     - steer and stamp
+   * - 3
+     - top register at the shard boundary
+   * - 4
+     - shard input register, queue bypassed
+   * - 5
+     - level-table and node reads captured by the macros
+   * - 6
+     - read data register, with forwarding
+   * - 7
+     - delta message
+   * - 8
+     - delta queue
+   * - 9
+     - shard output register
+   * - 10
+     - top register at the shard boundary
+   * - 11 to 14
+     - egress register, after up to three cycles of slot wait
+
+The egress transfer follows at the next edge, so a delta leaves 11 to 14
+cycles after its event was accepted. The specification's bound is 16 cycles,
+which leaves two cycles of margin; no stage may be added to this path without
+a reason written here.
+
+Bandwidth
+---------
+
+Each shard applies one event every three cycles and publishes one
+delta-stream message per event, so 0.33 messages a cycle. Its egress slot
+carries one beat of two messages every four cycles, 0.5 messages a cycle, of
+which deltas take two thirds at the full event rate and images the rest. A
+beat therefore carries two deltas whenever deltas queue. At the full rate a
+``STAMP`` marker is needed about once every 128 stamps, well under 1% of the
+slot.
+
+The level tables see two accesses per event (read at R1, write at W), which
+leaves one cycle in three to the walker. The order banks see at most six
+accesses per event spread over four banks, which leaves about half of the bank
+cycles to the walker on random handles.
+
+Images
+------
+
+The walker streams each non-empty level as a header, its orders from head to
+tail and an end marker, over passes that start with all 512 bits of the dirty
+map set. Events keep applying while a level is imaged, on that level too. The
+collision check compares, in one cycle, the walker's level with the level of
+every update in flight. When an update unlinks the node that the walker will
+read next, the check moves the walker's cursor to that node's successor, so
+the walker never follows a stale link. Every image message carries its own
+as-of stamp, and a joiner applies a later delta to an order only when the
+delta's stamp is above that order's as-of stamp.
+
+The first plan aborted an image on a collision and, on the second attempt,
+held events for that level at R1 until the image ended. A level of 1,000
+orders fills about 500 beats, so the shard then applied nothing for about
+2,000 cycles, the ingest stalled for all four shards, and under a run of gap
+requests the image could wait for its slot without limit. With the cursor
+rule a pass always ends after one image of each level, and events are never
+held for the walker.
+
+Clock plan
+----------
+
+``clk`` enters at the middle of the south edge and runs up the spine to the
+centre of the die. From there a balanced tree reaches the four shard clock
+pins, each in the middle of the shard's spine-facing edge, at equal distance.
+The top's own registers and the gap-fill macros hang on branches delayed by
+the shard's internal insertion delay.
+
+.. list-table:: Insertion delay and skew, SS
+   :header-rows: 1
+
+   * - Item
+     - Plan
+   * - clock port to a shard clock pin
+     - 250 ps
+   * - inside a shard, pin to register
+     - 250 ps
+   * - clock port to any sink
+     - under 600 ps (specification)
+   * - shard registers about their mean
+     - 15 ps
+   * - each shard instance's mean against the others
+     - 5 ps
+   * - SRAM clock pins, leading the registers
+     - at most 20 ps
+   * - top registers about the shards' mean
+     - 15 ps
+   * - boundary registers, planned offset
+     - 20 ps
+   * - left for extraction
+     - about 35 ps
+   * - skew across both levels
+     - under 100 ps (specification)
+
+SRAM clock pins are on the register tree, not on a tree of their own, and lead
+it slightly to cover part of the macros' 50 ps hold time. Clock wires use
+double width and spacing on M5 to M7. ``ring_clk`` has its own small tree at
+the south end of the spine.
+
+Hold across the 256-bit boundaries is closed by clock arrival, not by
+buffers. Each shard's top-side boundary registers hang on the branch that
+feeds that shard's clock pin, after a delay matched to the shard's internal
+insertion delay, so a launch and capture pair shares all of the tree but its
+last levels. The top's launch registers toward a shard arrive about 20 ps late
+and its capture registers from a shard about 20 ps early, against the shard's
+port registers. Setup has about 0.9 ns to spare on these register-to-register
+paths, so the offset costs nothing there.
+
+Port budgets count from the mean clock arrival at the registers, as the
+sign-off timing does. The insertion delay from the clock port therefore does
+not consume the top's input and output budgets. The integrator's clock
+arrives at the publisher's registers at their mean, and the budgets (450 ps
+ingest input, 400 ps egress output, 500 ps gap input) are met from there.
+
+Floorplan
+---------
+
+The top is a 4:3 rectangle. Its first estimate is 340 x 255 um: two shards of
+122 um and a channel of 10 um in height, and two shards, a 40 um spine and a
+56 um east column in width. The shards stand 2x2 around the vertical spine.
+The west copies are placed R0 and MX and face east, the east copies MY and
+R180 and face west, so every shard's ports face the spine.
+
+.. list-table:: Edges of the top
+   :header-rows: 1
+
+   * - Edge
+     - Contents
+   * - west
+     - ingest (258 pins)
+   * - east
+     - egress (259 pins) and gap request (66 pins) between the two gap-fill
+       macros
+   * - south
+     - ring (86 pins), clocks, resets and scan (47 pins) at the spine
+
+The horizontal channels between the upper and lower shards are at most 10 um
+wide. The west channel carries ingest to the steering logic at the centre of
+the spine, and the east channel carries egress from the frame multiplexer to
+the egress logic in the east column. Each shard's top-side boundary
+registers lie against that shard's port edge.
+
+Each shard is near square, first estimate 122 x 122 um, recomputed from the
+first synthesis for a utilization of 56% (standard-cell area over the core
+area outside the macros and their halos). Its 564 ports all lie on the edge
+that faces the spine. The macro pins lie on one long edge, so the macros stand
+in column pairs that face a shared logic strip: two pairs of order banks
+toward the edge opposite the ports, and the two level tables, stacked, facing
+the main logic next to the applier. Each strip holds its macros' address,
+data and write-buffer registers.
+
+Power plan
+----------
+
+Shards route M1 to M6 and put their supply pins on M6. The top routes signals
+up to M7, and M8 and M9 carry power, fed at bump sites no more than 50 um
+apart. The specification's static drop of 3% per rail is shared out as 2% for
+the top (bumps to the shard pins) and 1% inside a shard, because the drops of
+the two levels add. Macro power for the drop analysis is 3 mW per 256x128,
+2 mW per 256x64 and 5 mW per 256x256; these are estimates on abstract models.
+
+Scan plan
+---------
+
+Every register is a scan flop, swapped after the floorplan and stitched by
+location after the first global placement. A shard has four chains of about
+equal length on ``scan_in[3:0]`` and ``scan_out[3:0]``. The top has four core
+chains and one chain of ``ring_clk`` registers, and passes each shard chain to
+a port pair of its own (21 chains in all). No chain mixes clocks or ends on a
+synchronizer's first stage. Clock gates take ``scan_en`` on their test input.
+The ASAP7 scan flop has only an inverted output, so chains invert at each
+flop; a shift test accounts for it.

@@ -1,0 +1,54 @@
+# Publisher placement
+
+set flow $::env(FLOW_DIR)
+set results $::env(RESULTS_DIR)
+source $flow/common/checks.tcl
+source $flow/common/floorplan.tcl
+source $flow/common/scan_swap.tcl
+source $flow/common/scan_stitch.tcl
+source $flow/common/libraries.tcl
+
+# Read the floorplan and constraints
+read_db $results/1_floorplan.odb
+read_constraints $::env(SDC)
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(PUBLISHER_MIN_LAYER)-$::env(PUBLISHER_MAX_LAYER)
+
+# Place the cells around the open scan inputs
+set density $::env(PUBLISHER_PLACE_DENSITY)
+global_placement -timing_driven -density $density
+
+# Stitch the core chains and the ring clock chain by location and place again around them
+set chains $::env(PUBLISHER_SCAN_CHAINS)
+stitch_scan_chains [list [list clk 0 $chains] [list ring_clk $chains 1]] {rst_n ring_rst_n} 3.0
+global_placement -incremental -timing_driven -density $density
+
+# Repair slew, load and fanout, scan_en's tree among them, then setup, and legalize
+# Setup repair keeps the logic and its pin order, so that the equivalence check of this netlist stays short.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+# Check macros, supplies and constraints on the placed netlist
+check_macros
+check_supplies
+check_constraints $results/2_place_setup.rpt
+report_utilization
+
+# Report setup at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -max -digits 1 > $results/2_place_timing.rpt
+report_tns -digits 1 >> $results/2_place_timing.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 >> $results/2_place_timing.rpt
+
+# Save the placement and its netlist
+write_db $results/2_place.odb
+write_def $results/2_place.def
+write_verilog $results/2_place.v
+puts "place: wrote $results/2_place.odb"
