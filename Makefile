@@ -28,8 +28,55 @@ early-shard: $(EARLY_SHARD)
 early-publisher: $(EARLY_PUBLISHER)
 	$(SIGNOFF) run signoff/publisher.toml --early $(EARLY_PUBLISHER)
 
-# Testbench, reference model and full sign-off
-.PHONY: bench model signoff
-bench model signoff:
-	@echo "$@: no recipe is set up for this target yet"
+# Reference model and its tests
+.PHONY: model model-test cases
+model-test:
+	$(PYTHON) -m pytest -v model/test_model.py
+cases:
+	$(PYTHON) model/generate_cases.py
+# Protocol models, outside CI (several minutes)
+model:
+	sh model/murphi/run.sh
+
+# Testbench on the RTL at both levels, with mutants once the bench passes
+BENCH_CHECKS ?= lock,design,bench,mutants
+.PHONY: bench bench-publisher bench-shard
+bench: bench-publisher bench-shard
+bench-publisher:
+	$(SIGNOFF) run signoff/publisher.toml --only $(BENCH_CHECKS) --out build/signoff/bench-publisher
+bench-shard:
+	$(SIGNOFF) run signoff/shard.toml --only $(BENCH_CHECKS) --out build/signoff/bench-shard
+
+# The floorplan check must fail on a placed shard with one order bank turned away from its strip
+.PHONY: check-floorplan-fault
+check-floorplan-fault: $(SHARD_DIR)/2_place.odb
+	mkdir -p build/faults
+	sed -E '/u_node_bank1\.u_macro fakeram_256x128/s/ (N|FN) ;/ FS ;/' $(SHARD_DIR)/2_place.def > build/faults/turned_bank.def
+	if $(CHECK_FLOORPLAN) --level shard --def build/faults/turned_bank.def --limits signoff/shard.limits.toml \
+	    > build/faults/turned_bank.log 2>&1; then \
+	    echo "check-floorplan-fault: the check passed a turned bank"; exit 1; fi
+	grep FAIL build/faults/turned_bank.log
+	echo "check-floorplan-fault: the check failed as it must"
+
+# Full sign-off of both levels, outside CI
+.PHONY: signoff
+signoff:
+	@echo "signoff: the routed layouts are not built yet"
 	@exit 1
+
+# Continuous integration: every step runs, and the summary counts the failures
+CI_STEPS := model-test bench-publisher bench-shard place-shard check-floorplan-shard check-floorplan-fault \
+    equiv-place early-shard early-publisher
+.PHONY: ci equiv-place
+equiv-place: $(SHARD_DIR)/2_place.odb
+	$(MAKE) equiv-shard EQUIV_NETLIST=$(SHARD_DIR)/2_place.v
+ci:
+	passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step EARLY_SHARD=$(SHARD_DIR)/2_place.def; then \
+	        passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "ci: failed:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

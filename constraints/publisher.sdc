@@ -129,3 +129,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # A raw reset has no hold relation to either clock; the bound above stays
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# Give each raw reset an arrival on its own clock, so that its synchronizers' first stages are timed
+# against the bound above and not left unconstrained
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
+set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
