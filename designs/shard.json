@@ -56,7 +56,7 @@
       "+test=latency",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_sweep",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
       "+test=gap",
       "+test=ring",
       "+test=same_level",

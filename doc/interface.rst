@@ -468,7 +468,7 @@ carries the low seven bits of a stamp in [121:115].
    * - 13
      - ``REPLAY_MISS``
      - none
-     - count [105:96] (1 to 512), first beat number [47:0]
+     - count [105:96] (1 to 512), first beat number [47:0]; shard field 0
 
 The as-of stamp of an image message is the stamp of the last event that the
 shard had applied (accepted or rejected) when the walker read the entry that
@@ -527,9 +527,9 @@ Gap requests and replay
 A gap request names a first beat number F and a count N (0 to 1023; counts
 above 512 are taken as 512, and a count of 0 gives no answer). At acceptance,
 with next beat number B, the held beats are those numbered from max(0, B - 512)
-to B - 1. B counts the numbered beats issued to the egress register, so it
-includes the beat presented at the port in the cycle of acceptance and, under
-backpressure, one more beat held behind it. The answer, with ``egress_replay`` high on every beat, is:
+to B - 1. B counts the numbered beats issued to the egress register up to
+and including the edge of acceptance, so it can exceed the count of numbered
+beats transferred at the port by up to two (three under backpressure). The answer, with ``egress_replay`` high on every beat, is:
 
 1. if any requested beat is not held, one beat of ``REPLAY_MISS`` messages:
    message 0 for the range below the window and message 1 for the range at

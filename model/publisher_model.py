@@ -89,6 +89,11 @@ class Event:
     order_id: int = 0
     timestamp: int = 0
 
+    def __post_init__(self):
+        # Keep every field to its width, as the port would carry it
+        self.price &= MASK32
+        self.quantity &= MASK32
+
     def encode(self, stamp=0):
         value = self.kind & 0xF
         value |= (self.instrument & MASK16) << 4

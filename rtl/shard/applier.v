@@ -13,13 +13,11 @@ module applier (
     output level_read,
     output level_read_side,
     output [7:0] level_read_row,
-    output node_read_a,
-    output [9:0] node_read_handle_a,
-    output node_read_b,
-    output [9:0] node_read_handle_b,
+    output node_read,
+    output [9:0] node_read_handle,
 
     output set_load,
-    output set_load_index,
+    output [1:0] set_load_index,
     output level_write,
     output level_write_side,
     output [7:0] level_write_row,
@@ -35,14 +33,13 @@ module applier (
     output [9:0] following_handle,
     output [9:0] following_link,
     output following_head,
-    output previous_capture,
-    output following_capture,
-    output capture_index,
     output commit,
-    output commit_index,
-    input [1:0] set_free,
-    input [127:0] level_forward,
-    input [511:0] node_forward,
+    output [1:0] commit_index,
+    output complete,
+    output [1:0] complete_index,
+    input [3:0] set_free,
+    input [63:0] level_forward,
+    input [127:0] node_forward,
 
     output reg delta_valid,
     output reg [127:0] delta_message,
@@ -53,6 +50,7 @@ module applier (
 
     output reg update_valid,
     output reg update_accepted,
+    output reg update_added,
     output reg update_side,
     output reg [7:0] update_level,
     output reg update_removed,
@@ -73,19 +71,18 @@ module applier (
     localparam MESSAGE_DELETE = 4'd5;
     localparam MESSAGE_REJECT = 4'd6;
 
-    // Pipeline state
+    // Pipeline state: lookup, decode, link (first neighbour data, commit), far (second neighbour read), complete
     reg lookup_valid;
     reg decode_valid;
     reg link_valid;
-    reg link_split;
-    reg link_phase;
-    reg next_set;
+    reg far_valid;
+    reg complete_valid;
+    reg [1:0] next_set;
 
     wire advance;
 
-    // Issue the level and own node reads of the head event
-    wire link_busy = link_valid & link_split & ~link_phase;
-    wire issue = head_valid & clear_done & ~lookup_valid & ~decode_valid & ~link_busy & set_free[next_set];
+    // Issue the level and own node reads of the head event, outside the cycle of a second neighbour read
+    wire issue = head_valid & clear_done & ~lookup_valid & ~decode_valid & ~far_valid;
     wire [31:0] head_price = head_event[63:32];
     wire [31:0] head_offset = head_price - band_base;
 
@@ -103,7 +100,7 @@ module applier (
     reg [31:0] event_quantity;
     reg [63:0] event_order_id;
     reg [63:0] event_stamp;
-    reg event_set;
+    reg [1:0] event_set;
     wire event_clk;
 
     clock_gate u_event_gate (
@@ -127,10 +124,15 @@ module applier (
 
     wire [7:0] event_level = event_offset[7:0];
 
-    // Register the level and own node words with forwarding, and the range check
-    reg [63:0] level_word;
+    // Register the level and own node words with forwarding, the range check, the level counts and the quantity left
+    reg [51:0] level_word;
+    reg level_valid;
     reg [127:0] node_word;
     reg event_in_range;
+    reg [10:0] count_after_add;
+    reg [10:0] count_after_remove;
+    reg level_last;
+    reg [32:0] quantity_left;
     wire lookup_clk;
 
     clock_gate u_lookup_gate (
@@ -140,18 +142,25 @@ module applier (
         .gated_clk(lookup_clk)
     );
 
+    wire [63:0] level_read_word = level_forward;
+    wire [10:0] level_read_count = level_read_word[62:52];
+    wire [127:0] node_read_word = node_forward;
+
     always @(posedge lookup_clk) begin
-        level_word <= level_forward[64 * event_side +: 64];
-        node_word <= node_forward[128 * event_handle[1:0] +: 128];
+        level_word <= level_read_word[51:0];
+        level_valid <= level_read_word[63];
+        node_word <= node_read_word;
         event_in_range <= event_offset[31:8] == 24'd0;
+        count_after_add <= level_read_word[63] ? level_read_count + 11'd1 : 11'd1;
+        count_after_remove <= level_read_count - 11'd1;
+        level_last <= level_read_count == 11'd1;
+        quantity_left <= {1'b0, node_read_word[95:64]} - {1'b0, event_quantity};
     end
 
     // Level word fields
     wire [31:0] level_price = level_word[31:0];
     wire [9:0] level_head = level_word[41:32];
     wire [9:0] level_tail = level_word[51:42];
-    wire [10:0] level_count = level_word[62:52];
-    wire level_valid = level_word[63];
 
     // Node word fields
     wire [63:0] node_order_id = node_word[63:0];
@@ -199,19 +208,16 @@ module applier (
     wire accepted = reason == 4'd0;
 
     // Work out the new quantity and whether the order leaves
-    wire [32:0] quantity_left = {1'b0, node_quantity} - {1'b0, event_quantity};
     wire leaves = is_delete | quantity_left[32] | (quantity_left[31:0] == 32'd0);
     wire [31:0] remaining = leaves ? 32'd0 : quantity_left[31:0];
     wire add_accepted = accepted & is_add;
     wire removed = accepted & ~is_add & leaves;
 
     // Build the new level word
-    wire [10:0] count_after_add = level_valid ? level_count + 11'd1 : 11'd1;
-    wire [10:0] count_after_remove = level_count - 11'd1;
     wire [63:0] level_after_add = {1'b1, count_after_add, event_handle, level_valid ? level_head : event_handle, event_price};
     wire [9:0] head_after_remove = node_head ? node_next : level_head;
     wire [9:0] tail_after_remove = node_tail ? node_previous : level_tail;
-    wire [63:0] level_after_remove = {level_count != 11'd1, count_after_remove, tail_after_remove, head_after_remove, level_price};
+    wire [63:0] level_after_remove = {~level_last, count_after_remove, tail_after_remove, head_after_remove, level_price};
 
     assign level_write = add_accepted | removed;
     assign level_write_side = event_side;
@@ -237,19 +243,18 @@ module applier (
     assign following_link = node_previous;
     assign following_head = node_head;
 
-    // Read both neighbours at once unless they share a bank
-    wire split = previous_write & following_write & (previous_handle[1:0] == following_handle[1:0]);
-
-    assign advance = decode_valid & (~delta_valid | delta_ready);
+    // Load the write set once the delta can be taken and the set has drained
+    assign advance = decode_valid & (~delta_valid | delta_ready) & set_free[event_set];
     assign set_load = advance;
     assign set_load_index = event_set;
 
-    reg [9:0] link_following_handle;
+    // Read the first neighbour at the decode whenever the event may need it, which keeps the checks off the macro enable
+    wire previous_wanted = is_add ? level_valid : leaves & ~node_head;
+    reg [9:0] far_handle;
+    reg far_following;
 
-    assign node_read_a = issue | (advance & previous_write);
-    assign node_read_handle_a = issue ? head_event[30:21] : previous_handle;
-    assign node_read_b = (advance & following_write & ~split) | link_busy;
-    assign node_read_handle_b = link_busy ? link_following_handle : following_handle;
+    assign node_read = issue | (advance & previous_wanted) | (far_valid & far_following);
+    assign node_read_handle = issue ? head_event[30:21] : far_valid ? far_handle : previous_handle;
 
     // Build the delta or reject message
     reg [127:0] message;
@@ -307,11 +312,11 @@ module applier (
         end
     end
 
-    // Keep what the commit and the walker need after the decode
-    reg link_previous;
+    // Keep what the commit, the second neighbour read and the walker need after the decode
+    reg [1:0] link_set;
     reg link_following;
-    reg link_set;
     reg link_accepted;
+    reg link_added;
     reg link_side;
     reg [7:0] link_level;
     reg link_removed;
@@ -321,10 +326,10 @@ module applier (
     reg [63:0] link_stamp;
 
     always @(posedge delta_clk) begin
-        link_previous <= previous_write;
-        link_following <= following_write;
         link_set <= event_set;
+        link_following <= following_write;
         link_accepted <= accepted;
+        link_added <= add_accepted;
         link_side <= event_side;
         link_level <= event_level;
         link_removed <= removed;
@@ -332,43 +337,47 @@ module applier (
         link_next <= node_next;
         link_tail <= node_tail;
         link_stamp <= event_stamp;
-        link_following_handle <= following_handle;
+        far_handle <= following_handle;
     end
 
-    // Capture the neighbour words and commit the set
-    assign previous_capture = link_valid & ~link_phase & link_previous;
-    assign following_capture = link_valid & link_following & (link_split ? link_phase : ~link_phase);
-    assign capture_index = link_set;
-    assign commit = link_valid & (~link_split | link_phase);
+    // Commit the set when the first neighbour arrives, complete it when the second one does
+    reg [1:0] far_set;
+    reg [1:0] complete_set;
+
+    assign commit = link_valid;
     assign commit_index = link_set;
+    assign complete = complete_valid;
+    assign complete_index = complete_set;
 
     always @(posedge clk) begin
         if (reset) begin
             lookup_valid <= 1'b0;
             decode_valid <= 1'b0;
             link_valid <= 1'b0;
-            link_split <= 1'b0;
-            link_phase <= 1'b0;
-            next_set <= 1'b0;
+            far_valid <= 1'b0;
+            complete_valid <= 1'b0;
+            next_set <= 2'd0;
         end else begin
             lookup_valid <= issue;
             decode_valid <= lookup_valid | (decode_valid & ~advance);
-            if (advance) begin
-                link_valid <= 1'b1;
-                link_split <= split;
-                link_phase <= 1'b0;
-            end else if (commit) begin
-                link_valid <= 1'b0;
-                link_phase <= 1'b0;
-            end else if (link_valid) begin
-                link_phase <= 1'b1;
-            end
+            link_valid <= advance;
+            far_valid <= link_valid & link_following;
+            complete_valid <= far_valid;
             if (issue)
-                next_set <= ~next_set;
+                next_set <= next_set + 2'd1;
         end
     end
 
-    // Publish each commit to the walker and the collision check
+    always @(posedge clk) begin
+        if (link_valid) begin
+            far_set <= link_set;
+            far_following <= link_following;
+        end
+        if (far_valid)
+            complete_set <= far_set;
+    end
+
+    // Publish each commit to the walker, the collision check and the level map
     always @(posedge clk) begin
         if (reset) begin
             update_valid <= 1'b0;
@@ -383,6 +392,7 @@ module applier (
     always @(posedge clk) begin
         if (commit) begin
             update_accepted <= link_accepted;
+            update_added <= link_added;
             update_side <= link_side;
             update_level <= link_level;
             update_removed <= link_removed;

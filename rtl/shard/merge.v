@@ -6,6 +6,7 @@ module merge #(
     input reset,
     input scan_en,
     input [1:0] shard_index,
+    input event_waiting,
 
     // verilator lint_off UNUSEDSIGNAL
     input delta_valid,
@@ -94,6 +95,7 @@ module merge #(
         .clk(clk),
         .reset(reset),
         .scan_en(scan_en),
+        .event_waiting(event_waiting),
         .delta_valid(delta_valid),
         .delta_marker(delta_marker),
         .delta_marker_message(delta_marker_message),

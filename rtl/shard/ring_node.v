@@ -21,20 +21,30 @@ module ring_node (
 
     localparam [11:0] LAST_REGISTER = 12'h006;
 
+    // Register the ring input with no reset gate in front of it. The previous
+    // node holds its output low in reset, which clears this register in turn.
+    reg flit_valid;
+    reg [15:0] flit_data;
+
+    always @(posedge clk) begin
+        flit_valid <= ring_in_valid;
+        flit_data <= ring_in_data;
+    end
+
     // Count flits within a packet
     reg [1:0] flit_index;
 
     always @(posedge clk) begin
         if (reset)
             flit_index <= 2'd0;
-        else if (ring_in_valid)
+        else if (flit_valid)
             flit_index <= flit_index + 2'd1;
     end
 
-    wire address_flit = ring_in_valid & (flit_index == 2'd0);
-    wire control_flit = ring_in_valid & (flit_index == 2'd1);
-    wire low_flit = ring_in_valid & (flit_index == 2'd2);
-    wire high_flit = ring_in_valid & (flit_index == 2'd3);
+    wire address_flit = flit_valid & (flit_index == 2'd0);
+    wire control_flit = flit_valid & (flit_index == 2'd1);
+    wire low_flit = flit_valid & (flit_index == 2'd2);
+    wire high_flit = flit_valid & (flit_index == 2'd3);
 
     // Decode the address flit
     reg addressed;
@@ -48,21 +58,21 @@ module ring_node (
         if (reset) begin
             addressed <= 1'b0;
         end else if (address_flit) begin
-            addressed <= ring_in_data[15:12] == node;
+            addressed <= flit_data[15:12] == node;
         end
     end
 
     always @(posedge clk) begin
         if (address_flit) begin
-            register_defined <= ring_in_data[11:0] <= LAST_REGISTER;
-            register_writable <= ring_in_data[11:1] == 11'd0;
-            register_number <= ring_in_data[2:0];
+            register_defined <= flit_data[11:0] <= LAST_REGISTER;
+            register_writable <= flit_data[11:1] == 11'd0;
+            register_number <= flit_data[2:0];
         end
     end
 
     // Answer in the control flit
     wire answer = control_flit & addressed;
-    wire refused = answer & (~register_defined | (ring_in_data[0] & ~register_writable));
+    wire refused = answer & (~register_defined | (flit_data[0] & ~register_writable));
 
     reg write_access;
     reg read_access;
@@ -72,8 +82,8 @@ module ring_node (
             write_access <= 1'b0;
             read_access <= 1'b0;
         end else if (control_flit) begin
-            write_access <= answer & ring_in_data[0] & register_writable;
-            read_access <= answer & ~ring_in_data[0];
+            write_access <= answer & flit_data[0] & register_writable;
+            read_access <= answer & ~flit_data[0];
         end
     end
 
@@ -152,7 +162,7 @@ module ring_node (
 
     always @(posedge clk) begin
         if (low_flit)
-            write_low <= ring_in_data;
+            write_low <= flit_data;
     end
 
     always @(posedge clk) begin
@@ -163,16 +173,16 @@ module ring_node (
             if (register_number[0])
                 walker_enable <= write_low[0];
             else
-                band_base <= {ring_in_data, write_low};
+                band_base <= {flit_data, write_low};
         end
     end
 
-    // Forward flits with one register stage
+    // Forward flits through the output register
     reg [15:0] flit_out;
 
     always @(*) begin
-        flit_out = ring_in_data;
-        flit_out[2:1] = ring_in_data[2:1] | {refused, answer};
+        flit_out = flit_data;
+        flit_out[2:1] = flit_data[2:1] | {refused, answer};
         if (read_access & (flit_index == 2'd2))
             flit_out = read_data[15:0];
         if (read_access & (flit_index == 2'd3))
@@ -183,7 +193,7 @@ module ring_node (
         if (reset)
             ring_out_valid <= 1'b0;
         else
-            ring_out_valid <= ring_in_valid;
+            ring_out_valid <= flit_valid;
         ring_out_data <= flit_out;
     end
 

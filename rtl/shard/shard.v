@@ -73,12 +73,10 @@ module shard #(
     wire applier_level_read;
     wire applier_level_side;
     wire [7:0] applier_level_row;
-    wire applier_node_read_a;
-    wire [9:0] applier_node_handle_a;
-    wire applier_node_read_b;
-    wire [9:0] applier_node_handle_b;
+    wire applier_node_read;
+    wire [9:0] applier_node_handle;
     wire set_load;
-    wire set_load_index;
+    wire [1:0] set_load_index;
     wire level_write;
     wire level_write_side;
     wire [7:0] level_write_row;
@@ -94,14 +92,15 @@ module shard #(
     wire [9:0] following_handle;
     wire [9:0] following_link;
     wire following_head;
-    wire previous_capture;
-    wire following_capture;
-    wire capture_index;
     wire commit;
-    wire commit_index;
-    wire [1:0] set_free;
-    wire [127:0] level_forward;
-    wire [511:0] node_forward;
+    wire [1:0] commit_index;
+    wire complete;
+    wire [1:0] complete_index;
+    wire [3:0] set_free;
+    wire [63:0] applier_level_forward;
+    wire [127:0] applier_node_forward;
+    wire [63:0] walker_level_forward;
+    wire [127:0] walker_node_forward;
     wire delta_valid;
     wire [127:0] delta_message;
     wire [63:0] delta_stamp;
@@ -110,6 +109,7 @@ module shard #(
     wire count_rejected;
     wire update_valid;
     wire update_accepted;
+    wire update_added;
     wire update_side;
     wire [7:0] update_level;
     wire update_removed;
@@ -130,10 +130,8 @@ module shard #(
         .level_read(applier_level_read),
         .level_read_side(applier_level_side),
         .level_read_row(applier_level_row),
-        .node_read_a(applier_node_read_a),
-        .node_read_handle_a(applier_node_handle_a),
-        .node_read_b(applier_node_read_b),
-        .node_read_handle_b(applier_node_handle_b),
+        .node_read(applier_node_read),
+        .node_read_handle(applier_node_handle),
         .set_load(set_load),
         .set_load_index(set_load_index),
         .level_write(level_write),
@@ -151,14 +149,13 @@ module shard #(
         .following_handle(following_handle),
         .following_link(following_link),
         .following_head(following_head),
-        .previous_capture(previous_capture),
-        .following_capture(following_capture),
-        .capture_index(capture_index),
         .commit(commit),
         .commit_index(commit_index),
+        .complete(complete),
+        .complete_index(complete_index),
         .set_free(set_free),
-        .level_forward(level_forward),
-        .node_forward(node_forward),
+        .level_forward(applier_level_forward),
+        .node_forward(applier_node_forward),
         .delta_valid(delta_valid),
         .delta_message(delta_message),
         .delta_stamp(delta_stamp),
@@ -167,6 +164,7 @@ module shard #(
         .count_rejected(count_rejected),
         .update_valid(update_valid),
         .update_accepted(update_accepted),
+        .update_added(update_added),
         .update_side(update_side),
         .update_level(update_level),
         .update_removed(update_removed),
@@ -204,10 +202,8 @@ module shard #(
         .applier_level_read(applier_level_read),
         .applier_level_side(applier_level_side),
         .applier_level_row(applier_level_row),
-        .applier_node_read_a(applier_node_read_a),
-        .applier_node_handle_a(applier_node_handle_a),
-        .applier_node_read_b(applier_node_read_b),
-        .applier_node_handle_b(applier_node_handle_b),
+        .applier_node_read(applier_node_read),
+        .applier_node_handle(applier_node_handle),
         .set_load(set_load),
         .set_load_index(set_load_index),
         .level_write(level_write),
@@ -225,11 +221,10 @@ module shard #(
         .following_handle(following_handle),
         .following_link(following_link),
         .following_head(following_head),
-        .previous_capture(previous_capture),
-        .following_capture(following_capture),
-        .capture_index(capture_index),
         .commit(commit),
         .commit_index(commit_index),
+        .complete(complete),
+        .complete_index(complete_index),
         .set_free(set_free),
         .walker_level_read(walker_level_read),
         .walker_level_side(walker_level_side),
@@ -238,8 +233,10 @@ module shard #(
         .walker_node_read(walker_node_read),
         .walker_node_handle(walker_node_handle),
         .walker_node_grant(walker_node_grant),
-        .level_forward(level_forward),
-        .node_forward(node_forward),
+        .applier_level_forward(applier_level_forward),
+        .applier_node_forward(applier_node_forward),
+        .walker_level_forward(walker_level_forward),
+        .walker_node_forward(walker_node_forward),
         .level_chip_enable(level_chip_enable),
         .level_write_enable(level_write_enable),
         .level_address(level_address),
@@ -308,19 +305,24 @@ module shard #(
         .read_data(node_read_word[511:384])
     );
 
-    // Walker, collision check and dirty map
-    wire pass_start;
-    wire take;
-    wire next_valid;
-    wire next_empty;
-    wire [8:0] next_index;
+    // Walker, collision check and level map
+    wire search;
+    wire [9:0] search_from;
+    wire found_valid;
+    wire found;
+    wire [8:0] found_index;
+    wire level_clear;
+    wire [8:0] level_clear_index;
+    wire level_set;
+    wire [8:0] level_set_index;
     wire walker_window;
     wire walker_side;
     wire [7:0] walker_level;
-    wire cursor_exposed;
     wire [9:0] cursor_handle;
+    wire [9:0] next_handle;
     wire level_hit;
     wire cursor_hit;
+    wire next_hit;
     wire [9:0] cursor_next;
     wire cursor_end;
     wire count_collision;
@@ -338,11 +340,13 @@ module shard #(
         .clear_done(clear_done),
         .walker_enable(walker_enable),
         .visible_stamp(visible_stamp),
-        .pass_start(pass_start),
-        .take(take),
-        .next_valid(next_valid),
-        .next_empty(next_empty),
-        .next_index(next_index),
+        .search(search),
+        .search_from(search_from),
+        .found_valid(found_valid),
+        .found(found),
+        .found_index(found_index),
+        .level_clear(level_clear),
+        .level_clear_index(level_clear_index),
         .level_read(walker_level_read),
         .level_read_side(walker_level_side),
         .level_read_row(walker_level_row),
@@ -350,15 +354,16 @@ module shard #(
         .node_read(walker_node_read),
         .node_read_handle(walker_node_handle),
         .node_grant(walker_node_grant),
-        .level_forward(level_forward),
-        .node_forward(node_forward),
+        .level_forward(walker_level_forward),
+        .node_forward(walker_node_forward),
         .walker_window(walker_window),
         .walker_side(walker_side),
         .walker_level(walker_level),
-        .cursor_exposed(cursor_exposed),
         .cursor_handle(cursor_handle),
+        .next_handle(next_handle),
         .level_hit(level_hit),
         .cursor_hit(cursor_hit),
+        .next_hit(next_hit),
         .cursor_next(cursor_next),
         .cursor_end(cursor_end),
         .image_valid(image_valid),
@@ -374,6 +379,7 @@ module shard #(
         .reset(reset),
         .update_valid(update_valid),
         .update_accepted(update_accepted),
+        .update_added(update_added),
         .update_side(update_side),
         .update_level(update_level),
         .update_removed(update_removed),
@@ -383,23 +389,31 @@ module shard #(
         .walker_window(walker_window),
         .walker_side(walker_side),
         .walker_level(walker_level),
-        .cursor_exposed(cursor_exposed),
         .cursor_handle(cursor_handle),
+        .next_handle(next_handle),
         .level_hit(level_hit),
         .cursor_hit(cursor_hit),
+        .next_hit(next_hit),
         .cursor_next(cursor_next),
         .cursor_end(cursor_end),
+        .level_set(level_set),
+        .level_set_index(level_set_index),
         .count_collision(count_collision)
     );
 
     dirty_map u_dirty_map (
         .clk(clk),
         .reset(reset),
-        .pass_start(pass_start),
-        .take(take),
-        .next_valid(next_valid),
-        .next_empty(next_empty),
-        .next_index(next_index)
+        .scan_en(scan_en),
+        .level_set(level_set),
+        .level_set_index(level_set_index),
+        .level_clear(level_clear),
+        .level_clear_index(level_clear_index),
+        .search(search),
+        .search_from(search_from),
+        .found_valid(found_valid),
+        .found(found),
+        .found_index(found_index)
     );
 
     // Sequence merge and egress staging
@@ -410,6 +424,7 @@ module shard #(
         .reset(reset),
         .scan_en(scan_en),
         .shard_index(shard_index),
+        .event_waiting(head_valid),
         .delta_valid(delta_valid),
         .delta_message(delta_message),
         .delta_stamp(delta_stamp),

@@ -7,11 +7,13 @@ module walker (
     input walker_enable,
     input [63:0] visible_stamp,
 
-    output pass_start,
-    output take,
-    input next_valid,
-    input next_empty,
-    input [8:0] next_index,
+    output search,
+    output [9:0] search_from,
+    input found_valid,
+    input found,
+    input [8:0] found_index,
+    output level_clear,
+    output [8:0] level_clear_index,
 
     output level_read,
     output level_read_side,
@@ -20,16 +22,17 @@ module walker (
     output node_read,
     output [9:0] node_read_handle,
     input node_grant,
-    input [127:0] level_forward,
-    input [511:0] node_forward,
+    input [63:0] level_forward,
+    input [127:0] node_forward,
 
     output walker_window,
     output walker_side,
     output [7:0] walker_level,
-    output cursor_exposed,
     output [9:0] cursor_handle,
+    output [9:0] next_handle,
     input level_hit,
     input cursor_hit,
+    input next_hit,
     input [9:0] cursor_next,
     input cursor_end,
 
@@ -52,22 +55,24 @@ module walker (
     localparam IDLE = 4'd0;
     localparam START = 4'd1;
     localparam SELECT = 4'd2;
-    localparam LEVEL_READ = 4'd3;
-    localparam LEVEL_WAIT = 4'd4;
-    localparam NODE_READ = 4'd5;
-    localparam NODE_WAIT = 4'd6;
-    localparam LEVEL_END = 4'd7;
-    localparam PASS_END = 4'd8;
+    localparam SEARCH = 4'd3;
+    localparam LEVEL_READ = 4'd4;
+    localparam LEVEL_WAIT = 4'd5;
+    localparam NODE_READ = 4'd6;
+    localparam NODE_WAIT = 4'd7;
+    localparam LEVEL_END = 4'd8;
+    localparam PASS_END = 4'd9;
 
     reg [3:0] state;
     reg [8:0] level_index;
+    reg [9:0] search_position;
     reg [9:0] cursor;
     reg changed;
     reg [63:0] end_stamp;
 
     // Forwarded read data of the level and of the cursor node
-    wire [63:0] level_word = level_forward[64 * level_index[8] +: 64];
-    wire [127:0] node_word = node_forward[128 * cursor[1:0] +: 128];
+    wire [63:0] level_word = level_forward;
+    wire [127:0] node_word = node_forward;
     wire [31:0] level_price = level_word[31:0];
     wire [9:0] level_head = level_word[41:32];
     wire [10:0] level_count = level_word[62:52];
@@ -85,23 +90,33 @@ module walker (
     wire level_issue = level_read & level_grant;
     wire node_issue = node_read & node_grant;
 
-    assign level_read = in_level_read & message_free;
+    assign level_read = in_level_read & message_free & walker_enable;
     assign level_read_side = level_index[8];
     assign level_read_row = level_index[7:0];
     assign node_read = in_node_read & message_free & ~cursor_hit;
     assign node_read_handle = cursor;
 
-    assign pass_start = (state == START) & walker_enable & message_free;
-    assign take = (state == SELECT) & walker_enable & next_valid;
+    wire pass_start = (state == START) & walker_enable & message_free;
 
-    // Expose the cursor to the collision check; a hit holds back the read of the old cursor
+    // Ask the level map for the next level that may hold orders, and clear the bit of a level found empty
+    wire in_search = state == SEARCH;
+    wire take = in_search & found_valid & found & walker_enable;
+
+    assign search = (state == SELECT) & walker_enable;
+    assign search_from = search_position;
+    assign level_clear = in_level_wait & ~level_valid;
+    assign level_clear_index = level_index;
+
+    // Expose the cursor and the next node to the collision check; a cursor hit holds back the read of the old cursor
+    wire next_moved = next_hit & ~node_tail;
+
     assign walker_window = in_node_read | in_node_wait;
     assign walker_side = level_index[8];
     assign walker_level = level_index[7:0];
-    assign cursor_exposed = in_node_read | (in_node_wait & ~node_tail);
-    assign cursor_handle = in_node_wait ? node_next : cursor;
+    assign cursor_handle = cursor;
+    assign next_handle = node_next;
 
-    // Build the image message
+    // Build the image message; a level image starts only while the walker is enabled
     reg load;
     reg [127:0] message;
     reg [63:0] message_stamp;
@@ -117,7 +132,7 @@ module walker (
                 message[63:0] = visible_stamp;
             end
             LEVEL_WAIT: begin
-                load = level_valid;
+                load = level_valid & walker_enable;
                 message[127:124] = MESSAGE_LEVEL;
                 message[114:106] = level_index;
                 message[105:95] = level_count;
@@ -192,17 +207,29 @@ module walker (
                 SELECT: begin
                     if (~walker_enable)
                         state <= IDLE;
-                    else if (next_empty)
-                        state <= PASS_END;
-                    else if (next_valid)
-                        state <= LEVEL_READ;
+                    else
+                        state <= SEARCH;
+                end
+                SEARCH: begin
+                    if (found_valid) begin
+                        if (~walker_enable)
+                            state <= IDLE;
+                        else if (found)
+                            state <= LEVEL_READ;
+                        else
+                            state <= PASS_END;
+                    end
                 end
                 LEVEL_READ: begin
-                    if (level_issue)
+                    if (~walker_enable)
+                        state <= IDLE;
+                    else if (level_issue)
                         state <= LEVEL_WAIT;
                 end
                 LEVEL_WAIT: begin
-                    if (level_valid)
+                    if (~walker_enable)
+                        state <= IDLE;
+                    else if (level_valid)
                         state <= NODE_READ;
                     else
                         state <= SELECT;
@@ -214,7 +241,7 @@ module walker (
                         state <= NODE_WAIT;
                 end
                 NODE_WAIT: begin
-                    if (node_tail | (cursor_hit & cursor_end))
+                    if (node_tail | (next_moved & cursor_end))
                         state <= LEVEL_END;
                     else
                         state <= NODE_READ;
@@ -234,14 +261,21 @@ module walker (
         end
     end
 
-    // Keep the level, the cursor, the change flag and the end stamp; the end stamp is that of the last cycle in the window
+    // Keep the search position, the level, the cursor, the change flag and the end stamp; the end stamp is that of the last cycle in the window
     always @(posedge clk) begin
+        if (pass_start)
+            search_position <= 10'd0;
+        else if (take)
+            search_position <= {1'b0, found_index} + 10'd1;
+
         if (take)
-            level_index <= next_index;
+            level_index <= found_index;
 
         if (in_level_wait)
             cursor <= level_head;
-        else if (cursor_hit)
+        else if (in_node_read & cursor_hit)
+            cursor <= cursor_next;
+        else if (in_node_wait & next_moved)
             cursor <= cursor_next;
         else if (in_node_wait)
             cursor <= node_next;

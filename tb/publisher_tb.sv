@@ -1,0 +1,2213 @@
+// Publisher testbench
+`timescale 1ns / 1ps
+
+module publisher_tb;
+
+    // Table sizes
+    localparam int MAX_EVENTS = 16384;
+    localparam int MAX_DELTAS = 16384;
+    localparam int MAX_CONFIG = 256;
+    localparam int MAX_BOOK = 4096;
+    localparam int MAX_KEPT = 16384;
+    localparam int BEAT_HISTORY = 4096;
+    localparam int ERROR_LIMIT = 8;
+    localparam int GAP_WINDOW = 512;
+
+    // Minimum reset length in ns
+    localparam real RESET_NS = 60.0;
+
+    // Message types
+    localparam logic [3:0] MSG_EMPTY = 4'd0;
+    localparam logic [3:0] MSG_IDLE = 4'd1;
+    localparam logic [3:0] MSG_ADD = 4'd2;
+    localparam logic [3:0] MSG_REDUCE = 4'd3;
+    localparam logic [3:0] MSG_EXECUTE = 4'd4;
+    localparam logic [3:0] MSG_DELETE = 4'd5;
+    localparam logic [3:0] MSG_REJECT = 4'd6;
+    localparam logic [3:0] MSG_STAMP = 4'd7;
+    localparam logic [3:0] MSG_LEVEL = 4'd8;
+    localparam logic [3:0] MSG_ORDER = 4'd9;
+    localparam logic [3:0] MSG_LEVEL_END = 4'd10;
+    localparam logic [3:0] MSG_PASS_START = 4'd11;
+    localparam logic [3:0] MSG_PASS_END = 4'd12;
+    localparam logic [3:0] MSG_REPLAY_MISS = 4'd13;
+
+    // Ring registers
+    localparam logic [15:0] REG_ID = 16'h0000;
+    localparam logic [15:0] REG_STAMP_LO = 16'h0001;
+    localparam logic [15:0] REG_STAMP_HI = 16'h0002;
+    localparam logic [15:0] REG_DROPPED = 16'h0003;
+    localparam logic [15:0] REG_BEATS = 16'h0004;
+    localparam logic [15:0] REG_GAP_REQUESTS = 16'h0005;
+    localparam logic [15:0] REG_REPLAY_MISSES = 16'h0006;
+    localparam logic [15:0] REG_INSTRUMENT = 16'h0010;
+    localparam logic [11:0] REG_BAND_BASE = 12'h000;
+    localparam logic [11:0] REG_WALKER_ENABLE = 12'h001;
+    localparam logic [11:0] REG_EVENTS_APPLIED = 12'h002;
+    localparam logic [11:0] REG_EVENTS_REJECTED = 12'h003;
+    localparam logic [11:0] REG_LEVELS_IMAGED = 12'h004;
+    localparam logic [11:0] REG_PASSES = 12'h005;
+    localparam logic [11:0] REG_COLLISIONS = 12'h006;
+    localparam logic [31:0] ID_VALUE = 32'h4D445031;
+
+    // Ports
+    logic clk = 1'b0;
+    logic ring_clk = 1'b0;
+    logic rst_n = 1'b0;
+    logic ring_rst_n = 1'b0;
+    logic scan_en = 1'b0;
+    logic [20:0] scan_in = '0;
+    wire [20:0] scan_out;
+    logic ingest_valid = 1'b0;
+    wire ingest_ready;
+    logic [255:0] ingest_data = '0;
+    wire egress_valid;
+    logic egress_ready = 1'b1;
+    wire [255:0] egress_data;
+    wire egress_replay;
+    logic gap_valid = 1'b0;
+    wire gap_ready;
+    logic [63:0] gap_data = '0;
+    logic ring_req_valid = 1'b0;
+    wire ring_req_ready;
+    logic ring_req_write = 1'b0;
+    logic [15:0] ring_req_addr = '0;
+    logic [31:0] ring_req_wdata = '0;
+    wire ring_rsp_valid;
+    logic ring_rsp_ready = 1'b1;
+    wire [31:0] ring_rsp_rdata;
+    wire ring_rsp_error;
+
+    publisher dut (
+        .clk(clk),
+        .ring_clk(ring_clk),
+        .rst_n(rst_n),
+        .ring_rst_n(ring_rst_n),
+        .scan_en(scan_en),
+        .scan_in(scan_in),
+        .scan_out(scan_out),
+        .ingest_valid(ingest_valid),
+        .ingest_ready(ingest_ready),
+        .ingest_data(ingest_data),
+        .egress_valid(egress_valid),
+        .egress_ready(egress_ready),
+        .egress_data(egress_data),
+        .egress_replay(egress_replay),
+        .gap_valid(gap_valid),
+        .gap_ready(gap_ready),
+        .gap_data(gap_data),
+        .ring_req_valid(ring_req_valid),
+        .ring_req_ready(ring_req_ready),
+        .ring_req_write(ring_req_write),
+        .ring_req_addr(ring_req_addr),
+        .ring_req_wdata(ring_req_wdata),
+        .ring_rsp_valid(ring_rsp_valid),
+        .ring_rsp_ready(ring_rsp_ready),
+        .ring_rsp_rdata(ring_rsp_rdata),
+        .ring_rsp_error(ring_rsp_error)
+    );
+
+    // Run settings
+    string test_name = "";
+    string case_name = "";
+    string case_root = "tests/cases";
+    real clk_period = 1.0;
+    real ring_period = 10.0;
+    real ring_phase = 3.37;
+    real drive_delay = 0.2;
+    real ring_drive_delay = 2.0;
+    int seed = 1;
+    longint watchdog_cycles = 400000;
+    longint cycle = 0;
+    int error_count = 0;
+    bit finished = 1'b0;
+    bit trace = 1'b0;
+
+    // Case tables
+    logic [31:0] meta [0:7];
+    logic [47:0] config_word [0:MAX_CONFIG-1];
+    logic [287:0] event_word [0:MAX_EVENTS-1];
+    logic [199:0] delta_word [0:MAX_DELTAS-1];
+    logic [183:0] book_word [0:MAX_BOOK-1];
+    int event_total = 0;
+    int delta_total = 0;
+    int config_total = 0;
+    int book_total = 0;
+    int first_segment = 0;
+    int expected_dropped = 0;
+
+    // Register model
+    logic [15:0] instrument_table [4];
+    logic [31:0] band_base [4];
+    bit walker_on [4];
+
+    // Ingest bookkeeping
+    int ingest_index = 0;
+    bit ingest_junk = 1'b0;
+    int event_shard [0:MAX_EVENTS-1];
+    longint event_accept_cycle [0:MAX_EVENTS-1];
+    int stamp_event [0:MAX_EVENTS+1];
+    longint next_stamp = 1;
+    int dropped_seen = 0;
+    int events_sent = 0;
+    bit driver_done = 1'b0;
+    int accepted_for_shard [4];
+
+    // Expected deltas by shard
+    int expected_list [4][0:MAX_DELTAS-1];
+    int expected_count [4];
+    int expected_next [4];
+    int expected_applied [4];
+    int expected_rejected [4];
+    bit checking = 1'b0;
+    int deltas_received = 0;
+    longint last_delta_cycle = 0;
+
+    // Live book rebuilt from deltas
+    typedef struct packed {
+        logic [9:0] handle;
+        logic [31:0] quantity;
+        logic [63:0] order_id;
+        logic [31:0] price;
+    } live_entry_t;
+    live_entry_t live_queue [4][512][$];
+    int live_level_of [4][1024];
+
+    // Late joiner book
+    typedef struct packed {
+        logic [9:0] handle;
+        logic [31:0] quantity;
+        logic [63:0] order_id;
+    } join_entry_t;
+    typedef struct packed {
+        logic passed;
+        logic [9:0] handle;
+        logic [63:0] asof;
+    } image_entry_t;
+    typedef struct packed {
+        logic [9:0] handle;
+        logic [31:0] quantity;
+        logic [63:0] order_id;
+        logic [63:0] asof;
+    } order_entry_t;
+    join_entry_t join_queue [4][512][$];
+    image_entry_t join_image [4][512][$];
+    order_entry_t image_orders [4][$];
+    int join_level_state [4][512];
+    logic [63:0] join_head_asof [4][512];
+    logic [63:0] join_end_asof [4][512];
+    logic [31:0] join_price [4][512];
+    logic [127:0] kept_message [4][0:MAX_KEPT-1];
+    logic [63:0] kept_stamp [4][0:MAX_KEPT-1];
+    int kept_count [4];
+    localparam int RECENT = 64;
+    logic [127:0] recent_message [4][0:RECENT-1];
+    logic [63:0] recent_stamp [4][0:RECENT-1];
+    int recent_count [4];
+    bit keep_early_deltas = 1'b0;
+    int joiner_state [4];
+    logic [63:0] join_pass_asof [4];
+    logic [63:0] join_compare_asof [4];
+    bit join_final [4];
+    bit final_compare_done [4];
+    int join_compares [4];
+    int join_deepest = 0;
+
+    // Egress frame and streams
+    bit slot_locked = 1'b0;
+    int slot = 0;
+    longint beat_number = 0;
+    logic [255:0] beat_history [0:BEAT_HISTORY-1];
+    int idle_beats = 0;
+    int replay_beats = 0;
+    logic [56:0] stream_upper [4][2];
+    bit stream_upper_valid [4][2];
+    logic [63:0] stream_last [4][2];
+    int stamp_markers [4][2];
+    int upper_changes [4][2];
+    bit egress_held = 1'b0;
+    logic [255:0] egress_held_data = '0;
+    logic egress_held_replay = 1'b0;
+    bit egress_started = 1'b0;
+
+    // Image stream state
+    bit image_in_pass [4];
+    bit image_in_level [4];
+    int image_key [4];
+    logic [63:0] image_asof [4];
+    int image_count [4];
+    int image_seen [4];
+    logic [31:0] image_price [4];
+    int levels_imaged_seen [4];
+    int passes_seen [4];
+    int changed_seen [4];
+    int image_messages [4];
+    longint image_last_cycle [4];
+    bit image_forbidden [4];
+    bit expect_pass_start [4];
+
+    // Gap requests
+    bit gap_pending = 1'b0;
+    longint gap_first = 0;
+    longint gap_count = 0;
+    localparam int GAP_CANDIDATES = 4;
+    longint gap_base [GAP_CANDIDATES];
+    bit gap_alive [GAP_CANDIDATES];
+    int gap_answer_index = 0;
+    int gap_accepted = 0;
+    longint gap_missing = 0;
+    int gap_full_windows = 0;
+    int gap_miss_beats = 0;
+    longint gap_accept_cycle = 0;
+
+    // Figures
+    int latency_max = 0;
+    int latency_count = 0;
+    longint interval_sum [4];
+    int interval_pairs [4];
+    longint egress_interval_sum [4];
+    int egress_interval_pairs [4];
+    bit event_blocked_pair [0:MAX_EVENTS-1];
+    int ingest_wait = 0;
+    bit previous_blocked = 1'b0;
+    int previous_ingest_shard = -1;
+    longint previous_ingest_cycle = 0;
+    longint previous_delta_cycle [4];
+    bit previous_delta_valid [4];
+
+    // Reset tracking
+    int core_low_edges = 0;
+    int core_high_edges = 0;
+    bit core_ready_seen = 1'b0;
+    bit core_gap_ready_seen = 1'b0;
+    bit core_egress_seen = 1'b0;
+    bit core_release_check = 1'b0;
+    int ring_low_edges = 0;
+    int ring_high_edges = 0;
+    int core_low_ring_edges = 0;
+    int ring_outstanding = 0;
+    int ring_responses = 0;
+    int ring_requests = 0;
+    bit ring_ready_seen = 1'b0;
+    bit ring_release_check = 1'b0;
+
+    // Reporting
+
+    function automatic void report_error(input string text);
+        if (finished)
+            return;
+        error_count++;
+        $display("ERROR cycle %0d: %s", cycle, text);
+        if (error_count >= ERROR_LIMIT) begin
+            $display("too many errors, run stopped");
+            $display("BENCH FAIL");
+            finished = 1'b1;
+            $finish;
+        end
+    endfunction
+
+    task automatic finish_run();
+        if (finished)
+            return;
+        finished = 1'b1;
+        $display("FIGURE cycles %0d", cycle);
+        if (error_count == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
+    endtask
+
+    function automatic string side_level(input int key);
+        return $sformatf("%s level %0d", key >= 256 ? "ask" : "bid", key % 256);
+    endfunction
+
+    // State
+
+    function automatic void reset_register_model();
+        for (int s = 0; s < 4; s++) begin
+            instrument_table[s] = 16'(s);
+            band_base[s] = '0;
+            walker_on[s] = 1'b1;
+        end
+    endfunction
+
+    // Clear everything that a core reset clears
+    function automatic void clear_core_state();
+        next_stamp = 1;
+        dropped_seen = 0;
+        slot_locked = 1'b0;
+        beat_number = 0;
+        gap_pending = 1'b0;
+        egress_held = 1'b0;
+        egress_started = 1'b0;
+        for (int s = 0; s < 4; s++) begin
+            accepted_for_shard[s] = 0;
+            expected_count[s] = 0;
+            expected_next[s] = 0;
+            expected_applied[s] = 0;
+            expected_rejected[s] = 0;
+            previous_delta_valid[s] = 1'b0;
+            for (int stream = 0; stream < 2; stream++) begin
+                stream_upper[s][stream] = '0;
+                stream_upper_valid[s][stream] = 1'b0;
+                stream_last[s][stream] = '0;
+            end
+            image_in_pass[s] = 1'b0;
+            image_in_level[s] = 1'b0;
+            image_orders[s].delete();
+            levels_imaged_seen[s] = 0;
+            passes_seen[s] = 0;
+            changed_seen[s] = 0;
+            image_forbidden[s] = 1'b0;
+            expect_pass_start[s] = 1'b0;
+            joiner_state[s] = 0;
+            kept_count[s] = 0;
+            recent_count[s] = 0;
+            join_final[s] = 1'b0;
+            final_compare_done[s] = 1'b0;
+            for (int h = 0; h < 1024; h++)
+                live_level_of[s][h] = -1;
+            for (int key = 0; key < 512; key++) begin
+                live_queue[s][key].delete();
+                join_queue[s][key].delete();
+                join_image[s][key].delete();
+                join_level_state[s][key] = 0;
+            end
+        end
+        reset_register_model();
+    endfunction
+
+    function automatic void init_state();
+        for (int i = 0; i < 8; i++)
+            meta[i] = '0;
+        for (int s = 0; s < 4; s++) begin
+            interval_sum[s] = 0;
+            interval_pairs[s] = 0;
+            egress_interval_sum[s] = 0;
+            egress_interval_pairs[s] = 0;
+            previous_delta_cycle[s] = 0;
+            join_compares[s] = 0;
+            image_messages[s] = 0;
+            image_last_cycle[s] = 0;
+            image_key[s] = 0;
+            image_asof[s] = '0;
+            image_count[s] = 0;
+            image_seen[s] = 0;
+            image_price[s] = '0;
+            join_pass_asof[s] = '0;
+            join_compare_asof[s] = '0;
+            for (int stream = 0; stream < 2; stream++) begin
+                stamp_markers[s][stream] = 0;
+                upper_changes[s][stream] = 0;
+            end
+        end
+        for (int i = 0; i < MAX_EVENTS; i++) begin
+            event_shard[i] = -1;
+            event_accept_cycle[i] = 0;
+            event_blocked_pair[i] = 1'b0;
+        end
+        for (int i = 0; i <= MAX_EVENTS + 1; i++)
+            stamp_event[i] = -1;
+        for (int c = 0; c < GAP_CANDIDATES; c++) begin
+            gap_base[c] = 0;
+            gap_alive[c] = 1'b0;
+        end
+        clear_core_state();
+    endfunction
+
+    // Case files
+
+    function automatic bit file_exists(input string path);
+        int handle;
+        handle = $fopen(path, "r");
+        if (handle == 0)
+            return 1'b0;
+        $fclose(handle);
+        return 1'b1;
+    endfunction
+
+    task automatic load_case(input string name);
+        string directory;
+        string case_files [5] = '{"meta.hex", "config.hex", "events.hex", "deltas.hex", "book.hex"};
+        directory = {case_root, "/", name};
+        foreach (case_files[i])
+            if (!file_exists({directory, "/", case_files[i]})) begin
+                report_error($sformatf("case file %s/%s is missing", directory, case_files[i]));
+                finish_run();
+            end
+        $readmemh({directory, "/meta.hex"}, meta);
+        event_total = meta[0];
+        delta_total = meta[1];
+        config_total = meta[2];
+        book_total = meta[3];
+        expected_dropped = meta[4];
+        first_segment = meta[5];
+        if (event_total > MAX_EVENTS || delta_total > MAX_DELTAS || config_total > MAX_CONFIG ||
+            book_total > MAX_BOOK || first_segment > event_total) begin
+            report_error($sformatf("case %s exceeds the bench's tables", name));
+            finish_run();
+        end
+        if (config_total > 0)
+            $readmemh({directory, "/config.hex"}, config_word, 0, config_total - 1);
+        if (event_total > 0)
+            $readmemh({directory, "/events.hex"}, event_word, 0, event_total - 1);
+        if (delta_total > 0)
+            $readmemh({directory, "/deltas.hex"}, delta_word, 0, delta_total - 1);
+        if (book_total > 0)
+            $readmemh({directory, "/book.hex"}, book_word, 0, book_total - 1);
+        $display("case %s: %0d events (%0d before the reset), %0d deltas, %0d config writes, %0d orders in the final book, %0d dropped",
+                 name, event_total, first_segment, delta_total, config_total, book_total, expected_dropped);
+    endtask
+
+    // Fill the per-shard lists of expected deltas from the case
+    function automatic void load_expected();
+        for (int i = 0; i < delta_total; i++) begin
+            int s;
+            s = int'(delta_word[i][199:192]);
+            if (s > 3 || delta_word[i][123:122] != 2'(s) || delta_word[i][121:115] != delta_word[i][134:128]) begin
+                report_error($sformatf("deltas.hex line %0d is inconsistent: %h", i + 1, delta_word[i]));
+                continue;
+            end
+            expected_list[s][expected_count[s]] = i;
+            expected_count[s]++;
+            if (delta_word[i][127:124] == MSG_REJECT)
+                expected_rejected[s]++;
+            else
+                expected_applied[s]++;
+        end
+    endfunction
+
+    // Append one expected delta made by the bench itself
+    function automatic void add_expected(input int s, input logic [63:0] stamp, input logic [127:0] message);
+        delta_word[delta_total] = {8'(s), stamp, message};
+        expected_list[s][expected_count[s]] = delta_total;
+        expected_count[s]++;
+        delta_total++;
+        if (message[127:124] == MSG_REJECT)
+            expected_rejected[s]++;
+        else
+            expected_applied[s]++;
+    endfunction
+
+    function automatic int outstanding_deltas();
+        int total;
+        total = 0;
+        for (int s = 0; s < 4; s++)
+            total += expected_count[s] - expected_next[s];
+        return total;
+    endfunction
+
+    // Live book
+
+    function automatic int live_find(input int s, input int key, input int handle);
+        for (int i = 0; i < live_queue[s][key].size(); i++)
+            if (live_queue[s][key][i].handle == 10'(handle))
+                return i;
+        return -1;
+    endfunction
+
+    function automatic void apply_live(input int s, input logic [127:0] message, input logic [63:0] stamp);
+        int key;
+        int handle;
+        int position;
+        live_entry_t entry;
+        logic [31:0] remaining;
+        logic [31:0] amount;
+        key = int'({message[114], message[113:106]});
+        handle = int'(message[105:96]);
+        if (message[127:124] == MSG_REJECT)
+            return;
+        if (message[127:124] == MSG_ADD) begin
+            if (live_level_of[s][handle] >= 0) begin
+                report_error($sformatf("shard %0d: ADD of handle %0d, which is in use", s, handle));
+                return;
+            end
+            entry.handle = 10'(handle);
+            entry.quantity = message[95:64];
+            entry.order_id = message[63:0];
+            entry.price = event_word[stamp_event[stamp]][63:32];
+            live_queue[s][key].push_back(entry);
+            live_level_of[s][handle] = key;
+            return;
+        end
+        position = live_find(s, key, handle);
+        if (position < 0) begin
+            report_error($sformatf("shard %0d: delta %h for handle %0d, which is not on %s", s, message, handle, side_level(key)));
+            return;
+        end
+        entry = live_queue[s][key][position];
+        remaining = message[95:64];
+        amount = message[63:32];
+        if (message[127:124] == MSG_DELETE) begin
+            if (message[95:64] != entry.quantity)
+                report_error($sformatf("shard %0d: DELETE of handle %0d removes %0d, the order holds %0d", s, handle, message[95:64], entry.quantity));
+            remaining = '0;
+        end else begin
+            if (amount == 0 || (amount < entry.quantity && remaining != entry.quantity - amount) ||
+                (amount >= entry.quantity && remaining != 0))
+                report_error($sformatf("shard %0d: delta %h leaves %0d of %0d", s, message, remaining, entry.quantity));
+        end
+        if (remaining == 0) begin
+            live_queue[s][key].delete(position);
+            live_level_of[s][handle] = -1;
+        end else begin
+            entry.quantity = remaining;
+            live_queue[s][key][position] = entry;
+        end
+    endfunction
+
+    // Compare the live book with the case's final book
+    task automatic check_final_book();
+        int total;
+        int mismatches;
+        total = 0;
+        mismatches = 0;
+        for (int s = 0; s < 4; s++)
+            for (int key = 0; key < 512; key++)
+                total += live_queue[s][key].size();
+        if (total != book_total)
+            report_error($sformatf("final book holds %0d orders, the case expects %0d", total, book_total));
+        for (int i = 0; i < book_total; i++) begin
+            int s;
+            int key;
+            int position;
+            logic [183:0] word;
+            word = book_word[i];
+            s = int'(word[183:176]);
+            key = int'(word[175:168]) * 256 + int'(word[167:160]);
+            position = int'(word[159:144]);
+            if (s > 3 || key > 511) begin
+                report_error($sformatf("book.hex line %0d is inconsistent: %h", i + 1, word));
+                continue;
+            end
+            if (position >= live_queue[s][key].size() ||
+                live_queue[s][key][position] != {word[137:128], word[127:96], word[95:32], word[31:0]}) begin
+                if (mismatches < 4)
+                    report_error($sformatf("shard %0d %s position %0d: book holds %h, the case expects handle %0d quantity %0d order %h price %0d",
+                                           s, side_level(key), position,
+                                           position < live_queue[s][key].size() ? live_queue[s][key][position] : '0,
+                                           word[143:128], word[127:96], word[95:32], word[31:0]));
+                mismatches++;
+            end
+        end
+        $display("final book: %0d orders compared, %0d mismatches", book_total, mismatches);
+    endtask
+
+    // Late joiner
+
+    function automatic int join_find(input int s, input int key, input int handle);
+        for (int i = 0; i < join_queue[s][key].size(); i++)
+            if (join_queue[s][key][i].handle == 10'(handle))
+                return i;
+        return -1;
+    endfunction
+
+    // Apply one delta to the joiner's level; strict when an image defines the level
+    function automatic void join_change(input int s, input int key, input logic [127:0] message, input bit strict);
+        int handle;
+        int position;
+        join_entry_t entry;
+        handle = int'(message[105:96]);
+        position = join_find(s, key, handle);
+        if (message[127:124] == MSG_ADD) begin
+            if (position >= 0) begin
+                report_error($sformatf("late joiner, shard %0d %s: ADD of handle %0d, which the image already holds", s, side_level(key), handle));
+                return;
+            end
+            entry.handle = 10'(handle);
+            entry.quantity = message[95:64];
+            entry.order_id = message[63:0];
+            join_queue[s][key].push_back(entry);
+            return;
+        end
+        if (position < 0) begin
+            if (strict)
+                report_error($sformatf("late joiner, shard %0d %s: delta %h for handle %0d, which the image does not hold", s, side_level(key), message, handle));
+            return;
+        end
+        if (message[127:124] == MSG_DELETE || message[95:64] == 0) begin
+            join_queue[s][key].delete(position);
+        end else begin
+            entry = join_queue[s][key][position];
+            entry.quantity = message[95:64];
+            join_queue[s][key][position] = entry;
+        end
+    endfunction
+
+    // Apply a kept delta by the joiner's rule. A handle that leaves and joins again
+    // during one level image appears twice in it, so each removal moves on to its next appearance.
+    function automatic void join_rule(input int s, input int key, input logic [127:0] message, input logic [63:0] stamp);
+        int index;
+        bit removes;
+        image_entry_t marker;
+        if (join_level_state[s][key] == 1) begin
+            if (stamp <= join_head_asof[s][key])
+                return;
+            index = -1;
+            for (int i = 0; i < join_image[s][key].size() && index < 0; i++)
+                if (join_image[s][key][i].handle == message[105:96] && !join_image[s][key][i].passed)
+                    index = i;
+            removes = message[127:124] == MSG_DELETE || message[127:124] != MSG_ADD && message[95:64] == 0;
+            if (index >= 0) begin
+                if (stamp > join_image[s][key][index].asof) begin
+                    join_change(s, key, message, 1'b1);
+                    if (removes) begin
+                        marker = join_image[s][key][index];
+                        marker.passed = 1'b1;
+                        join_image[s][key][index] = marker;
+                    end
+                end
+            end else if (stamp > join_end_asof[s][key]) begin
+                join_change(s, key, message, 1'b1);
+            end
+        end else if (join_level_state[s][key] == 2) begin
+            if (stamp > join_pass_asof[s])
+                join_change(s, key, message, 1'b0);
+        end
+    endfunction
+
+    function automatic void join_pass_start(input int s, input logic [63:0] asof);
+        if (!checking || joiner_state[s] == 2)
+            return;
+        if (stream_upper_valid[s][0] && stream_last[s][0] > asof)
+            $display("note cycle %0d: shard %0d published the delta of stamp %0d before PASS_START with as-of stamp %0d",
+                     cycle, s, stream_last[s][0], asof);
+        joiner_state[s] = 1;
+        join_pass_asof[s] = asof;
+        kept_count[s] = 0;
+
+        // Optionally keep recent deltas above the pass's stamp that came before its PASS_START
+        if (keep_early_deltas)
+            for (int i = recent_count[s] > RECENT ? recent_count[s] - RECENT : 0; i < recent_count[s]; i++)
+                if (recent_stamp[s][i % RECENT] > asof) begin
+                    kept_message[s][kept_count[s]] = recent_message[s][i % RECENT];
+                    kept_stamp[s][kept_count[s]] = recent_stamp[s][i % RECENT];
+                    kept_count[s]++;
+                end
+        join_final[s] = driver_done && expected_next[s] == expected_count[s];
+        for (int key = 0; key < 512; key++) begin
+            join_queue[s][key].delete();
+            join_image[s][key].delete();
+            join_level_state[s][key] = 0;
+        end
+    endfunction
+
+    function automatic void join_level_end(input int s, input int key, input logic [63:0] end_asof);
+        image_entry_t marker;
+        join_entry_t entry;
+        if (joiner_state[s] != 1)
+            return;
+        join_queue[s][key].delete();
+        join_image[s][key].delete();
+        for (int i = 0; i < image_orders[s].size(); i++) begin
+            entry.handle = image_orders[s][i].handle;
+            entry.quantity = image_orders[s][i].quantity;
+            entry.order_id = image_orders[s][i].order_id;
+            join_queue[s][key].push_back(entry);
+            marker.passed = 1'b0;
+            marker.handle = image_orders[s][i].handle;
+            marker.asof = image_orders[s][i].asof;
+            join_image[s][key].push_back(marker);
+        end
+        join_level_state[s][key] = 1;
+        join_head_asof[s][key] = image_asof[s];
+        join_end_asof[s][key] = end_asof;
+        join_price[s][key] = image_price[s];
+        for (int i = 0; i < kept_count[s]; i++)
+            if (int'({kept_message[s][i][114], kept_message[s][i][113:106]}) == key &&
+                kept_message[s][i][127:124] != MSG_REJECT)
+                join_rule(s, key, kept_message[s][i], kept_stamp[s][i]);
+    endfunction
+
+    function automatic void join_pass_end(input int s, input logic [63:0] asof);
+        int key;
+        if (joiner_state[s] != 1)
+            return;
+        for (key = 0; key < 512; key++)
+            if (join_level_state[s][key] == 0)
+                join_level_state[s][key] = 2;
+        for (int i = 0; i < kept_count[s]; i++) begin
+            key = int'({kept_message[s][i][114], kept_message[s][i][113:106]});
+            if (kept_message[s][i][127:124] != MSG_REJECT && join_level_state[s][key] == 2)
+                join_rule(s, key, kept_message[s][i], kept_stamp[s][i]);
+        end
+        joiner_state[s] = 2;
+        join_compare_asof[s] = asof;
+        join_try_compare(s);
+    endfunction
+
+    function automatic void join_delta(input int s, input logic [127:0] message, input logic [63:0] stamp);
+        int key;
+        recent_message[s][recent_count[s] % RECENT] = message;
+        recent_stamp[s][recent_count[s] % RECENT] = stamp;
+        recent_count[s]++;
+        if (joiner_state[s] == 0)
+            return;
+        if (kept_count[s] >= MAX_KEPT) begin
+            report_error($sformatf("late joiner, shard %0d: more than %0d kept deltas in one pass", s, MAX_KEPT));
+            joiner_state[s] = 0;
+            return;
+        end
+        kept_message[s][kept_count[s]] = message;
+        kept_stamp[s][kept_count[s]] = stamp;
+        kept_count[s]++;
+        key = int'({message[114], message[113:106]});
+        if (message[127:124] != MSG_REJECT)
+            join_rule(s, key, message, stamp);
+        if (joiner_state[s] == 2)
+            join_try_compare(s);
+    endfunction
+
+    // Show how the joiner treated the first order where its level differs
+    function automatic void join_explain(input int s, input int key);
+        int handle;
+        handle = -1;
+        for (int i = 0; i < join_queue[s][key].size() || i < live_queue[s][key].size(); i++) begin
+            if (i >= join_queue[s][key].size())
+                handle = live_queue[s][key][i].handle;
+            else if (i >= live_queue[s][key].size() || join_queue[s][key][i].handle != live_queue[s][key][i].handle)
+                handle = join_queue[s][key][i].handle;
+            if (handle >= 0)
+                break;
+        end
+        if (handle < 0)
+            return;
+        $display("    %s: state %0d, LEVEL as-of %0d, LEVEL_END as-of %0d, pass as-of %0d, handle %0d",
+                 side_level(key), join_level_state[s][key], join_head_asof[s][key], join_end_asof[s][key], join_pass_asof[s], handle);
+        for (int i = 0; i < join_image[s][key].size(); i++)
+            if (join_image[s][key][i].handle == handle)
+                $display("    image holds handle %0d at position %0d with as-of %0d", handle, i, join_image[s][key][i].asof);
+        for (int i = 0; i < kept_count[s]; i++)
+            if (kept_message[s][i][105:96] == handle)
+                $display("    kept delta %h stamp %0d", kept_message[s][i], kept_stamp[s][i]);
+    endfunction
+
+    // Compare once every delta up to the pass's end stamp has been received
+    function automatic void join_try_compare(input int s);
+        int differences;
+        int deepest;
+        if (joiner_state[s] != 2)
+            return;
+        if (expected_next[s] < expected_count[s] &&
+            delta_word[expected_list[s][expected_next[s]]][191:128] <= join_compare_asof[s])
+            return;
+        differences = 0;
+        deepest = 0;
+        for (int key = 0; key < 512; key++) begin
+            bit same;
+            same = join_queue[s][key].size() == live_queue[s][key].size();
+            if (live_queue[s][key].size() > deepest)
+                deepest = live_queue[s][key].size();
+            for (int i = 0; same && i < join_queue[s][key].size(); i++)
+                same = join_queue[s][key][i] == live_queue[s][key][i][137:32];
+            if (same && join_level_state[s][key] == 1 && live_queue[s][key].size() > 0 &&
+                join_image[s][key].size() > 0 && join_image[s][key][0].handle == live_queue[s][key][0].handle &&
+                join_price[s][key] != live_queue[s][key][0].price) begin
+                report_error($sformatf("late joiner, shard %0d %s: LEVEL price %0d, the orders' price is %0d",
+                                       s, side_level(key), join_price[s][key], live_queue[s][key][0].price));
+            end
+            if (!same) begin
+                differences++;
+                if (differences <= 2) begin
+                    report_error($sformatf("late joiner, shard %0d %s after PASS_END at stamp %0d: joiner holds %0d orders, live book %0d",
+                                           s, side_level(key), join_compare_asof[s], join_queue[s][key].size(), live_queue[s][key].size()));
+                    for (int i = 0; i < 6 && (i < join_queue[s][key].size() || i < live_queue[s][key].size()); i++)
+                        $display("    position %0d: joiner %h live %h", i,
+                                 i < join_queue[s][key].size() ? join_queue[s][key][i] : '0,
+                                 i < live_queue[s][key].size() ? live_queue[s][key][i][137:32] : '0);
+                    join_explain(s, key);
+                end
+            end
+        end
+        join_compares[s]++;
+        if (deepest > join_deepest)
+            join_deepest = deepest;
+        if (join_final[s])
+            final_compare_done[s] = 1'b1;
+        joiner_state[s] = 0;
+    endfunction
+
+    // Egress decoding
+
+    // Stream of a message: 0 delta, 1 image, 2 none, 3 not allowed in a numbered beat
+    function automatic int stream_of(input logic [127:0] message);
+        case (message[127:124])
+            MSG_EMPTY: return 2;
+            MSG_ADD, MSG_REDUCE, MSG_EXECUTE, MSG_DELETE, MSG_REJECT: return 0;
+            MSG_STAMP: return message[121] ? 1 : 0;
+            MSG_LEVEL, MSG_ORDER, MSG_LEVEL_END, MSG_PASS_START, MSG_PASS_END: return 1;
+            default: return 3;
+        endcase
+    endfunction
+
+    function automatic bit carries_low_stamp(input logic [127:0] message);
+        case (message[127:124])
+            MSG_ADD, MSG_REDUCE, MSG_EXECUTE, MSG_DELETE, MSG_REJECT, MSG_LEVEL, MSG_ORDER, MSG_LEVEL_END: return 1'b1;
+            default: return 1'b0;
+        endcase
+    endfunction
+
+    // Extend the seven low stamp bits of a message of one stream
+    function automatic logic [63:0] extend_stamp(input int s, input int stream, input logic [127:0] message);
+        logic [63:0] full;
+        if (!stream_upper_valid[s][stream]) begin
+            report_error($sformatf("shard %0d: %s message %h without a STAMP since reset", s, stream ? "image" : "delta", message));
+            return '0;
+        end
+        full = {stream_upper[s][stream], message[121:115]};
+        if (full < stream_last[s][stream])
+            report_error($sformatf("shard %0d: %s stamp falls from %0d to %0d (message %h)", s, stream ? "image" : "delta",
+                                   stream_last[s][stream], full, message));
+        stream_last[s][stream] = full;
+        return full;
+    endfunction
+
+    function automatic void set_upper(input int s, input int stream, input logic [63:0] full);
+        if (full < stream_last[s][stream])
+            report_error($sformatf("shard %0d: %s stamp marker %0d below the last stamp %0d", s, stream ? "image" : "delta",
+                                   full, stream_last[s][stream]));
+        if (stream_upper_valid[s][stream] && stream_upper[s][stream] != full[63:7])
+            upper_changes[s][stream]++;
+        stream_upper[s][stream] = full[63:7];
+        stream_upper_valid[s][stream] = 1'b1;
+        stream_last[s][stream] = full;
+    endfunction
+
+    // Event interval and latency of one delta
+    function automatic void measure_delta(input int s, input logic [63:0] stamp);
+        int index;
+        int latency;
+        index = stamp_event[stamp];
+        latency = int'(cycle - event_accept_cycle[index]);
+        if (latency > latency_max)
+            latency_max = latency;
+        latency_count++;
+
+        // Egress spacing of deltas whose events were both taken while the ingest was blocked
+        if (previous_delta_valid[s] && event_blocked_pair[index]) begin
+            egress_interval_sum[s] += cycle - previous_delta_cycle[s];
+            egress_interval_pairs[s]++;
+        end
+        previous_delta_cycle[s] = cycle;
+        previous_delta_valid[s] = 1'b1;
+    endfunction
+
+    function automatic void take_delta(input int s, input logic [127:0] message, input logic [63:0] stamp);
+        int index;
+        last_delta_cycle = cycle;
+        if (!checking)
+            return;
+        if (expected_next[s] >= expected_count[s]) begin
+            report_error($sformatf("shard %0d: unexpected delta %h with stamp %0d", s, message, stamp));
+            return;
+        end
+        index = expected_list[s][expected_next[s]];
+        if (message !== delta_word[index][127:0] || stamp !== delta_word[index][191:128])
+            report_error($sformatf("shard %0d delta %0d: got %h with stamp %0d, expected %h with stamp %0d",
+                                   s, expected_next[s], message, stamp, delta_word[index][127:0], delta_word[index][191:128]));
+        expected_next[s]++;
+        deltas_received++;
+        if (delta_word[index][191:128] > MAX_EVENTS || stamp_event[delta_word[index][191:128]] < 0 ||
+            event_shard[stamp_event[delta_word[index][191:128]]] != s) begin
+            report_error($sformatf("shard %0d: stamp %0d was not steered to this shard", s, delta_word[index][191:128]));
+            return;
+        end
+        apply_live(s, message, delta_word[index][191:128]);
+        measure_delta(s, delta_word[index][191:128]);
+        join_delta(s, message, delta_word[index][191:128]);
+    endfunction
+
+    function automatic void take_image(input int s, input logic [127:0] message, input logic [63:0] stamp);
+        logic [3:0] kind;
+        int key;
+        order_entry_t order;
+        kind = message[127:124];
+        key = int'({message[114], message[113:106]});
+        image_messages[s]++;
+        image_last_cycle[s] = cycle;
+        if (image_forbidden[s])
+            report_error($sformatf("shard %0d: image message %h while the walker is disabled", s, message));
+        if (expect_pass_start[s]) begin
+            if (kind != MSG_PASS_START)
+                report_error($sformatf("shard %0d: image message %h after the walker was enabled, expected PASS_START", s, message));
+            expect_pass_start[s] = 1'b0;
+        end
+        case (kind)
+            MSG_PASS_START: begin
+                if (image_in_level[s])
+                    report_error($sformatf("shard %0d: PASS_START inside the image of %s", s, side_level(image_key[s])));
+                image_in_pass[s] = 1'b1;
+                join_pass_start(s, stamp);
+            end
+            MSG_PASS_END: begin
+                if (!image_in_pass[s] || image_in_level[s])
+                    report_error($sformatf("shard %0d: PASS_END outside a pass or inside a level image", s));
+                image_in_pass[s] = 1'b0;
+                passes_seen[s]++;
+                join_pass_end(s, stamp);
+            end
+            MSG_LEVEL: begin
+                if (!image_in_pass[s] || image_in_level[s])
+                    report_error($sformatf("shard %0d: LEVEL %h outside a pass or inside another level image", s, message));
+                if (message[94:64] != 0 || message[31:0] != 0)
+                    report_error($sformatf("shard %0d: LEVEL %h has bits set in reserved fields", s, message));
+                image_in_level[s] = 1'b1;
+                image_key[s] = key;
+                image_asof[s] = stamp;
+                image_count[s] = int'(message[105:95]);
+                image_seen[s] = 0;
+                image_price[s] = message[63:32];
+                image_orders[s].delete();
+            end
+            MSG_ORDER: begin
+                if (!image_in_level[s])
+                    report_error($sformatf("shard %0d: ORDER %h outside a level image", s, message));
+                if (message[114:106] != 0)
+                    report_error($sformatf("shard %0d: ORDER %h has bits set in reserved fields", s, message));
+                image_seen[s]++;
+                order.handle = message[105:96];
+                order.quantity = message[95:64];
+                order.order_id = message[63:0];
+                order.asof = stamp;
+                image_orders[s].push_back(order);
+            end
+            MSG_LEVEL_END: begin
+                if (!image_in_level[s] || key != image_key[s])
+                    report_error($sformatf("shard %0d: LEVEL_END %h does not close the image of %s", s, message, side_level(image_key[s])));
+                if (message[104:0] != 0)
+                    report_error($sformatf("shard %0d: LEVEL_END %h has bits set in reserved fields", s, message));
+                if (!message[105] && image_seen[s] != image_count[s])
+                    report_error($sformatf("shard %0d: unchanged image of %s has %0d orders, its LEVEL counts %0d",
+                                           s, side_level(key), image_seen[s], image_count[s]));
+                if (image_count[s] == 0 && !message[105])
+                    report_error($sformatf("shard %0d: image of empty %s", s, side_level(key)));
+                image_in_level[s] = 1'b0;
+                levels_imaged_seen[s]++;
+                if (message[105])
+                    changed_seen[s]++;
+                join_level_end(s, key, stamp);
+            end
+            default: ;
+        endcase
+    endfunction
+
+    // One message of a numbered beat
+    function automatic void take_message(input int s, input logic [127:0] message);
+        int stream;
+        logic [63:0] stamp;
+        stream = stream_of(message);
+        if (message[127:124] == MSG_STAMP) begin
+            if (message[120:64] != 0)
+                report_error($sformatf("shard %0d: STAMP %h has bits set in reserved fields", s, message));
+            stamp_markers[s][stream]++;
+            set_upper(s, stream, message[63:0]);
+            return;
+        end
+        if (message[127:124] == MSG_PASS_START || message[127:124] == MSG_PASS_END) begin
+            if (message[121:64] != 0)
+                report_error($sformatf("shard %0d: pass marker %h has bits set in reserved fields", s, message));
+            set_upper(s, 1, message[63:0]);
+            take_image(s, message, message[63:0]);
+            return;
+        end
+        stamp = extend_stamp(s, stream, message);
+        if (stream == 0)
+            take_delta(s, message, stamp);
+        else
+            take_image(s, message, stamp);
+    endfunction
+
+    // Expected REPLAY_MISS message of one range
+    function automatic logic [127:0] miss_message(input longint first, input longint count);
+        logic [127:0] message;
+        message = '0;
+        if (count <= 0)
+            return message;
+        message[127:124] = MSG_REPLAY_MISS;
+        message[105:96] = 10'(count);
+        message[47:0] = 48'(first);
+        return message;
+    endfunction
+
+    // Answer of the current gap request under one value of the next beat number
+    function automatic void gap_plan(input int candidate, output bit miss, output logic [255:0] miss_beat,
+                                     output longint held_first, output longint held_count);
+        longint base;
+        longint window;
+        longint last;
+        longint below;
+        longint above_first;
+        base = gap_base[candidate];
+        window = base > GAP_WINDOW ? base - GAP_WINDOW : 0;
+        last = gap_first + gap_count;
+        below = (gap_first < window) ? ((last < window ? last : window) - gap_first) : 0;
+        above_first = gap_first > base ? gap_first : base;
+        held_first = gap_first > window ? gap_first : window;
+        held_count = (last < base ? last : base) - held_first;
+        if (held_count < 0)
+            held_count = 0;
+        miss_beat = {miss_message(above_first, last > base ? last - above_first : 0), miss_message(gap_first, below)};
+        miss = below > 0 || last > base;
+    endfunction
+
+    function automatic longint gap_length(input int candidate);
+        bit miss;
+        logic [255:0] miss_beat;
+        longint held_first;
+        longint held_count;
+        gap_plan(candidate, miss, miss_beat, held_first, held_count);
+        return held_count + (miss ? 1 : 0);
+    endfunction
+
+    function automatic void take_replay(input logic [255:0] beat);
+        bit matched;
+        bit complete;
+        replay_beats++;
+        if (!gap_pending) begin
+            report_error($sformatf("replay beat %h with no gap request to answer", beat));
+            return;
+        end
+        matched = 1'b0;
+        for (int c = 0; c < GAP_CANDIDATES; c++) begin
+            bit miss;
+            logic [255:0] miss_beat;
+            logic [255:0] expected;
+            longint held_first;
+            longint held_count;
+            longint number;
+            if (!gap_alive[c])
+                continue;
+            gap_plan(c, miss, miss_beat, held_first, held_count);
+            if (miss && gap_answer_index == 0) begin
+                expected = miss_beat;
+            end else begin
+                number = held_first + gap_answer_index - (miss ? 1 : 0);
+                expected = beat_history[number % BEAT_HISTORY];
+            end
+            if (gap_answer_index >= held_count + (miss ? 1 : 0) || beat !== expected)
+                gap_alive[c] = 1'b0;
+            else
+                matched = 1'b1;
+        end
+        if (!matched) begin
+            bit miss;
+            logic [255:0] miss_beat;
+            longint held_first;
+            longint held_count;
+            gap_plan(0, miss, miss_beat, held_first, held_count);
+            report_error($sformatf("replay beat %0d of the answer to first %0d count %0d (next beat %0d at acceptance, %0d held): got %h",
+                                   gap_answer_index, gap_first, gap_count, gap_base[0], held_count, beat));
+            $display("    expected %h", (miss && gap_answer_index == 0) ? miss_beat :
+                     beat_history[(held_first + gap_answer_index - (miss ? 1 : 0)) % BEAT_HISTORY]);
+            gap_pending = 1'b0;
+            return;
+        end
+        gap_answer_index++;
+        complete = 1'b1;
+        for (int c = 0; c < GAP_CANDIDATES; c++)
+            if (gap_alive[c] && gap_answer_index < gap_length(c))
+                complete = 1'b0;
+        if (complete) begin
+            for (int c = 0; c < GAP_CANDIDATES; c++)
+                if (gap_alive[c]) begin
+                    bit miss;
+                    logic [255:0] miss_beat;
+                    longint held_first;
+                    longint held_count;
+                    gap_plan(c, miss, miss_beat, held_first, held_count);
+                    gap_missing += miss_beat[233:224] + miss_beat[105:96];
+                    if (miss)
+                        gap_miss_beats++;
+                    if (held_count == GAP_WINDOW)
+                        gap_full_windows++;
+                    $display("gap answer complete: first %0d count %0d, %0d held beats replayed%s after %0d cycles",
+                             gap_first, gap_count, held_count, miss ? " and a miss beat" : "", cycle - gap_accept_cycle);
+                    break;
+                end
+            gap_pending = 1'b0;
+        end
+    endfunction
+
+    // A numbered beat may not overwrite a held beat that is still to be replayed
+    function automatic void check_overwrite(input longint number);
+        bit violation;
+        bit any;
+        longint old;
+        if (!gap_pending || number < GAP_WINDOW)
+            return;
+        old = number - GAP_WINDOW;
+        violation = 1'b1;
+        any = 1'b0;
+        for (int c = 0; c < GAP_CANDIDATES; c++) begin
+            bit miss;
+            logic [255:0] miss_beat;
+            longint held_first;
+            longint held_count;
+            if (!gap_alive[c])
+                continue;
+            any = 1'b1;
+            gap_plan(c, miss, miss_beat, held_first, held_count);
+            if (!(old >= held_first && old < held_first + held_count &&
+                  old - held_first + (miss ? 1 : 0) >= gap_answer_index))
+                violation = 1'b0;
+        end
+        if (any && violation)
+            report_error($sformatf("beat %0d published over held beat %0d before its replay", number, old));
+    endfunction
+
+    function automatic void take_numbered(input logic [255:0] beat);
+        logic [127:0] first;
+        logic [127:0] second;
+        int s;
+        int stream;
+        first = beat[127:0];
+        second = beat[255:128];
+        s = int'(first[123:122]);
+        check_overwrite(beat_number);
+        beat_history[beat_number % BEAT_HISTORY] = beat;
+        beat_number++;
+
+        // Frame slot
+        if (!slot_locked) begin
+            slot_locked = 1'b1;
+            slot = s;
+        end else if (s != slot) begin
+            report_error($sformatf("beat %h of shard %0d in slot %0d", beat, s, slot));
+        end
+
+        // Beat structure
+        stream = stream_of(first);
+        if (stream > 1) begin
+            report_error($sformatf("numbered beat %h starts with message type %0d", beat, first[127:124]));
+            return;
+        end
+        if (second[127:124] != MSG_EMPTY) begin
+            if (stream_of(second) != stream || second[123:122] != first[123:122]) begin
+                report_error($sformatf("beat %h mixes streams, shards or message types", beat));
+                return;
+            end
+            if (second[127:124] == MSG_STAMP)
+                report_error($sformatf("beat %h ends with a STAMP", beat));
+        end else if (second != 0) begin
+            report_error($sformatf("beat %h: EMPTY message with bits set", beat));
+        end
+        if (first[127:124] == MSG_STAMP && !carries_low_stamp(second))
+            report_error($sformatf("beat %h: STAMP not followed by a stamped message of its stream", beat));
+
+        take_message(s, first);
+        if (second[127:124] != MSG_EMPTY)
+            take_message(s, second);
+    endfunction
+
+    function automatic void take_beat(input logic [255:0] beat, input logic replay);
+        if (trace)
+            $display("beat cycle %0d slot %0d%s: %h %h", cycle, slot, replay ? " replay" : "", beat[255:128], beat[127:0]);
+        if (replay) begin
+            take_replay(beat);
+        end else if (beat[127:124] == MSG_IDLE) begin
+            idle_beats++;
+            if (beat[255:128] != 0 || beat[121:0] != 0)
+                report_error($sformatf("idle beat %h has bits set", beat));
+            if (!slot_locked) begin
+                slot_locked = 1'b1;
+                slot = int'(beat[123:122]);
+            end else if (int'(beat[123:122]) != slot) begin
+                report_error($sformatf("idle beat for slot %0d in slot %0d", beat[123:122], slot));
+            end
+        end else begin
+            take_numbered(beat);
+        end
+        slot = (slot + 1) % 4;
+    endfunction
+
+    // Monitors
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (cycle > watchdog_cycles) begin
+            report_error($sformatf("watchdog: run longer than %0d cycles", watchdog_cycles));
+            finish_run();
+        end
+        if (!rst_n) begin
+            core_low_edges++;
+            core_high_edges = 0;
+            if (core_low_edges == 1)
+                clear_core_state();
+            if (core_low_edges > 5 && (ingest_ready !== 1'b0 || gap_ready !== 1'b0 || egress_valid !== 1'b0))
+                report_error($sformatf("core reset: ingest_ready %b gap_ready %b egress_valid %b", ingest_ready, gap_ready, egress_valid));
+        end else begin
+            bit numbered;
+            longint base;
+            if (core_low_edges > 0) begin
+                core_release_check = 1'b1;
+                core_ready_seen = 1'b0;
+                core_gap_ready_seen = 1'b0;
+                core_egress_seen = 1'b0;
+            end
+            core_low_edges = 0;
+            core_high_edges++;
+
+            // Readiness after reset
+            if (core_release_check) begin
+                core_ready_seen |= ingest_ready === 1'b1;
+                core_gap_ready_seen |= gap_ready === 1'b1 || gap_pending;
+                core_egress_seen |= egress_valid === 1'b1;
+                if (core_high_edges == 6) begin
+                    if (!core_ready_seen || !core_gap_ready_seen || !core_egress_seen)
+                        report_error($sformatf("after the core reset: ingest_ready %0s, gap_ready %0s, egress_valid %0s within 5 cycles",
+                                               core_ready_seen ? "rose" : "stayed low", core_gap_ready_seen ? "rose" : "stayed low",
+                                               core_egress_seen ? "rose" : "stayed low"));
+                    core_release_check = 1'b0;
+                end
+            end
+            if (core_high_edges == 8 && ($isunknown(ingest_ready) || $isunknown(gap_ready) || $isunknown(egress_valid)))
+                report_error("control outputs unknown after the core reset");
+
+            // Ingest transfer
+            if (ingest_valid && ingest_ready !== 1'b1)
+                ingest_wait++;
+            if (!ingest_valid && ingest_wait == 0)
+                previous_blocked = 1'b0;
+            if (ingest_valid && ingest_ready === 1'b1) begin
+                int s;
+                s = -1;
+                for (int i = 3; i >= 0; i--)
+                    if (instrument_table[i] == event_word[ingest_index][19:4])
+                        s = i;
+                if (trace)
+                    $display("ingest cycle %0d event %0d shard %0d stamp %0d: %h", cycle, ingest_index, s, s < 0 ? 0 : next_stamp, ingest_data);
+                event_shard[ingest_index] = s;
+                event_accept_cycle[ingest_index] = cycle;
+
+                // While the ingest is blocked on one shard, each transfer follows a returned credit
+                if (ingest_wait > 0 && previous_blocked && s >= 0 && s == previous_ingest_shard) begin
+                    interval_sum[s] += cycle - previous_ingest_cycle;
+                    interval_pairs[s]++;
+                    event_blocked_pair[ingest_index] = 1'b1;
+                end
+                previous_blocked = ingest_wait > 0;
+                previous_ingest_shard = s;
+                previous_ingest_cycle = cycle;
+                ingest_wait = 0;
+                events_sent++;
+                if (s < 0) begin
+                    dropped_seen++;
+                end else begin
+                    stamp_event[next_stamp] = ingest_index;
+                    next_stamp++;
+                    accepted_for_shard[s]++;
+                end
+            end
+
+            // Egress hold while not taken
+            if (egress_held && (egress_valid !== 1'b1 || egress_data !== egress_held_data || egress_replay !== egress_held_replay))
+                report_error("egress beat changed while egress_ready was low");
+            if (egress_started && egress_valid !== 1'b1)
+                report_error("egress_valid fell while out of reset");
+            egress_started |= egress_valid === 1'b1;
+            egress_held = egress_valid === 1'b1 && !egress_ready;
+            egress_held_data = egress_data;
+            egress_held_replay = egress_replay;
+
+            // Gap handshake
+            if (gap_pending && gap_ready === 1'b1)
+                report_error("gap_ready high while an answer is under way");
+            numbered = egress_valid === 1'b1 && egress_ready && !egress_replay && egress_data[127:124] != MSG_IDLE;
+            base = beat_number;
+
+            // Egress transfer
+            if (egress_valid === 1'b1 && egress_ready) begin
+                if ($isunknown(egress_data) || $isunknown(egress_replay))
+                    report_error($sformatf("egress beat with unknown bits: %h", egress_data));
+                else
+                    take_beat(egress_data, egress_replay);
+            end
+
+            // Gap acceptance
+            if (gap_valid && gap_ready === 1'b1) begin
+                gap_accepted++;
+                gap_first = longint'(gap_data[47:0]);
+                gap_count = longint'(gap_data[57:48]);
+                if (gap_count > GAP_WINDOW)
+                    gap_count = GAP_WINDOW;
+                for (int c = 0; c < GAP_CANDIDATES; c++) begin
+                    gap_base[c] = base + c;
+                    gap_alive[c] = 1'b1;
+                end
+                gap_answer_index = 0;
+                gap_accept_cycle = cycle;
+                gap_pending = gap_count > 0;
+            end
+        end
+    end
+
+    always @(posedge ring_clk) begin
+        if (!rst_n)
+            core_low_ring_edges++;
+        else
+            core_low_ring_edges = 0;
+        if (!ring_rst_n) begin
+            ring_low_edges++;
+            ring_high_edges = 0;
+            if (ring_low_edges > 4) begin
+                ring_outstanding = 0;
+                if (ring_req_ready !== 1'b0 || ring_rsp_valid !== 1'b0)
+                    report_error($sformatf("ring reset: ring_req_ready %b ring_rsp_valid %b", ring_req_ready, ring_rsp_valid));
+            end
+        end else begin
+            if (ring_low_edges > 0) begin
+                ring_release_check = 1'b1;
+                ring_ready_seen = 1'b0;
+            end
+            ring_low_edges = 0;
+            ring_high_edges++;
+            if (ring_release_check && rst_n) begin
+                ring_ready_seen |= ring_req_ready === 1'b1 || ring_outstanding > 0;
+                if (ring_high_edges == 5) begin
+                    if (!ring_ready_seen)
+                        report_error("ring_req_ready did not rise within 4 ring_clk cycles of the ring reset");
+                    ring_release_check = 1'b0;
+                end
+            end
+            if (ring_high_edges == 8 && ($isunknown(ring_req_ready) || $isunknown(ring_rsp_valid)))
+                report_error("ring control outputs unknown after the ring reset");
+        end
+        if (core_low_ring_edges > 4 && ring_req_ready !== 1'b0)
+            report_error("ring_req_ready high while the core is in reset");
+        if (ring_low_edges <= 4) begin
+            if (ring_req_valid && ring_req_ready === 1'b1) begin
+                if (ring_outstanding > 0)
+                    report_error("ring request accepted while another is outstanding");
+                ring_outstanding = 1;
+                ring_requests++;
+            end
+            if (ring_rsp_valid === 1'b1 && ring_rsp_ready) begin
+                if (ring_outstanding == 0 && ring_low_edges == 0)
+                    report_error($sformatf("ring response (data %h error %b) with no request outstanding", ring_rsp_rdata, ring_rsp_error));
+                ring_outstanding = 0;
+                ring_responses++;
+            end
+        end
+    end
+
+    // Drivers
+
+    function automatic logic [255:0] ingest_word(input int index);
+        logic [255:0] word;
+        word = event_word[index][255:0];
+        if (ingest_junk) begin
+            word[255:192] = {$urandom, $urandom};
+            word[31] = 1'($urandom);
+        end
+        return word;
+    endfunction
+
+    // Offer events first to last - 1 with their gaps; the first one at once when asked
+    task automatic drive_events(input int first, input int last, input bit present_now = 1'b0);
+        if (!present_now)
+            clk_step();
+        for (int i = first; i < last; i++) begin
+            if (i > first || !present_now)
+                repeat (int'(event_word[i][287:256]))
+                    clk_step();
+            ingest_index = i;
+            ingest_data = ingest_word(i);
+            ingest_valid = 1'b1;
+            do
+                @(posedge clk);
+            while (ingest_ready !== 1'b1);
+            #(drive_delay);
+            ingest_valid = 1'b0;
+        end
+    endtask
+
+    // Step to just after the next clk edge, where the bench drives
+    task automatic clk_step();
+        @(posedge clk);
+        #(drive_delay);
+    endtask
+
+    task automatic drive_case_events(input int first, input int last);
+        driver_done = 1'b0;
+        drive_events(first, last);
+        driver_done = 1'b1;
+    endtask
+
+    // One ring access; the request may already stand on the port
+    task automatic ring_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                               output logic [31:0] rdata, output bit error, input bit presented = 1'b0);
+        int waited;
+        bit accepted;
+        if (!presented)
+            ring_present(write, address, data);
+        ring_wait_accept(accepted);
+        if (!accepted) begin
+            report_error($sformatf("ring request to %h not accepted", address));
+            rdata = '0;
+            error = 1'b1;
+            return;
+        end
+        waited = 0;
+        do begin
+            @(posedge ring_clk);
+            waited++;
+        end while (ring_rsp_valid !== 1'b1 && waited < 400);
+        if (waited >= 400) begin
+            report_error($sformatf("ring request to %h not answered", address));
+            rdata = '0;
+            error = 1'b1;
+            return;
+        end
+        rdata = ring_rsp_rdata;
+        error = ring_rsp_error;
+    endtask
+
+    // Put a request on the ring port just after a ring_clk edge
+    task automatic ring_present(input bit write, input logic [15:0] address, input logic [31:0] data);
+        @(posedge ring_clk);
+        #(ring_drive_delay);
+        ring_req_valid = 1'b1;
+        ring_req_write = write;
+        ring_req_addr = address;
+        ring_req_wdata = data;
+    endtask
+
+    // Wait for the edge that takes the request, then withdraw it
+    task automatic ring_wait_accept(output bit accepted);
+        int waited;
+        waited = 0;
+        do begin
+            @(posedge ring_clk);
+            waited++;
+        end while (ring_req_ready !== 1'b1 && waited < 400);
+        #(ring_drive_delay);
+        ring_req_valid = 1'b0;
+        accepted = waited < 400;
+    endtask
+
+    task automatic ring_write(input logic [15:0] address, input logic [31:0] data);
+        logic [31:0] rdata;
+        bit error;
+        ring_access(1'b1, address, data, rdata, error);
+        if (error || rdata != 0)
+            report_error($sformatf("ring write %h to %h: error %b data %h", data, address, error, rdata));
+        note_write(address, data);
+    endtask
+
+    task automatic ring_read(input logic [15:0] address, output logic [31:0] rdata);
+        bit error;
+        ring_access(1'b0, address, '0, rdata, error);
+        if (error)
+            report_error($sformatf("ring read of %h answered with an error", address));
+    endtask
+
+    task automatic ring_expect(input logic [15:0] address, input logic [31:0] value, input string name);
+        logic [31:0] rdata;
+        ring_read(address, rdata);
+        if (rdata !== value)
+            report_error($sformatf("%s (%h) reads %h, expected %h", name, address, rdata, value));
+    endtask
+
+    task automatic ring_expect_error(input bit write, input logic [15:0] address);
+        logic [31:0] rdata;
+        bit error;
+        ring_access(write, address, 32'h5A5A_A5A5, rdata, error);
+        if (!error)
+            report_error($sformatf("ring %s of %h answered without an error", write ? "write" : "read", address));
+    endtask
+
+    // Follow the writes in the register model
+    function automatic void note_write(input logic [15:0] address, input logic [31:0] data);
+        int node;
+        node = int'(address[15:12]);
+        if (node == 0 && address[11:0] >= 12'h010 && address[11:0] <= 12'h013)
+            instrument_table[address[1:0]] = data[15:0];
+        if (node >= 1 && node <= 4 && address[11:0] == REG_BAND_BASE)
+            band_base[node - 1] = data;
+        if (node >= 1 && node <= 4 && address[11:0] == REG_WALKER_ENABLE)
+            walker_on[node - 1] = data[0];
+    endfunction
+
+    function automatic logic [15:0] shard_address(input int s, input logic [11:0] register);
+        return {4'(s + 1), register};
+    endfunction
+
+    task automatic apply_config();
+        for (int i = 0; i < config_total; i++)
+            ring_write(config_word[i][47:32], config_word[i][31:0]);
+        $display("config: %0d ring writes applied", config_total);
+    endtask
+
+    // Offer one gap request and wait for its answer
+    task automatic gap_request(input longint first, input int count, input bit relative = 1'b0, input bit junk = 1'b0);
+        longint started;
+        clk_step();
+        if (relative)
+            first += beat_number;
+        gap_data = {junk ? 6'h2A : 6'h00, 10'(count), 48'(first)};
+        gap_valid = 1'b1;
+        do
+            @(posedge clk);
+        while (gap_ready !== 1'b1);
+        #(drive_delay);
+        gap_valid = 1'b0;
+        started = cycle;
+        while (gap_pending && cycle - started < 20000)
+            clk_step();
+        if (gap_pending) begin
+            report_error($sformatf("gap request first %0d count %0d not answered", first, count));
+            gap_pending = 1'b0;
+        end
+    endtask
+
+    // Common steps
+
+    // Both resets low together, then released a fraction of a cycle apart
+    task automatic power_on(input real length_ns);
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        #(length_ns);
+        ring_rst_n = 1'b1;
+        #(0.37);
+        rst_n = 1'b1;
+        repeat (8) @(posedge clk);
+        repeat (2) @(posedge ring_clk);
+    endtask
+
+    task automatic progress(input string phase);
+        $display("progress %0t cycle %0d %s: events %0d/%0d, deltas %0d outstanding, beats %0d, idle %0d, replays %0d, passes %0d %0d %0d %0d",
+                 $realtime, cycle, phase, events_sent, event_total, outstanding_deltas(), beat_number, idle_beats, replay_beats,
+                 passes_seen[0], passes_seen[1], passes_seen[2], passes_seen[3]);
+    endtask
+
+    // Wait until every expected delta is in, with a stall limit
+    task automatic wait_for_deltas(input string phase);
+        longint last_progress;
+        int last_outstanding;
+        int last_sent;
+        last_progress = cycle;
+        last_outstanding = -1;
+        last_sent = -1;
+        while (!driver_done || outstanding_deltas() > 0) begin
+            repeat (100) @(posedge clk);
+            if (outstanding_deltas() != last_outstanding || events_sent != last_sent) begin
+                last_progress = cycle;
+                last_outstanding = outstanding_deltas();
+                last_sent = events_sent;
+            end
+            if (cycle - last_progress >= 20000) begin
+                report_error($sformatf("%s: no progress for 20000 cycles with %0d deltas outstanding and %0d/%0d events sent",
+                                       phase, outstanding_deltas(), events_sent, event_total));
+                for (int s = 0; s < 4; s++)
+                    if (expected_next[s] < expected_count[s])
+                        $display("    shard %0d waits for delta %0d: %h", s, expected_next[s],
+                                 delta_word[expected_list[s][expected_next[s]]]);
+                finish_run();
+            end
+            if (cycle % 10000 < 100)
+                progress(phase);
+        end
+        progress({phase, " done"});
+    endtask
+
+    // Wait for a late-joiner pass that began after the last delta
+    task automatic wait_final_images();
+        longint started;
+        bit done;
+        started = cycle;
+        do begin
+            repeat (50) @(posedge clk);
+            done = 1'b1;
+            for (int s = 0; s < 4; s++)
+                if (walker_on[s] && !final_compare_done[s])
+                    done = 1'b0;
+        end while (!done && cycle - started < 100000);
+        for (int s = 0; s < 4; s++)
+            if (walker_on[s] && !final_compare_done[s])
+                report_error($sformatf("shard %0d: no complete image pass after the last delta within 100000 cycles", s));
+        $display("late joiner: %0d %0d %0d %0d passes compared, deepest level %0d orders",
+                 join_compares[0], join_compares[1], join_compares[2], join_compares[3], join_deepest);
+    endtask
+
+    task automatic check_counters();
+        ring_expect(REG_STAMP_LO, 32'(next_stamp), "STAMP_LO");
+        ring_expect(REG_STAMP_HI, 32'(next_stamp >> 32), "STAMP_HI");
+        ring_expect(REG_DROPPED, 32'(dropped_seen), "DROPPED");
+        for (int s = 0; s < 4; s++) begin
+            ring_expect(shard_address(s, REG_EVENTS_APPLIED), 32'(expected_applied[s]), $sformatf("EVENTS_APPLIED of shard %0d", s));
+            ring_expect(shard_address(s, REG_EVENTS_REJECTED), 32'(expected_rejected[s]), $sformatf("EVENTS_REJECTED of shard %0d", s));
+        end
+        $display("counters: STAMP, DROPPED and event counters of every shard read back");
+    endtask
+
+    // Checks that every case run ends with
+    task automatic finish_case();
+        if (dropped_seen != expected_dropped)
+            report_error($sformatf("the steering table drops %0d events, the case expects %0d", dropped_seen, expected_dropped));
+        check_final_book();
+        wait_final_images();
+        check_counters();
+    endtask
+
+    task automatic start_checking();
+        checking = 1'b1;
+        load_expected();
+    endtask
+
+    // Power on, configure, send the whole case and check it
+    task automatic run_case(input string name);
+        load_case(name);
+        power_on(100.0);
+        apply_config();
+        start_checking();
+        fork
+            drive_case_events(0, event_total);
+        join_none
+        wait_for_deltas(name);
+        finish_case();
+    endtask
+
+    // Runs
+
+    task automatic run_workload();
+        real slowest;
+        int slowest_shard;
+        watchdog_cycles = 200000;
+        run_case(case_name);
+        slowest = 0.0;
+        slowest_shard = 0;
+        for (int s = 0; s < 4; s++) begin
+            real interval;
+            if (interval_pairs[s] < 100) begin
+                report_error($sformatf("shard %0d was saturated for only %0d event pairs", s, interval_pairs[s]));
+                continue;
+            end
+            interval = real'(interval_sum[s]) / real'(interval_pairs[s]);
+            $display("shard %0d: %0d event pairs taken while blocked, mean interval %0.3f cycles at the ingest, %0.3f between their deltas at the egress",
+                     s, interval_pairs[s], interval, real'(egress_interval_sum[s]) / real'(egress_interval_pairs[s] > 0 ? egress_interval_pairs[s] : 1));
+            if (interval > slowest) begin
+                slowest = interval;
+                slowest_shard = s;
+            end
+        end
+        $display("slowest shard %0d", slowest_shard);
+        $display("FIGURE event_interval_cycles %0.3f", slowest);
+    endtask
+
+    task automatic run_latency();
+        watchdog_cycles = 100000;
+        run_case(case_name);
+        if (latency_count == 0)
+            report_error("no delta latency measured");
+        $display("%0d deltas measured", latency_count);
+        $display("FIGURE delta_latency_cycles %0d", latency_max);
+        if (latency_max > 16)
+            report_error($sformatf("delta latency %0d cycles exceeds the specification's 16", latency_max));
+    endtask
+
+    // Core reset alone in mid-traffic
+    task automatic run_reset_core();
+        logic [31:0] rdata;
+        bit error;
+        bit answered;
+        watchdog_cycles = 100000;
+        load_case(case_name);
+        if (first_segment == 0 || first_segment >= event_total) begin
+            report_error("the reset case has no second segment");
+            finish_run();
+        end
+        power_on(100.0);
+        apply_config();
+        progress("first segment");
+        drive_case_events(0, first_segment);
+        repeat (6) @(posedge clk);
+
+        // Reset one ring cycle after a read was accepted
+        answered = 1'b0;
+        fork
+            begin
+                ring_access(1'b0, REG_ID, '0, rdata, error);
+                answered = 1'b1;
+                if (!error)
+                    report_error($sformatf("ring read lost to the core reset answered %h without an error", rdata));
+                else
+                    $display("ring read lost to the core reset completed with ring_rsp_error");
+            end
+            begin
+                wait (ring_outstanding > 0);
+                @(posedge ring_clk);
+                #(0.21);
+                progress("core reset");
+                rst_n = 1'b0;
+                #(RESET_NS);
+                rst_n = 1'b1;
+            end
+        join_any
+
+        // Ingest and gap request in the first cycle after the release
+        wait (rst_n);
+        driver_done = 1'b0;
+        start_checking();
+        gap_data = {6'h0, 10'd4, 48'd0};
+        gap_valid = 1'b1;
+        fork
+            begin
+                do
+                    @(posedge clk);
+                while (gap_ready !== 1'b1);
+                #(drive_delay);
+                gap_valid = 1'b0;
+            end
+            drive_events(first_segment, event_total, 1'b1);
+        join
+        driver_done = 1'b1;
+        wait (answered);
+        wait_for_deltas("second segment");
+        if (gap_miss_beats != 1 || gap_missing != 4)
+            report_error($sformatf("gap request after the reset: %0d miss beats for %0d beats, expected one for 4", gap_miss_beats, gap_missing));
+        finish_case();
+    endtask
+
+    // Ring reset alone during ring and core traffic
+    task automatic run_reset_ring();
+        logic [31:0] rdata;
+        bit error;
+        bit accepted;
+        watchdog_cycles = 200000;
+        load_case(case_name);
+        power_on(100.0);
+        apply_config();
+        start_checking();
+        fork
+            drive_case_events(0, event_total);
+        join_none
+
+        for (int round = 0; round < 3; round++) begin
+            repeat (40) @(posedge clk);
+
+            // Request outstanding (read, write, none) when the reset falls
+            if (round < 2) begin
+                ring_present(round == 1, round == 1 ? shard_address(0, REG_WALKER_ENABLE) : REG_ID, {31'd0, walker_on[0]});
+                ring_wait_accept(accepted);
+                @(posedge ring_clk);
+            end
+            #(0.43);
+            progress($sformatf("ring reset %0d", round));
+            ring_rst_n = 1'b0;
+            #(RESET_NS);
+            ring_rst_n = 1'b1;
+
+            // Read presented in the first ring cycle after the release
+            ring_req_valid = 1'b1;
+            ring_req_write = 1'b0;
+            ring_req_addr = REG_ID;
+            ring_req_wdata = '0;
+            ring_access(1'b0, REG_ID, '0, rdata, error, 1'b1);
+            if (error || rdata !== ID_VALUE)
+                report_error($sformatf("first read after the ring reset: data %h error %b", rdata, error));
+        end
+        wait_for_deltas(case_name);
+        finish_case();
+    endtask
+
+    // Internal events: an add and a delete on every shard
+    task automatic sweep_events(input int round);
+        int first;
+        first = event_total;
+        for (int step = 0; step < 2; step++)
+            for (int s = 0; s < 4; s++) begin
+                logic [255:0] word;
+                logic [63:0] stamp;
+                logic [127:0] message;
+                logic [7:0] level;
+                logic [9:0] handle;
+                logic [31:0] quantity;
+                logic [63:0] order_id;
+                level = 8'(10 + s + round % 7);
+                handle = 10'(4 * round + s);
+                quantity = 32'(100 + round);
+                order_id = {32'hC0FFEE00 + 32'(round), 32'(s)};
+                word = '0;
+                word[3:0] = step == 0 ? 4'd1 : 4'd4;
+                word[19:4] = instrument_table[s];
+                word[30:21] = handle;
+                word[63:32] = band_base[s] + 32'(level);
+                word[95:64] = quantity;
+                word[159:96] = order_id;
+                event_word[event_total] = {32'd0, word};
+                stamp = next_stamp + 64'(event_total - first);
+                message = '0;
+                message[127:124] = step == 0 ? MSG_ADD : MSG_DELETE;
+                message[123:122] = 2'(s);
+                message[121:115] = stamp[6:0];
+                message[113:106] = level;
+                message[105:96] = handle;
+                message[95:64] = quantity;
+                if (step == 0)
+                    message[63:0] = order_id;
+                add_expected(s, stamp, message);
+                event_total++;
+            end
+        drive_case_events(first, event_total);
+    endtask
+
+    // One reset pulse of the given kind: 1 core, 2 ring, 3 both
+    task automatic reset_pulse(input int kind);
+        if (kind[0])
+            rst_n = 1'b0;
+        if (kind[1])
+            ring_rst_n = 1'b0;
+        #(RESET_NS);
+        if (kind[0])
+            rst_n = 1'b1;
+        if (kind[1])
+            ring_rst_n = 1'b1;
+    endtask
+
+    // Read ID in the first ring cycle after a release, then check a few events
+    task automatic sweep_check(input int round);
+        logic [31:0] rdata;
+        bit error;
+        ring_req_valid = 1'b1;
+        ring_req_write = 1'b0;
+        ring_req_addr = REG_ID;
+        ring_req_wdata = '0;
+        ring_access(1'b0, REG_ID, '0, rdata, error, 1'b1);
+        if (error || rdata !== ID_VALUE)
+            report_error($sformatf("sweep round %0d: ID read after the reset gives %h error %b", round, rdata, error));
+        sweep_events(round);
+        wait_for_deltas($sformatf("sweep round %0d", round));
+    endtask
+
+    task automatic run_reset_sweep();
+        logic [31:0] rdata;
+        bit error;
+        bit accepted;
+        int transfer;
+        int round;
+        watchdog_cycles = 300000;
+        event_total = 0;
+        delta_total = 0;
+        round = 0;
+
+        // Both resets together from the start state, then each alone
+        checking = 1'b1;
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        #(RESET_NS);
+        rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+        sweep_check(round++);
+        for (int kind = 1; kind <= 3; kind++) begin
+            repeat (20) @(posedge clk);
+            #(0.29);
+            reset_pulse(kind);
+            sweep_check(round++);
+        end
+
+        // Length of one ring transfer in ring_clk cycles
+        ring_present(1'b0, REG_ID, '0);
+        ring_wait_accept(accepted);
+        transfer = 0;
+        do begin
+            @(posedge ring_clk);
+            transfer++;
+        end while (ring_rsp_valid !== 1'b1 && transfer < 400);
+        $display("one ring read takes %0d ring_clk cycles from acceptance to response", transfer);
+
+        // Each reset kind at each cycle of a transfer
+        for (int kind = 1; kind <= 3; kind++)
+            for (int offset = 0; offset <= transfer; offset++) begin
+                int responses;
+                bit write;
+                write = offset % 2 == 1;
+                ring_present(write, write ? shard_address(offset % 4, REG_WALKER_ENABLE) : REG_ID, 32'd1);
+                ring_wait_accept(accepted);
+                responses = ring_responses;
+                repeat (offset) @(posedge ring_clk);
+                #(0.43);
+                reset_pulse(kind);
+                if (kind == 1) begin
+                    // The request must complete, with an error unless it had already returned
+                    int waited;
+                    waited = 0;
+                    while (ring_responses == responses && waited < 400) begin
+                        @(posedge ring_clk);
+                        waited++;
+                    end
+                    if (ring_responses == responses)
+                        report_error($sformatf("sweep offset %0d: request lost to the core reset never completed", offset));
+                end
+                repeat (2) @(posedge clk);
+                sweep_check(round++);
+            end
+        finish_case_sweep();
+    endtask
+
+    task automatic finish_case_sweep();
+        check_final_book_empty();
+        wait_final_images();
+        check_counters();
+    endtask
+
+    task automatic check_final_book_empty();
+        for (int s = 0; s < 4; s++)
+            for (int key = 0; key < 512; key++)
+                if (live_queue[s][key].size() != 0)
+                    report_error($sformatf("shard %0d %s not empty after the sweep", s, side_level(key)));
+    endtask
+
+    task automatic run_gap();
+        longint number;
+        watchdog_cycles = 200000;
+        load_case(case_name);
+        power_on(100.0);
+        apply_config();
+        start_checking();
+
+        // Nothing is held yet
+        gap_request(0, 4);
+        fork
+            drive_case_events(0, event_total);
+        join_none
+        while (beat_number < 600 && cycle < 50000)
+            @(posedge clk);
+        if (driver_done)
+            report_error($sformatf("the case ended before %0d beats were published", beat_number));
+        progress("gap requests");
+
+        // Whole window; the next beat number at acceptance counts the beat of that edge or not
+        for (int attempt = 0; attempt < 8 && gap_full_windows < 2; attempt++) begin
+            gap_request(longint'(attempt % 4) - GAP_WINDOW, GAP_WINDOW, 1'b1);
+        end
+        if (gap_full_windows == 0)
+            report_error("no gap request replayed all 512 held beats");
+
+        // Below the window, partly below, in the future, too long, empty
+        gap_request(-700, 100, 1'b1);
+        gap_request(-600, 300, 1'b1, 1'b1);
+        gap_request(50, 20, 1'b1);
+        gap_request(-300, 1023, 1'b1);
+        gap_request(-10, 0, 1'b1);
+        gap_request(-5, 5, 1'b1);
+        gap_request(-512, 512, 1'b1);
+        wait_for_deltas(case_name);
+        finish_case();
+        ring_expect(REG_GAP_REQUESTS, 32'(gap_accepted), "GAP_REQUESTS");
+        ring_expect(REG_REPLAY_MISSES, 32'(gap_missing), "REPLAY_MISSES");
+        $display("gap: %0d requests, %0d full windows, %0d beats reported missing", gap_accepted, gap_full_windows, gap_missing);
+    endtask
+
+    // Disable one walker and check that its image stream stops at a level boundary
+    task automatic walker_off(input int s);
+        longint started;
+        ring_write(shard_address(s, REG_WALKER_ENABLE), 32'hFFFF_FFFE);
+        started = cycle;
+        do
+            @(posedge clk);
+        while (cycle - image_last_cycle[s] < 300 && cycle - started < 20000);
+        if (image_in_level[s])
+            report_error($sformatf("shard %0d: image stream stopped inside a level image", s));
+        image_forbidden[s] = 1'b1;
+    endtask
+
+    task automatic walker_on_again(input int s);
+        image_forbidden[s] = 1'b0;
+        expect_pass_start[s] = 1'b1;
+        ring_write(shard_address(s, REG_WALKER_ENABLE), 32'h0000_0003);
+    endtask
+
+    task automatic run_ring();
+        logic [31:0] rdata;
+        watchdog_cycles = 200000;
+        load_case(case_name);
+        power_on(100.0);
+
+        // Reset values
+        ring_expect(REG_ID, ID_VALUE, "ID");
+        ring_expect(REG_STAMP_LO, 32'd1, "STAMP_LO");
+        ring_expect(REG_STAMP_HI, 32'd0, "STAMP_HI");
+        ring_expect(REG_DROPPED, 32'd0, "DROPPED");
+        ring_expect(REG_GAP_REQUESTS, 32'd0, "GAP_REQUESTS");
+        ring_expect(REG_REPLAY_MISSES, 32'd0, "REPLAY_MISSES");
+        for (int s = 0; s < 4; s++) begin
+            ring_expect(REG_INSTRUMENT + 16'(s), 32'(s), $sformatf("INSTRUMENT%0d", s));
+            ring_expect(shard_address(s, REG_BAND_BASE), 32'd0, $sformatf("BAND_BASE of shard %0d", s));
+            ring_expect(shard_address(s, REG_WALKER_ENABLE), 32'd1, $sformatf("WALKER_ENABLE of shard %0d", s));
+            ring_expect(shard_address(s, REG_EVENTS_APPLIED), 32'd0, $sformatf("EVENTS_APPLIED of shard %0d", s));
+            ring_expect(shard_address(s, REG_EVENTS_REJECTED), 32'd0, $sformatf("EVENTS_REJECTED of shard %0d", s));
+        end
+        progress("reset values read");
+
+        // Errors: read-only, undefined registers and absent nodes
+        ring_expect_error(1'b1, REG_ID);
+        ring_expect_error(1'b1, REG_STAMP_LO);
+        ring_expect_error(1'b1, REG_BEATS);
+        ring_expect_error(1'b0, 16'h0007);
+        ring_expect_error(1'b1, 16'h0020);
+        ring_expect_error(1'b0, 16'h0FFF);
+        ring_expect_error(1'b1, shard_address(2, REG_EVENTS_APPLIED));
+        ring_expect_error(1'b1, shard_address(3, REG_COLLISIONS));
+        ring_expect_error(1'b0, shard_address(1, 12'h007));
+        ring_expect_error(1'b0, 16'h5000);
+        ring_expect_error(1'b1, 16'hF001);
+        ring_expect(REG_ID, ID_VALUE, "ID after a refused write");
+        ring_expect(shard_address(2, REG_EVENTS_APPLIED), 32'd0, "EVENTS_APPLIED of shard 2 after a refused write");
+        progress("error responses checked");
+
+        // Write and read back, unused bits read 0
+        ring_write(REG_INSTRUMENT + 16'd2, 32'hABCD_1234);
+        ring_expect(REG_INSTRUMENT + 16'd2, 32'h0000_1234, "INSTRUMENT2");
+        ring_write(shard_address(1, REG_BAND_BASE), 32'h8765_4321);
+        ring_expect(shard_address(1, REG_BAND_BASE), 32'h8765_4321, "BAND_BASE of shard 1");
+        ring_write(shard_address(3, REG_WALKER_ENABLE), 32'hFFFF_FFFF);
+        ring_expect(shard_address(3, REG_WALKER_ENABLE), 32'd1, "WALKER_ENABLE of shard 3");
+        ring_write(REG_INSTRUMENT + 16'd2, 32'd2);
+        ring_write(shard_address(1, REG_BAND_BASE), 32'd0);
+
+        // Case traffic with the walkers switched off and on
+        apply_config();
+        for (int s = 0; s < 4; s++)
+            ring_expect(shard_address(s, REG_BAND_BASE), band_base[s], $sformatf("BAND_BASE of shard %0d", s));
+        for (int s = 0; s < 4; s++)
+            ring_expect(REG_INSTRUMENT + 16'(s), 32'(instrument_table[s]), $sformatf("INSTRUMENT%0d", s));
+        start_checking();
+        fork
+            drive_case_events(0, event_total);
+        join_none
+        repeat (100) @(posedge clk);
+        walker_off(2);
+        ring_expect(shard_address(2, REG_WALKER_ENABLE), 32'd0, "WALKER_ENABLE of shard 2");
+        repeat (1500) @(posedge clk);
+        walker_on_again(2);
+        wait_for_deltas(case_name);
+        finish_case();
+        ring_expect(REG_ID, ID_VALUE, "ID");
+
+        // Image counters once every walker has stopped
+        for (int s = 0; s < 4; s++)
+            walker_off(s);
+        ring_expect(REG_BEATS, 32'(beat_number), "BEATS");
+        for (int s = 0; s < 4; s++) begin
+            ring_expect(shard_address(s, REG_LEVELS_IMAGED), 32'(levels_imaged_seen[s]), $sformatf("LEVELS_IMAGED of shard %0d", s));
+            ring_expect(shard_address(s, REG_PASSES), 32'(passes_seen[s]), $sformatf("PASSES of shard %0d", s));
+            ring_read(shard_address(s, REG_COLLISIONS), rdata);
+            if (rdata < 32'(changed_seen[s]))
+                report_error($sformatf("COLLISIONS of shard %0d reads %0d, below the %0d changed level images", s, rdata, changed_seen[s]));
+        end
+        repeat (500) @(posedge clk);
+        for (int s = 0; s < 4; s++)
+            walker_on_again(s);
+        repeat (200) @(posedge clk);
+        for (int s = 0; s < 4; s++)
+            if (expect_pass_start[s])
+                report_error($sformatf("shard %0d: no PASS_START after the walker was enabled again", s));
+    endtask
+
+    task automatic run_backpressure();
+        watchdog_cycles = 200000;
+        fork
+            forever begin
+                clk_step();
+                egress_ready = ($urandom % 100) < 55;
+            end
+        join_none
+        run_case(case_name);
+    endtask
+
+    task automatic run_errors();
+        bit [6:0] reasons;
+        watchdog_cycles = 100000;
+        ingest_junk = 1'b1;
+        load_case(case_name);
+        reasons = '0;
+        for (int i = 0; i < delta_total; i++)
+            if (delta_word[i][127:124] == MSG_REJECT && delta_word[i][95:92] <= 6)
+                reasons[delta_word[i][95:92]] = 1'b1;
+        for (int reason = 1; reason <= 6; reason++)
+            if (!reasons[reason])
+                report_error($sformatf("the errors case has no reject of reason %0d", reason));
+        if (expected_dropped == 0)
+            report_error("the errors case drops no event");
+        power_on(100.0);
+        apply_config();
+        start_checking();
+        fork
+            drive_case_events(0, event_total);
+        join_none
+        wait_for_deltas(case_name);
+        finish_case();
+    endtask
+
+    task automatic run_stamps();
+        watchdog_cycles = 100000;
+        run_case(case_name);
+        for (int s = 0; s < 4; s++) begin
+            $display("shard %0d: %0d delta and %0d image stamp markers, upper stamp bits changed %0d and %0d times",
+                     s, stamp_markers[s][0], stamp_markers[s][1], upper_changes[s][0], upper_changes[s][1]);
+            if (upper_changes[s][0] == 0)
+                report_error($sformatf("shard %0d: delta stamps never crossed a 128 boundary", s));
+        end
+    endtask
+
+    task automatic run_plain(input bit deep);
+        watchdog_cycles = 200000;
+        run_case(case_name);
+        if (deep && join_deepest < 100)
+            report_error($sformatf("the late joiner compared no level deeper than %0d orders", join_deepest));
+        if (deep && changed_seen[0] + changed_seen[1] + changed_seen[2] + changed_seen[3] == 0)
+            report_error("no level image was changed under the walker");
+    endtask
+
+    // Main
+
+    initial begin
+        init_state();
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        void'($value$plusargs("period_ns=%f", clk_period));
+        void'($value$plusargs("ring_period_ns=%f", ring_period));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("cases=%s", case_root));
+        trace = $test$plusargs("trace");
+        keep_early_deltas = $test$plusargs("early_deltas");
+        case (test_name)
+            "reset_core": case_name = "reset";
+            "reset_ring": case_name = "gap";
+            "backpressure": case_name = "backpressure";
+            default: case_name = test_name;
+        endcase
+        void'($value$plusargs("case=%s", case_name));
+        void'($urandom(seed));
+        drive_delay = clk_period * 0.2;
+        ring_drive_delay = ring_period * 0.2;
+        $display("run %s: case %s, clk %0.3f ns, ring_clk %0.3f ns, seed %0d", test_name, case_name, clk_period, ring_period, seed);
+
+        fork
+            forever #(clk_period / 2.0) clk = ~clk;
+            begin
+                #(ring_phase);
+                forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+            end
+        join_none
+
+        case (test_name)
+            "workload": run_workload();
+            "latency": run_latency();
+            "reset_core": run_reset_core();
+            "reset_ring": run_reset_ring();
+            "reset_sweep": run_reset_sweep();
+            "gap": run_gap();
+            "ring": run_ring();
+            "same_level": run_plain(1'b0);
+            "busy_level": run_plain(1'b1);
+            "backpressure": run_backpressure();
+            "errors": run_errors();
+            "stamps": run_stamps();
+            default: report_error($sformatf("unknown test %s", test_name));
+        endcase
+        finish_run();
+    end
+
+endmodule
