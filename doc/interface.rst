@@ -538,7 +538,8 @@ beats transferred at the port by up to two (three under backpressure). The answe
 
 ``gap_ready`` is low from acceptance until the last beat of the answer has
 been transferred. For three cycles after acceptance, while the answer is
-prepared, no numbered beat is issued, and afterwards a slot carries a replay
+prepared, no numbered beat is issued (also after a request with a count of
+0), and afterwards a slot carries a replay
 beat only once one has been read from the buffer; until then such slots carry
 what rules 3 and 4 give. While the answer is under way, a beat that would overwrite a
 held beat not yet replayed does not go out; its slot carries the next replay
@@ -713,7 +714,9 @@ bits read 0.
      - ``COLLISIONS``
      - RO
      - 0
-     - Updates that reached a level during its image
+     - Accepted events on a level whose stamps lie above that level's
+       ``LEVEL`` as-of stamp and at or below its ``LEVEL_END`` as-of stamp,
+       summed over the images sent
 
 Where requests meet
 -------------------

@@ -350,7 +350,7 @@ def case_stamps():
 def case_gap():
     case = Case("gap", 107)
     levels = side_levels(40, 52, 10)
-    for _ in range(800):
+    for _ in range(3600):
         case.random_event(case.rng.randrange(4), levels)
     return case
 
@@ -360,6 +360,15 @@ def case_backpressure():
     levels = side_levels(40, 52, 10)
     for _ in range(400):
         case.random_event(case.rng.randrange(4), levels)
+
+    # Runs of events whose node accesses all fall in bank 0, so that the event queue fills
+    for shard in range(4):
+        handles = [handle for handle in case.free_handles(shard) if handle % 4 == 0][:24]
+        for handle in handles:
+            case.add(shard, BID, levels[BID][shard], handle)
+        case.rng.shuffle(handles)
+        for handle in handles:
+            case.remove(shard, DELETE, handle)
     return case
 
 

@@ -8,10 +8,11 @@ module publisher_tb;
     localparam int MAX_DELTAS = 16384;
     localparam int MAX_CONFIG = 256;
     localparam int MAX_BOOK = 4096;
-    localparam int MAX_KEPT = 16384;
     localparam int BEAT_HISTORY = 4096;
     localparam int ERROR_LIMIT = 8;
     localparam int GAP_WINDOW = 512;
+    localparam int IMAGE_OFFER_CYCLES = 8;
+    localparam int READ_CATCH_UP = 6;
 
     // Minimum reset length in ns
     localparam real RESET_NS = 60.0;
@@ -178,12 +179,9 @@ module publisher_tb;
         logic [9:0] handle;
         logic [31:0] quantity;
         logic [63:0] order_id;
-    } join_entry_t;
-    typedef struct packed {
-        logic passed;
-        logic [9:0] handle;
         logic [63:0] asof;
-    } image_entry_t;
+        logic imaged;
+    } join_entry_t;
     typedef struct packed {
         logic [9:0] handle;
         logic [31:0] quantity;
@@ -191,20 +189,15 @@ module publisher_tb;
         logic [63:0] asof;
     } order_entry_t;
     join_entry_t join_queue [4][512][$];
-    image_entry_t join_image [4][512][$];
     order_entry_t image_orders [4][$];
     int join_level_state [4][512];
     logic [63:0] join_head_asof [4][512];
     logic [63:0] join_end_asof [4][512];
     logic [31:0] join_price [4][512];
-    logic [127:0] kept_message [4][0:MAX_KEPT-1];
-    logic [63:0] kept_stamp [4][0:MAX_KEPT-1];
-    int kept_count [4];
-    localparam int RECENT = 64;
-    logic [127:0] recent_message [4][0:RECENT-1];
-    logic [63:0] recent_stamp [4][0:RECENT-1];
-    int recent_count [4];
-    bit keep_early_deltas = 1'b0;
+    int join_first_kept [4];
+    bit delta_marker_seen [4];
+    logic [63:0] delta_marker_stamp [4];
+    int join_early_deltas = 0;
     int joiner_state [4];
     logic [63:0] join_pass_asof [4];
     logic [63:0] join_compare_asof [4];
@@ -241,6 +234,13 @@ module publisher_tb;
     int levels_imaged_seen [4];
     int passes_seen [4];
     int changed_seen [4];
+    int collisions_expected [4];
+    int collision_images = 0;
+    longint delta_cycle [0:MAX_DELTAS-1];
+    longint last_idle_cycle [4];
+    longint last_image_cycle [4];
+    longint idle_lead_max = -1000000;
+    int idle_bound_checks = 0;
     int image_messages [4];
     longint image_last_cycle [4];
     bit image_forbidden [4];
@@ -259,6 +259,18 @@ module publisher_tb;
     int gap_full_windows = 0;
     int gap_miss_beats = 0;
     longint gap_accept_cycle = 0;
+    bit gap_reading = 1'b0;
+    int gap_transfers = 0;
+    int gap_read_transfer = 0;
+    int transfers_since_accept = 1000;
+    bit setup_active = 1'b0;
+    bit setup_ready_high = 1'b0;
+    int setup_transfers = 0;
+    int setup_numbered = 0;
+    int gap_first_read_max = 0;
+    int gap_delta_beats = 0;
+    int gap_offered_cycles = 0;
+    int gap_loaded_windows = 0;
 
     // Figures
     int latency_max = 0;
@@ -339,6 +351,8 @@ module publisher_tb;
         slot_locked = 1'b0;
         beat_number = 0;
         gap_pending = 1'b0;
+        gap_accepted = 0;
+        gap_missing = 0;
         egress_held = 1'b0;
         egress_started = 1'b0;
         for (int s = 0; s < 4; s++) begin
@@ -359,11 +373,15 @@ module publisher_tb;
             levels_imaged_seen[s] = 0;
             passes_seen[s] = 0;
             changed_seen[s] = 0;
+            collisions_expected[s] = 0;
+            last_idle_cycle[s] = 0;
+            last_image_cycle[s] = 0;
             image_forbidden[s] = 1'b0;
             expect_pass_start[s] = 1'b0;
             joiner_state[s] = 0;
-            kept_count[s] = 0;
-            recent_count[s] = 0;
+            join_first_kept[s] = 0;
+            delta_marker_seen[s] = 1'b0;
+            delta_marker_stamp[s] = '0;
             join_final[s] = 1'b0;
             final_compare_done[s] = 1'b0;
             for (int h = 0; h < 1024; h++)
@@ -371,7 +389,6 @@ module publisher_tb;
             for (int key = 0; key < 512; key++) begin
                 live_queue[s][key].delete();
                 join_queue[s][key].delete();
-                join_image[s][key].delete();
                 join_level_state[s][key] = 0;
             end
         end
@@ -603,30 +620,37 @@ module publisher_tb;
         return -1;
     endfunction
 
-    // Apply one delta to the joiner's level; strict when an image defines the level
-    function automatic void join_change(input int s, input int key, input logic [127:0] message, input bit strict);
-        int handle;
-        int position;
+    function automatic bit removes_order(input logic [127:0] message);
+        return message[127:124] == MSG_DELETE || message[127:124] != MSG_ADD && message[95:64] == 0;
+    endfunction
+
+    // Apply one delta to the joiner's level; strict where an image defines the level
+    function automatic void join_change(input int s, input int key, input int position, input logic [127:0] message,
+                                        input logic [63:0] stamp, input bit strict);
         join_entry_t entry;
+        int handle;
         handle = int'(message[105:96]);
-        position = join_find(s, key, handle);
         if (message[127:124] == MSG_ADD) begin
             if (position >= 0) begin
-                report_error($sformatf("late joiner, shard %0d %s: ADD of handle %0d, which the image already holds", s, side_level(key), handle));
+                report_error($sformatf("late joiner, shard %0d %s: ADD of handle %0d with stamp %0d, which the joiner already holds",
+                                       s, side_level(key), handle, stamp));
                 return;
             end
             entry.handle = 10'(handle);
             entry.quantity = message[95:64];
             entry.order_id = message[63:0];
+            entry.asof = stamp;
+            entry.imaged = 1'b0;
             join_queue[s][key].push_back(entry);
             return;
         end
         if (position < 0) begin
             if (strict)
-                report_error($sformatf("late joiner, shard %0d %s: delta %h for handle %0d, which the image does not hold", s, side_level(key), message, handle));
+                report_error($sformatf("late joiner, shard %0d %s: delta %h with stamp %0d for handle %0d, which the joiner does not hold",
+                                       s, side_level(key), message, stamp, handle));
             return;
         end
-        if (message[127:124] == MSG_DELETE || message[95:64] == 0) begin
+        if (removes_order(message)) begin
             join_queue[s][key].delete(position);
         end else begin
             entry = join_queue[s][key][position];
@@ -635,126 +659,108 @@ module publisher_tb;
         end
     endfunction
 
-    // Apply a kept delta by the joiner's rule. A handle that leaves and joins again
-    // during one level image appears twice in it, so each removal moves on to its next appearance.
-    function automatic void join_rule(input int s, input int key, input logic [127:0] message, input logic [63:0] stamp);
-        int index;
-        bit removes;
-        image_entry_t marker;
-        if (join_level_state[s][key] == 1) begin
-            if (stamp <= join_head_asof[s][key])
-                return;
-            index = -1;
-            for (int i = 0; i < join_image[s][key].size() && index < 0; i++)
-                if (join_image[s][key][i].handle == message[105:96] && !join_image[s][key][i].passed)
-                    index = i;
-            removes = message[127:124] == MSG_DELETE || message[127:124] != MSG_ADD && message[95:64] == 0;
-            if (index >= 0) begin
-                if (stamp > join_image[s][key][index].asof) begin
-                    join_change(s, key, message, 1'b1);
-                    if (removes) begin
-                        marker = join_image[s][key][index];
-                        marker.passed = 1'b1;
-                        join_image[s][key][index] = marker;
-                    end
+    // Apply one kept delta by the rule of its level. The order that a delta refers to
+    // is the first one in queue order with its handle, since an image can hold a handle twice.
+    function automatic void join_rule(input int s, input logic [127:0] message, input logic [63:0] stamp);
+        int key;
+        int position;
+        if (message[127:124] == MSG_REJECT || stamp <= join_pass_asof[s])
+            return;
+        key = int'({message[114], message[113:106]});
+        position = join_find(s, key, int'(message[105:96]));
+        case (join_level_state[s][key])
+            1: begin
+                if (stamp <= join_head_asof[s][key])
+                    return;
+                if (position >= 0 && join_queue[s][key][position].imaged) begin
+                    if (stamp > join_queue[s][key][position].asof)
+                        join_change(s, key, position, message, stamp, 1'b1);
+                end else if (stamp > join_end_asof[s][key]) begin
+                    join_change(s, key, position, message, stamp, 1'b1);
                 end
-            end else if (stamp > join_end_asof[s][key]) begin
-                join_change(s, key, message, 1'b1);
             end
-        end else if (join_level_state[s][key] == 2) begin
-            if (stamp > join_pass_asof[s])
-                join_change(s, key, message, 1'b0);
-        end
+            2: join_change(s, key, position, message, stamp, 1'b0);
+            default: ;
+        endcase
     endfunction
 
+    function automatic logic [127:0] received_message(input int s, input int i);
+        return delta_word[expected_list[s][i]][127:0];
+    endfunction
+
+    function automatic logic [63:0] received_stamp(input int s, input int i);
+        return delta_word[expected_list[s][i]][191:128];
+    endfunction
+
+    function automatic int message_key(input logic [127:0] message);
+        return int'({message[114], message[113:106]});
+    endfunction
+
+    // Start at a PASS_START whose as-of stamp is at or above the first delta STAMP
     function automatic void join_pass_start(input int s, input logic [63:0] asof);
+        int first;
         if (!checking || joiner_state[s] == 2)
             return;
-        if (stream_upper_valid[s][0] && stream_last[s][0] > asof)
-            $display("note cycle %0d: shard %0d published the delta of stamp %0d before PASS_START with as-of stamp %0d",
-                     cycle, s, stream_last[s][0], asof);
+        if (delta_marker_seen[s] && delta_marker_stamp[s] > asof)
+            return;
         joiner_state[s] = 1;
         join_pass_asof[s] = asof;
-        kept_count[s] = 0;
 
-        // Optionally keep recent deltas above the pass's stamp that came before its PASS_START
-        if (keep_early_deltas)
-            for (int i = recent_count[s] > RECENT ? recent_count[s] - RECENT : 0; i < recent_count[s]; i++)
-                if (recent_stamp[s][i % RECENT] > asof) begin
-                    kept_message[s][kept_count[s]] = recent_message[s][i % RECENT];
-                    kept_stamp[s][kept_count[s]] = recent_stamp[s][i % RECENT];
-                    kept_count[s]++;
-                end
+        // Keep the deltas received so far above the pass's stamp
+        first = expected_next[s];
+        while (first > 0 && received_stamp(s, first - 1) > asof)
+            first--;
+        join_first_kept[s] = first;
+        join_early_deltas += expected_next[s] - first;
         join_final[s] = driver_done && expected_next[s] == expected_count[s];
         for (int key = 0; key < 512; key++) begin
             join_queue[s][key].delete();
-            join_image[s][key].delete();
             join_level_state[s][key] = 0;
         end
     endfunction
 
     function automatic void join_level_end(input int s, input int key, input logic [63:0] end_asof);
-        image_entry_t marker;
         join_entry_t entry;
         if (joiner_state[s] != 1)
             return;
         join_queue[s][key].delete();
-        join_image[s][key].delete();
         for (int i = 0; i < image_orders[s].size(); i++) begin
             entry.handle = image_orders[s][i].handle;
             entry.quantity = image_orders[s][i].quantity;
             entry.order_id = image_orders[s][i].order_id;
+            entry.asof = image_orders[s][i].asof;
+            entry.imaged = 1'b1;
             join_queue[s][key].push_back(entry);
-            marker.passed = 1'b0;
-            marker.handle = image_orders[s][i].handle;
-            marker.asof = image_orders[s][i].asof;
-            join_image[s][key].push_back(marker);
         end
         join_level_state[s][key] = 1;
         join_head_asof[s][key] = image_asof[s];
         join_end_asof[s][key] = end_asof;
         join_price[s][key] = image_price[s];
-        for (int i = 0; i < kept_count[s]; i++)
-            if (int'({kept_message[s][i][114], kept_message[s][i][113:106]}) == key &&
-                kept_message[s][i][127:124] != MSG_REJECT)
-                join_rule(s, key, kept_message[s][i], kept_stamp[s][i]);
+        for (int i = join_first_kept[s]; i < expected_next[s]; i++)
+            if (message_key(received_message(s, i)) == key)
+                join_rule(s, received_message(s, i), received_stamp(s, i));
     endfunction
 
     function automatic void join_pass_end(input int s, input logic [63:0] asof);
-        int key;
         if (joiner_state[s] != 1)
             return;
-        for (key = 0; key < 512; key++)
+        for (int key = 0; key < 512; key++)
             if (join_level_state[s][key] == 0)
                 join_level_state[s][key] = 2;
-        for (int i = 0; i < kept_count[s]; i++) begin
-            key = int'({kept_message[s][i][114], kept_message[s][i][113:106]});
-            if (kept_message[s][i][127:124] != MSG_REJECT && join_level_state[s][key] == 2)
-                join_rule(s, key, kept_message[s][i], kept_stamp[s][i]);
-        end
+        for (int i = join_first_kept[s]; i < expected_next[s]; i++)
+            if (join_level_state[s][message_key(received_message(s, i))] == 2)
+                join_rule(s, received_message(s, i), received_stamp(s, i));
         joiner_state[s] = 2;
         join_compare_asof[s] = asof;
         join_try_compare(s);
     endfunction
 
+    // Apply a delta at once to a level that the joiner has already built
     function automatic void join_delta(input int s, input logic [127:0] message, input logic [63:0] stamp);
-        int key;
-        recent_message[s][recent_count[s] % RECENT] = message;
-        recent_stamp[s][recent_count[s] % RECENT] = stamp;
-        recent_count[s]++;
         if (joiner_state[s] == 0)
             return;
-        if (kept_count[s] >= MAX_KEPT) begin
-            report_error($sformatf("late joiner, shard %0d: more than %0d kept deltas in one pass", s, MAX_KEPT));
-            joiner_state[s] = 0;
-            return;
-        end
-        kept_message[s][kept_count[s]] = message;
-        kept_stamp[s][kept_count[s]] = stamp;
-        kept_count[s]++;
-        key = int'({message[114], message[113:106]});
-        if (message[127:124] != MSG_REJECT)
-            join_rule(s, key, message, stamp);
+        if (join_level_state[s][message_key(message)] != 0)
+            join_rule(s, message, stamp);
         if (joiner_state[s] == 2)
             join_try_compare(s);
     endfunction
@@ -775,12 +781,17 @@ module publisher_tb;
             return;
         $display("    %s: state %0d, LEVEL as-of %0d, LEVEL_END as-of %0d, pass as-of %0d, handle %0d",
                  side_level(key), join_level_state[s][key], join_head_asof[s][key], join_end_asof[s][key], join_pass_asof[s], handle);
-        for (int i = 0; i < join_image[s][key].size(); i++)
-            if (join_image[s][key][i].handle == handle)
-                $display("    image holds handle %0d at position %0d with as-of %0d", handle, i, join_image[s][key][i].asof);
-        for (int i = 0; i < kept_count[s]; i++)
-            if (kept_message[s][i][105:96] == handle)
-                $display("    kept delta %h stamp %0d", kept_message[s][i], kept_stamp[s][i]);
+        for (int i = 0; i < join_queue[s][key].size(); i++)
+            if (join_queue[s][key][i].handle == handle)
+                $display("    joiner holds handle %0d at position %0d with as-of %0d%s", handle, i, join_queue[s][key][i].asof,
+                         join_queue[s][key][i].imaged ? " from the image" : "");
+        for (int i = join_first_kept[s]; i < expected_next[s]; i++)
+            if (received_message(s, i)[105:96] == handle)
+                $display("    kept delta %h stamp %0d", received_message(s, i), received_stamp(s, i));
+    endfunction
+
+    function automatic bit join_same(input join_entry_t joined, input live_entry_t live);
+        return joined.handle == live.handle && joined.quantity == live.quantity && joined.order_id == live.order_id;
     endfunction
 
     // Compare once every delta up to the pass's end stamp has been received
@@ -800,13 +811,11 @@ module publisher_tb;
             if (live_queue[s][key].size() > deepest)
                 deepest = live_queue[s][key].size();
             for (int i = 0; same && i < join_queue[s][key].size(); i++)
-                same = join_queue[s][key][i] == live_queue[s][key][i][137:32];
+                same = join_same(join_queue[s][key][i], live_queue[s][key][i]);
             if (same && join_level_state[s][key] == 1 && live_queue[s][key].size() > 0 &&
-                join_image[s][key].size() > 0 && join_image[s][key][0].handle == live_queue[s][key][0].handle &&
-                join_price[s][key] != live_queue[s][key][0].price) begin
+                join_queue[s][key][0].imaged && join_price[s][key] != live_queue[s][key][0].price)
                 report_error($sformatf("late joiner, shard %0d %s: LEVEL price %0d, the orders' price is %0d",
                                        s, side_level(key), join_price[s][key], live_queue[s][key][0].price));
-            end
             if (!same) begin
                 differences++;
                 if (differences <= 2) begin
@@ -814,7 +823,7 @@ module publisher_tb;
                                            s, side_level(key), join_compare_asof[s], join_queue[s][key].size(), live_queue[s][key].size()));
                     for (int i = 0; i < 6 && (i < join_queue[s][key].size() || i < live_queue[s][key].size()); i++)
                         $display("    position %0d: joiner %h live %h", i,
-                                 i < join_queue[s][key].size() ? join_queue[s][key][i] : '0,
+                                 i < join_queue[s][key].size() ? join_queue[s][key][i][170:65] : '0,
                                  i < live_queue[s][key].size() ? live_queue[s][key][i][137:32] : '0);
                     join_explain(s, key);
                 end
@@ -906,6 +915,7 @@ module publisher_tb;
         if (message !== delta_word[index][127:0] || stamp !== delta_word[index][191:128])
             report_error($sformatf("shard %0d delta %0d: got %h with stamp %0d, expected %h with stamp %0d",
                                    s, expected_next[s], message, stamp, delta_word[index][127:0], delta_word[index][191:128]));
+        delta_cycle[index] = cycle;
         expected_next[s]++;
         deltas_received++;
         if (delta_word[index][191:128] > MAX_EVENTS || stamp_event[delta_word[index][191:128]] < 0 ||
@@ -986,10 +996,73 @@ module publisher_tb;
                 levels_imaged_seen[s]++;
                 if (message[105])
                     changed_seen[s]++;
+                check_collisions(s, key, message[105], stamp);
                 join_level_end(s, key, stamp);
             end
             default: ;
         endcase
+    endfunction
+
+    // Position of the first expected delta of a shard with a stamp above the given one
+    function automatic int first_delta_above(input int s, input logic [63:0] stamp);
+        int low;
+        int high;
+        low = 0;
+        high = expected_count[s];
+        while (low < high) begin
+            int middle;
+            middle = (low + high) / 2;
+            if (delta_word[expected_list[s][middle]][191:128] > stamp)
+                high = middle;
+            else
+                low = middle + 1;
+        end
+        return low;
+    endfunction
+
+    // Updates of a level between its LEVEL and LEVEL_END as-of stamps make the image changed and count as collisions
+    function automatic void check_collisions(input int s, input int key, input logic changed, input logic [63:0] end_asof);
+        int updates;
+        if (!checking)
+            return;
+        updates = 0;
+        for (int i = first_delta_above(s, image_asof[s]); i < expected_count[s]; i++) begin
+            logic [199:0] word;
+            word = delta_word[expected_list[s][i]];
+            if (word[191:128] > end_asof)
+                break;
+            if (word[127:124] != MSG_REJECT && message_key(word[127:0]) == key)
+                updates++;
+        end
+        collisions_expected[s] += updates;
+        if (updates > 0)
+            collision_images++;
+        if (changed != (updates > 0))
+            report_error($sformatf("shard %0d: LEVEL_END of %s has changed %0d, but %0d updates lie between as-of stamps %0d and %0d",
+                                   s, side_level(key), changed, updates, image_asof[s], end_asof));
+    endfunction
+
+    // An idle beat in a shard's slot while its next image beat already stood is an error. The
+    // beat's first message was read before the shard applied its next event, whose delta left
+    // the egress at a known cycle, so an idle beat well after that cycle passed over the image.
+    function automatic void check_image_wait(input int s, input logic [63:0] asof);
+        int next;
+        longint lead;
+        if (!checking || last_idle_cycle[s] <= last_image_cycle[s]) begin
+            last_image_cycle[s] = cycle;
+            return;
+        end
+        next = first_delta_above(s, asof);
+        if (next < expected_next[s]) begin
+            lead = last_idle_cycle[s] - delta_cycle[expected_list[s][next]];
+            idle_bound_checks++;
+            if (lead > idle_lead_max)
+                idle_lead_max = lead;
+            if (lead > IMAGE_OFFER_CYCLES)
+                report_error($sformatf("shard %0d: idle beat in its slot at cycle %0d, %0d cycles after the delta of stamp %0d, ahead of an image beat read at as-of stamp %0d",
+                                       s, last_idle_cycle[s], lead, delta_word[expected_list[s][next]][191:128], asof));
+        end
+        last_image_cycle[s] = cycle;
     endfunction
 
     // One message of a numbered beat
@@ -1002,6 +1075,10 @@ module publisher_tb;
                 report_error($sformatf("shard %0d: STAMP %h has bits set in reserved fields", s, message));
             stamp_markers[s][stream]++;
             set_upper(s, stream, message[63:0]);
+            if (stream == 0 && !delta_marker_seen[s]) begin
+                delta_marker_seen[s] = 1'b1;
+                delta_marker_stamp[s] = message[63:0];
+            end
             return;
         end
         if (message[127:124] == MSG_PASS_START || message[127:124] == MSG_PASS_END) begin
@@ -1119,10 +1196,14 @@ module publisher_tb;
                     gap_missing += miss_beat[233:224] + miss_beat[105:96];
                     if (miss)
                         gap_miss_beats++;
-                    if (held_count == GAP_WINDOW)
+                    if (held_count >= GAP_WINDOW - 3)
                         gap_full_windows++;
-                    $display("gap answer complete: first %0d count %0d, %0d held beats replayed%s after %0d cycles",
-                             gap_first, gap_count, held_count, miss ? " and a miss beat" : "", cycle - gap_accept_cycle);
+                    if (held_count >= GAP_WINDOW - 3 && gap_delta_beats >= GAP_WINDOW / 4 &&
+                        10 * gap_offered_cycles >= 9 * (cycle - gap_accept_cycle))
+                        gap_loaded_windows++;
+                    $display("gap answer complete: first %0d count %0d, %0d held beats replayed%s after %0d cycles, %0d delta beats beside them, events offered in %0d cycles",
+                             gap_first, gap_count, held_count, miss ? " and a miss beat" : "", cycle - gap_accept_cycle,
+                             gap_delta_beats, gap_offered_cycles);
                     break;
                 end
             gap_pending = 1'b0;
@@ -1161,6 +1242,7 @@ module publisher_tb;
         logic [127:0] second;
         int s;
         int stream;
+        logic [63:0] first_stamp;
         first = beat[127:0];
         second = beat[255:128];
         s = int'(first[123:122]);
@@ -1196,17 +1278,43 @@ module publisher_tb;
             report_error($sformatf("beat %h: STAMP not followed by a stamped message of its stream", beat));
 
         take_message(s, first);
+        first_stamp = stream_last[s][1];
         if (second[127:124] != MSG_EMPTY)
             take_message(s, second);
+        if (stream == 1)
+            check_image_wait(s, first[127:124] == MSG_STAMP ? stream_last[s][1] : first_stamp);
     endfunction
 
     function automatic void take_beat(input logic [255:0] beat, input logic replay);
+        bit idle;
+        bit image;
         if (trace)
             $display("beat cycle %0d slot %0d%s: %h %h", cycle, slot, replay ? " replay" : "", beat[255:128], beat[127:0]);
+        idle = !replay && beat[127:124] == MSG_IDLE;
+        image = !replay && !idle && stream_of(beat[127:0]) == 1;
+
+        // Once the answer's held beats are read, a replay beat goes ahead of images and idle beats
+        if (gap_pending) begin
+            gap_transfers++;
+            if (replay && !gap_reading && beat[127:124] != MSG_EMPTY && beat[127:124] != MSG_REPLAY_MISS) begin
+                gap_reading = 1'b1;
+                gap_read_transfer = gap_transfers;
+                if (gap_transfers > gap_first_read_max)
+                    gap_first_read_max = gap_transfers;
+            end
+            if (gap_reading && (idle || image) && gap_transfers - gap_read_transfer > READ_CATCH_UP)
+                report_error($sformatf("%s beat in slot %0d while replay beat %0d of the answer was ready", idle ? "idle" : "image",
+                                       slot, gap_answer_index));
+            if (!replay && !idle && !image)
+                gap_delta_beats++;
+        end
+
         if (replay) begin
             take_replay(beat);
-        end else if (beat[127:124] == MSG_IDLE) begin
+        end else if (idle) begin
             idle_beats++;
+            if (slot_locked && !gap_pending && transfers_since_accept > 6)
+                last_idle_cycle[slot] = cycle;
             if (beat[255:128] != 0 || beat[121:0] != 0)
                 report_error($sformatf("idle beat %h has bits set", beat));
             if (!slot_locked) begin
@@ -1234,7 +1342,7 @@ module publisher_tb;
             core_high_edges = 0;
             if (core_low_edges == 1)
                 clear_core_state();
-            if (core_low_edges > 5 && (ingest_ready !== 1'b0 || gap_ready !== 1'b0 || egress_valid !== 1'b0))
+            if (core_low_edges > 3 && (ingest_ready !== 1'b0 || gap_ready !== 1'b0 || egress_valid !== 1'b0))
                 report_error($sformatf("core reset: ingest_ready %b gap_ready %b egress_valid %b", ingest_ready, gap_ready, egress_valid));
         end else begin
             bit numbered;
@@ -1253,18 +1361,20 @@ module publisher_tb;
                 core_ready_seen |= ingest_ready === 1'b1;
                 core_gap_ready_seen |= gap_ready === 1'b1 || gap_pending;
                 core_egress_seen |= egress_valid === 1'b1;
-                if (core_high_edges == 6) begin
+                if (core_high_edges == 5) begin
                     if (!core_ready_seen || !core_gap_ready_seen || !core_egress_seen)
-                        report_error($sformatf("after the core reset: ingest_ready %0s, gap_ready %0s, egress_valid %0s within 5 cycles",
+                        report_error($sformatf("after the core reset: ingest_ready %0s, gap_ready %0s, egress_valid %0s within 4 cycles",
                                                core_ready_seen ? "rose" : "stayed low", core_gap_ready_seen ? "rose" : "stayed low",
                                                core_egress_seen ? "rose" : "stayed low"));
                     core_release_check = 1'b0;
                 end
             end
-            if (core_high_edges == 8 && ($isunknown(ingest_ready) || $isunknown(gap_ready) || $isunknown(egress_valid)))
+            if (core_high_edges >= 5 && ($isunknown(ingest_ready) || $isunknown(gap_ready) || $isunknown(egress_valid)))
                 report_error("control outputs unknown after the core reset");
 
             // Ingest transfer
+            if (ingest_valid && gap_pending)
+                gap_offered_cycles++;
             if (ingest_valid && ingest_ready !== 1'b1)
                 ingest_wait++;
             if (!ingest_valid && ingest_wait == 0)
@@ -1322,6 +1432,23 @@ module publisher_tb;
                     report_error($sformatf("egress beat with unknown bits: %h", egress_data));
                 else
                     take_beat(egress_data, egress_replay);
+                transfers_since_accept++;
+            end
+
+            // Setup of an answer: at most two numbered beats already issued reach the port
+            if (setup_active) begin
+                setup_ready_high &= egress_ready;
+                if (egress_valid === 1'b1 && egress_ready) begin
+                    setup_transfers++;
+                    if (numbered)
+                        setup_numbered++;
+                end
+                if (setup_transfers == 4) begin
+                    if (setup_ready_high && setup_numbered > 2)
+                        report_error($sformatf("%0d numbered beats in the first four transfers after the gap request of cycle %0d",
+                                               setup_numbered, gap_accept_cycle));
+                    setup_active = 1'b0;
+                end
             end
 
             // Gap acceptance
@@ -1337,7 +1464,18 @@ module publisher_tb;
                 end
                 gap_answer_index = 0;
                 gap_accept_cycle = cycle;
+                gap_reading = 1'b0;
+                gap_transfers = 0;
+                gap_delta_beats = 0;
+                gap_offered_cycles = 0;
                 gap_pending = gap_count > 0;
+                transfers_since_accept = 0;
+                setup_active = gap_count > 0;
+                setup_ready_high = 1'b1;
+                setup_transfers = 0;
+                setup_numbered = 0;
+                if (trace)
+                    $display("gap accepted cycle %0d: first %0d count %0d, %0d beats numbered", cycle, gap_first, gap_count, base);
             end
         end
     end
@@ -1350,7 +1488,7 @@ module publisher_tb;
         if (!ring_rst_n) begin
             ring_low_edges++;
             ring_high_edges = 0;
-            if (ring_low_edges > 4) begin
+            if (ring_low_edges > 3) begin
                 ring_outstanding = 0;
                 if (ring_req_ready !== 1'b0 || ring_rsp_valid !== 1'b0)
                     report_error($sformatf("ring reset: ring_req_ready %b ring_rsp_valid %b", ring_req_ready, ring_rsp_valid));
@@ -1370,12 +1508,12 @@ module publisher_tb;
                     ring_release_check = 1'b0;
                 end
             end
-            if (ring_high_edges == 8 && ($isunknown(ring_req_ready) || $isunknown(ring_rsp_valid)))
+            if (ring_high_edges >= 5 && rst_n && ($isunknown(ring_req_ready) || $isunknown(ring_rsp_valid)))
                 report_error("ring control outputs unknown after the ring reset");
         end
         if (core_low_ring_edges > 4 && ring_req_ready !== 1'b0)
             report_error("ring_req_ready high while the core is in reset");
-        if (ring_low_edges <= 4) begin
+        if (ring_low_edges <= 3) begin
             if (ring_req_valid && ring_req_ready === 1'b1) begin
                 if (ring_outstanding > 0)
                     report_error("ring request accepted while another is outstanding");
@@ -1626,8 +1764,13 @@ module publisher_tb;
         for (int s = 0; s < 4; s++)
             if (walker_on[s] && !final_compare_done[s])
                 report_error($sformatf("shard %0d: no complete image pass after the last delta within 100000 cycles", s));
-        $display("late joiner: %0d %0d %0d %0d passes compared, deepest level %0d orders",
-                 join_compares[0], join_compares[1], join_compares[2], join_compares[3], join_deepest);
+        $display("late joiner: %0d %0d %0d %0d passes compared, deepest level %0d orders, %0d deltas kept from ahead of PASS_START",
+                 join_compares[0], join_compares[1], join_compares[2], join_compares[3], join_deepest, join_early_deltas);
+        if (idle_bound_checks > 0)
+            $display("image offers: %0d idle beats timed against the next image beat, the latest %0d cycles after the delta that bounds its read",
+                     idle_bound_checks, idle_lead_max);
+        if (gap_accepted > 0)
+            $display("replay reads: first held beat at most %0d transfers after acceptance", gap_first_read_max);
     endtask
 
     task automatic check_counters();
@@ -1641,6 +1784,37 @@ module publisher_tb;
         $display("counters: STAMP, DROPPED and event counters of every shard read back");
     endtask
 
+    // Stop every walker, read the image and egress counters, and start the walkers again
+    task automatic check_image_counters();
+        longint started;
+        for (int s = 0; s < 4; s++)
+            if (walker_on[s])
+                walker_off(s);
+        ring_expect(REG_BEATS, 32'(beat_number), "BEATS");
+        ring_expect(REG_GAP_REQUESTS, 32'(gap_accepted), "GAP_REQUESTS");
+        ring_expect(REG_REPLAY_MISSES, 32'(gap_missing), "REPLAY_MISSES");
+        for (int s = 0; s < 4; s++) begin
+            ring_expect(shard_address(s, REG_LEVELS_IMAGED), 32'(levels_imaged_seen[s]), $sformatf("LEVELS_IMAGED of shard %0d", s));
+            ring_expect(shard_address(s, REG_PASSES), 32'(passes_seen[s]), $sformatf("PASSES of shard %0d", s));
+            ring_expect(shard_address(s, REG_COLLISIONS), 32'(collisions_expected[s]), $sformatf("COLLISIONS of shard %0d", s));
+        end
+        $display("counters: BEATS %0d, GAP_REQUESTS %0d, REPLAY_MISSES %0d, LEVELS_IMAGED %0d %0d %0d %0d, COLLISIONS %0d %0d %0d %0d in %0d changed images",
+                 beat_number, gap_accepted, gap_missing, levels_imaged_seen[0], levels_imaged_seen[1], levels_imaged_seen[2],
+                 levels_imaged_seen[3], collisions_expected[0], collisions_expected[1], collisions_expected[2], collisions_expected[3],
+                 changed_seen[0] + changed_seen[1] + changed_seen[2] + changed_seen[3]);
+
+        // A new pass after the walkers are enabled again
+        repeat (200) @(posedge clk);
+        for (int s = 0; s < 4; s++)
+            walker_on_again(s);
+        started = cycle;
+        while ((expect_pass_start[0] || expect_pass_start[1] || expect_pass_start[2] || expect_pass_start[3]) && cycle - started < 2000)
+            @(posedge clk);
+        for (int s = 0; s < 4; s++)
+            if (expect_pass_start[s])
+                report_error($sformatf("shard %0d: no PASS_START after the walker was enabled again", s));
+    endtask
+
     // Checks that every case run ends with
     task automatic finish_case();
         if (dropped_seen != expected_dropped)
@@ -1648,6 +1822,7 @@ module publisher_tb;
         check_final_book();
         wait_final_images();
         check_counters();
+        check_image_counters();
     endtask
 
     task automatic start_checking();
@@ -1949,6 +2124,7 @@ module publisher_tb;
         check_final_book_empty();
         wait_final_images();
         check_counters();
+        check_image_counters();
     endtask
 
     task automatic check_final_book_empty();
@@ -1977,12 +2153,12 @@ module publisher_tb;
             report_error($sformatf("the case ended before %0d beats were published", beat_number));
         progress("gap requests");
 
-        // Whole window; the next beat number at acceptance counts the beat of that edge or not
-        for (int attempt = 0; attempt < 8 && gap_full_windows < 2; attempt++) begin
+        // Whole window under load; the next beat number at acceptance can run up to three beats ahead
+        for (int attempt = 0; attempt < 8 && gap_loaded_windows < 3; attempt++)
             gap_request(longint'(attempt % 4) - GAP_WINDOW, GAP_WINDOW, 1'b1);
-        end
-        if (gap_full_windows == 0)
-            report_error("no gap request replayed all 512 held beats");
+        if (gap_loaded_windows < 2)
+            report_error($sformatf("%0d gap requests replayed the whole window under full load, expected at least 2",
+                                   gap_loaded_windows));
 
         // Below the window, partly below, in the future, too long, empty
         gap_request(-700, 100, 1'b1);
@@ -1994,9 +2170,8 @@ module publisher_tb;
         gap_request(-512, 512, 1'b1);
         wait_for_deltas(case_name);
         finish_case();
-        ring_expect(REG_GAP_REQUESTS, 32'(gap_accepted), "GAP_REQUESTS");
-        ring_expect(REG_REPLAY_MISSES, 32'(gap_missing), "REPLAY_MISSES");
-        $display("gap: %0d requests, %0d full windows, %0d beats reported missing", gap_accepted, gap_full_windows, gap_missing);
+        $display("gap: %0d requests, %0d full windows, %0d of them under load, %0d beats reported missing", gap_accepted, gap_full_windows,
+                 gap_loaded_windows, gap_missing);
     endtask
 
     // Disable one walker and check that its image stream stops at a level boundary
@@ -2019,7 +2194,6 @@ module publisher_tb;
     endtask
 
     task automatic run_ring();
-        logic [31:0] rdata;
         watchdog_cycles = 200000;
         load_case(case_name);
         power_on(100.0);
@@ -2084,25 +2258,6 @@ module publisher_tb;
         wait_for_deltas(case_name);
         finish_case();
         ring_expect(REG_ID, ID_VALUE, "ID");
-
-        // Image counters once every walker has stopped
-        for (int s = 0; s < 4; s++)
-            walker_off(s);
-        ring_expect(REG_BEATS, 32'(beat_number), "BEATS");
-        for (int s = 0; s < 4; s++) begin
-            ring_expect(shard_address(s, REG_LEVELS_IMAGED), 32'(levels_imaged_seen[s]), $sformatf("LEVELS_IMAGED of shard %0d", s));
-            ring_expect(shard_address(s, REG_PASSES), 32'(passes_seen[s]), $sformatf("PASSES of shard %0d", s));
-            ring_read(shard_address(s, REG_COLLISIONS), rdata);
-            if (rdata < 32'(changed_seen[s]))
-                report_error($sformatf("COLLISIONS of shard %0d reads %0d, below the %0d changed level images", s, rdata, changed_seen[s]));
-        end
-        repeat (500) @(posedge clk);
-        for (int s = 0; s < 4; s++)
-            walker_on_again(s);
-        repeat (200) @(posedge clk);
-        for (int s = 0; s < 4; s++)
-            if (expect_pass_start[s])
-                report_error($sformatf("shard %0d: no PASS_START after the walker was enabled again", s));
     endtask
 
     task automatic run_backpressure();
@@ -2113,7 +2268,24 @@ module publisher_tb;
                 egress_ready = ($urandom % 100) < 55;
             end
         join_none
-        run_case(case_name);
+        load_case(case_name);
+        power_on(100.0);
+        apply_config();
+        start_checking();
+        fork
+            drive_case_events(0, event_total);
+        join_none
+
+        // Whole window and a short range while the port stalls
+        while (beat_number < 560 && !driver_done)
+            @(posedge clk);
+        progress("gap requests");
+        gap_request(-GAP_WINDOW, GAP_WINDOW, 1'b1);
+        gap_request(-6, 9, 1'b1);
+        if (gap_full_windows == 0)
+            report_error("no gap request replayed the whole window under backpressure");
+        wait_for_deltas(case_name);
+        finish_case();
     endtask
 
     task automatic run_errors();
@@ -2171,7 +2343,6 @@ module publisher_tb;
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("cases=%s", case_root));
         trace = $test$plusargs("trace");
-        keep_early_deltas = $test$plusargs("early_deltas");
         case (test_name)
             "reset_core": case_name = "reset";
             "reset_ring": case_name = "gap";
