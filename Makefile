@@ -9,6 +9,9 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include flow/flow.mk
 
+# The project's own target checks
+-include scripts/targets.mk
+
 SIGNOFF ?= signoff
 
 # Synthesis

@@ -1,0 +1,91 @@
+# Flat publisher for timing across both levels
+
+# Read a required environment setting
+proc flat_setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "flat: $name is not set"
+    }
+    return $::env($name)
+}
+
+# Read a required input file
+proc flat_input {name} {
+    set path [flat_setting $name]
+    if {![file readable $path]} {
+        error "flat: $name names $path, which cannot be read"
+    }
+    return $path
+}
+
+set platform [flat_setting FLOW_HOME]/platforms/asap7
+set top_netlist [flat_input FLAT_TOP_NETLIST]
+set shard_netlist [flat_input FLAT_SHARD_NETLIST]
+set sdc [flat_input FLAT_SDC]
+set flat_mode [flat_setting FLAT_MODE]
+set corners [expr {[info exists ::env(FLAT_CORNERS)] ? $::env(FLAT_CORNERS) : {ss ff}}]
+foreach corner $corners {
+    set top_spef($corner) [flat_input FLAT_TOP_SPEF_[string toupper $corner]]
+    set shard_spef($corner) [flat_input FLAT_SHARD_SPEF_[string toupper $corner]]
+}
+
+# Read the technology, the cells and the macros
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macros {fakeram_256x64 fakeram_256x128 fakeram7_256x256}
+foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+}
+
+# Read each corner; the macros have a typical view only, which the SDC derates twice as much
+define_corners {*}$corners
+foreach corner $corners {
+    foreach vt {LVT RVT SLVT} {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            # Take the earliest release where the kit holds two, as the platform's own lists do
+            set found [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_[string toupper $corner]_nldm_*.lib*]]
+            if {![llength $found]} {
+                error "flat: no $group $vt library at [string toupper $corner]"
+            }
+            read_liberty -corner $corner [lindex $found 0]
+        }
+    }
+    foreach macro $macros {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+}
+
+# Link the top over the shard's own netlist, keeping the hierarchy for the boundary pins
+read_verilog $top_netlist
+read_verilog $shard_netlist
+link_design publisher -hier
+
+# Find the shard instances; the router uniquifies the copies of a module (shard, shard_u_shard1, ...)
+set shard_instances {}
+foreach cell [get_cells -filter "is_hierarchical == 1" *] {
+    if {[regexp {^shard(_.*)?$} [get_property $cell ref_name]]} {
+        lappend shard_instances [get_full_name $cell]
+    }
+}
+set shard_instances [lsort $shard_instances]
+if {[llength $shard_instances] != 4} {
+    error "flat: expected four shard instances, found [llength $shard_instances]"
+}
+puts "flat: publisher with [join $shard_instances {, }], [llength [get_cells -hierarchical *]] instances"
+
+# Read the constraints of the mode
+# Clocks are propagated once the tree is built; a placed database is timed with ideal clocks.
+set ::env(SIGNOFF_MODE) $flat_mode
+set ::clock_tree_built [expr {[info exists ::env(FLAT_CLOCK_TREE)] ? $::env(FLAT_CLOCK_TREE) : 1}]
+read_sdc $sdc
+puts "flat: constraints $sdc in mode $flat_mode, clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
+
+# Read the parasitics of each level and corner
+foreach corner $corners {
+    read_spef -corner $corner $top_spef($corner)
+    foreach instance $shard_instances {
+        read_spef -corner $corner -path $instance $shard_spef($corner)
+    }
+    puts "flat: parasitics at [string toupper $corner] from $top_spef($corner) and $shard_spef($corner)"
+}
