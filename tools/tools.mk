@@ -65,3 +65,6 @@ equiv-shard: $(EQUIV_NETLIST) build/synth/shard/synth.v tools/eqcheck/shard.job 
 	grep -h "Verdict" run.log || tail -n 5 run.log; \
 	echo "equiv-shard: $(EQUIV) exit $$status, only 0 passes"; \
 	exit $$status
+
+# Router hooks for the layout stages
+export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
