@@ -71,7 +71,8 @@
   "model": "model/publisher_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram7_256x256"
   ],
   "platform": "asap7",
   "flow": {

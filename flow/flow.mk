@@ -36,17 +36,37 @@ $(SHARD_DIR)/1_floorplan.odb: $(SHARD_NETLIST) $(SHARD_SDC) flow/shard/floorplan
 $(SHARD_DIR)/2_place.odb: $(SHARD_DIR)/1_floorplan.odb flow/shard/place.tcl
 	$(call run_stage,$(SHARD_DIR),flow/shard/place.tcl,2_place)
 
-$(SHARD_DIR)/shard.lef: $(SHARD_DIR)/2_place.odb
+$(SHARD_DIR)/3_cts.odb: $(SHARD_DIR)/2_place.odb flow/shard/cts.tcl
+	$(call run_stage,$(SHARD_DIR),flow/shard/cts.tcl,3_cts)
 
-$(SHARD_DIR)/shard_slow.lib: $(SHARD_DIR)/2_place.odb flow/shard/views.tcl
-	$(call run_stage,$(SHARD_DIR),flow/shard/views.tcl,3_views)
+$(SHARD_DIR)/5_route.odb: $(SHARD_DIR)/3_cts.odb flow/shard/route.tcl
+	$(call run_stage,$(SHARD_DIR),flow/shard/route.tcl,5_route)
 
-$(SHARD_DIR)/2_place.png: $(SHARD_DIR)/2_place.odb $(PICTURE_TCL)
-	$(call draw,$(SHARD_DIR)/2_place.def,$@,$(SHARD_DIR)/2_place_picture.log)
+$(SHARD_DIR)/6_eco.odb: $(SHARD_DIR)/5_route.odb flow/shard/eco.tcl
+	$(call run_stage,$(SHARD_DIR),flow/shard/eco.tcl,6_eco)
 
-# Publisher, over the placed shard's abstract and slow view
+$(SHARD_DIR)/final.odb: $(SHARD_DIR)/6_eco.odb flow/shard/finish.tcl flow/common/merge_gds.py
+	$(call run_stage,$(SHARD_DIR),flow/shard/finish.tcl,7_finish)
+
+$(SHARD_DIR)/final.def $(SHARD_DIR)/final.gds $(SHARD_DIR)/final.v $(SHARD_DIR)/final.spef: $(SHARD_DIR)/final.odb
+
+# Abstract and timing views of the final layout, one corner a session
+SHARD_VIEW_CORNERS := slow typical fast
+
+$(SHARD_DIR)/shard_%.lib: $(SHARD_DIR)/final.odb flow/shard/views.tcl
+	VIEW_CORNER=$* $(PNR) -threads $(LAYOUT_THREADS) -exit flow/shard/views.tcl 2>&1 | tee $(SHARD_DIR)/8_views_$*.log
+
+$(SHARD_DIR)/shard.lef: $(SHARD_DIR)/shard_slow.lib
+
+$(SHARD_DIR)/%.png: $(SHARD_DIR)/%.odb $(PICTURE_TCL)
+	$(call draw,$(SHARD_DIR)/$*.def,$@,$(SHARD_DIR)/$*_picture.log)
+
+# Publisher, over the shard's abstract and slow view
 PUBLISHER_DIR := build/pnr/publisher
-SHARD_LAYOUT_VIEWS := $(SHARD_DIR)/shard.lef $(SHARD_DIR)/shard_slow.lib
+PUBLISHER_SHARD_LIB ?= $(SHARD_DIR)/shard_slow.lib
+PUBLISHER_SHARD_FAST_LIB ?= $(SHARD_DIR)/shard_fast.lib
+SHARD_GDS ?= $(SHARD_DIR)/final.gds
+SHARD_LAYOUT_VIEWS := $(SHARD_DIR)/shard.lef $(foreach corner,$(SHARD_VIEW_CORNERS),$(SHARD_DIR)/shard_$(corner).lib)
 
 $(PUBLISHER_DIR)/%: export FLOW_DIR := flow
 $(PUBLISHER_DIR)/%: export RESULTS_DIR := $(PUBLISHER_DIR)
@@ -55,7 +75,10 @@ $(PUBLISHER_DIR)/%: export SDC := $(PUBLISHER_SDC)
 $(PUBLISHER_DIR)/%: export MACRO_LEFS := $(foreach macro,$(PUBLISHER_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
     $(SHARD_DIR)/shard.lef
 $(PUBLISHER_DIR)/%: export MACRO_LIBS := $(foreach macro,$(PUBLISHER_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
-    $(SHARD_DIR)/shard_slow.lib
+    $(PUBLISHER_SHARD_LIB)
+$(PUBLISHER_DIR)/%: export MACRO_FAST_LIBS := $(foreach macro,$(PUBLISHER_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
+    $(PUBLISHER_SHARD_FAST_LIB)
+$(PUBLISHER_DIR)/%: export MACRO_GDS := $(SHARD_GDS)
 
 $(PUBLISHER_DIR)/1_floorplan.odb: $(PUBLISHER_NETLIST) $(PUBLISHER_SDC) $(SHARD_LAYOUT_VIEWS) \
         flow/publisher/floorplan.tcl flow/publisher/pdn.tcl $(COMMON_TCL) flow/settings.mk
@@ -67,14 +90,37 @@ $(PUBLISHER_DIR)/2_place.odb: $(PUBLISHER_DIR)/1_floorplan.odb flow/publisher/pl
 $(PUBLISHER_DIR)/2_place.png: $(PUBLISHER_DIR)/2_place.odb $(PICTURE_TCL)
 	$(call draw,$(PUBLISHER_DIR)/2_place.def,$@,$(PUBLISHER_DIR)/2_place_picture.log)
 
+# Publisher clock tree, routing, repair on extracted wires and finish
+$(PUBLISHER_DIR)/3_cts.odb: $(PUBLISHER_DIR)/2_place.odb $(PUBLISHER_SHARD_LIB) flow/publisher/cts.tcl
+	$(call run_stage,$(PUBLISHER_DIR),flow/publisher/cts.tcl,3_cts)
+
+$(PUBLISHER_DIR)/4_route.odb: $(PUBLISHER_DIR)/3_cts.odb flow/publisher/route.tcl
+	$(call run_stage,$(PUBLISHER_DIR),flow/publisher/route.tcl,4_route)
+
+$(PUBLISHER_DIR)/5_eco.odb: $(PUBLISHER_DIR)/4_route.odb $(PUBLISHER_SHARD_FAST_LIB) flow/publisher/eco.tcl
+	$(call run_stage,$(PUBLISHER_DIR),flow/publisher/eco.tcl,5_eco)
+
+$(PUBLISHER_DIR)/final.gds: $(PUBLISHER_DIR)/5_eco.odb $(SHARD_GDS) flow/publisher/finish.tcl flow/common/merge_gds.py
+	$(call run_stage,$(PUBLISHER_DIR),flow/publisher/finish.tcl,6_finish)
+
+$(PUBLISHER_DIR)/final.def $(PUBLISHER_DIR)/final.odb: $(PUBLISHER_DIR)/final.gds
+
+$(PUBLISHER_DIR)/final.png: $(PUBLISHER_DIR)/final.gds $(PICTURE_TCL)
+	$(call draw,$(PUBLISHER_DIR)/final.def,$@,$(PUBLISHER_DIR)/final_picture.log)
+
 # Floorplan and scan check of each placed level
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --platform $(PLATFORM_DIR)
 
-.PHONY: floorplan-shard place-shard views-shard picture-shard check-floorplan-shard
+.PHONY: floorplan-shard place-shard cts-shard route-shard eco-shard finish-shard views-shard picture-shard \
+    check-floorplan-shard
 floorplan-shard: $(SHARD_DIR)/1_floorplan.odb
 place-shard: $(SHARD_DIR)/2_place.odb
+cts-shard: $(SHARD_DIR)/3_cts.odb
+route-shard: $(SHARD_DIR)/5_route.odb
+eco-shard: $(SHARD_DIR)/6_eco.odb
+finish-shard: $(SHARD_DIR)/final.odb
 views-shard: $(SHARD_LAYOUT_VIEWS)
-picture-shard: $(SHARD_DIR)/2_place.png
+picture-shard: $(SHARD_DIR)/2_place.png $(SHARD_DIR)/final.png
 check-floorplan-shard: $(SHARD_DIR)/2_place.odb
 	$(CHECK_FLOORPLAN) --level shard --def $(SHARD_DIR)/2_place.def --limits signoff/shard.limits.toml
 
@@ -82,6 +128,17 @@ check-floorplan-shard: $(SHARD_DIR)/2_place.odb
 floorplan-publisher: $(PUBLISHER_DIR)/1_floorplan.odb
 place-publisher: $(PUBLISHER_DIR)/2_place.odb
 picture-publisher: $(PUBLISHER_DIR)/2_place.png
+
+.PHONY: cts-publisher route-publisher eco-publisher finish-publisher picture-publisher-final timing-publisher
+cts-publisher: $(PUBLISHER_DIR)/3_cts.odb
+route-publisher: $(PUBLISHER_DIR)/4_route.odb
+eco-publisher: $(PUBLISHER_DIR)/5_eco.odb
+finish-publisher: $(PUBLISHER_DIR)/final.gds
+picture-publisher-final: $(PUBLISHER_DIR)/final.png
+
+# Slack, limits and clocks of the finished top over the shard's views, between layouts
+timing-publisher: $(PUBLISHER_DIR)/final.def
+	$(SIGNOFF) run signoff/publisher.toml --only slack,electrical,clocks --out build/signoff/publisher-timing
 check-floorplan-publisher: $(PUBLISHER_DIR)/2_place.odb
 	$(CHECK_FLOORPLAN) --level publisher --def $(PUBLISHER_DIR)/2_place.def \
 	    --limits signoff/publisher.limits.toml --lef $(SHARD_DIR)/shard.lef

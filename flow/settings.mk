@@ -14,6 +14,17 @@ SS_GROUPS := SEQ INVBUF SIMPLE AO OA
 export SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,$(SS_GROUPS),\
     $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
+# Libraries of each corner from the clock tree on, as sign-off reads them
+LIB_RELEASES := SEQ:220123 INVBUF:220122 SIMPLE:211120 AO:211120 OA:211120
+lib_group = $(word 1,$(subst :, ,$(1)))
+lib_date = $(word 2,$(subst :, ,$(1)))
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach release,$(LIB_RELEASES),\
+    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(call lib_group,$(release))_$(vt)_$(1)_nldm_$(call lib_date,$(release)).lib*)))
+export SS_LIBS := $(call corner_libs,SS)
+export TT_LIBS := $(call corner_libs,TT)
+export FF_LIBS := $(call corner_libs,FF)
+export EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
 # Weak sizes that placement repair must not use
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
 
@@ -78,3 +89,80 @@ export PUBLISHER_MAX_LAYER := M7
 # Publisher placement
 export PUBLISHER_PLACE_DENSITY := 0.65
 export PUBLISHER_SCAN_CHAINS := 4
+
+# Shard clock tree
+# Clock buffers come from the LVT library, like the flops. The SRAM clock pins are sinks of the register tree.
+export SHARD_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SHARD_CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+export SHARD_CLOCK_MAX_SKEW := 25
+export SHARD_CLOCK_MAX_SLEW := 50
+export SHARD_CLOCK_LAYERS := M5-M6
+export SHARD_CLOCK_WIRE_LAYER := M5
+
+# Shard clock trunk rule: double spacing at the least width
+# The width tables of M5 and M6 allow no double width, and their next widths (0.12 and 0.16 um) spread the
+# extracted register arrivals over 37 ps.
+export SHARD_CLOCK_TRUNK_SPACING := M5 0.048 M6 0.064
+
+# Shard timing repair, in ps
+# Hold repair pads only the ends that miss its margin, which keeps the buffer count near its least. After
+# routing only ends that miss on extracted wires are repaired.
+export SHARD_SETUP_MARGIN := 10
+export SHARD_HOLD_MARGIN := 2
+export SHARD_ECO_HOLD_MARGIN := 3
+export SHARD_HOLD_BUFFER_PERCENT := 10
+
+# Shard routing
+export SHARD_ROUTING_ADJUSTMENT := 0.25
+
+# Cell layouts, streamed with the router's DEF by a Python that has KLayout's module
+export CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_PYTHON := $(or $(PYTHON_EXE),python3)
+
+# Shard fill
+# Filler cells of each threshold voltage alone, because decap cells placed after routing can break spacing to
+# the wires.
+export SHARD_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# Publisher clock tree
+# The trunk climbs the spine in steps of at most 70 um and every chain repeats its wire each 40 um. A chain's
+# delay buffers are added one at a time until its group lies within the tolerance of its target, and its tap
+# driver is then sized among the trim cells. The boundary registers toward a shard are clocked 20 ps after that
+# shard's own registers and those from a shard 20 ps before them, and the gap-fill macros 10 ps ahead of the top's
+# registers. Clock wires on M5 to M7 get double spacing at the least width, since the width tables of these
+# layers allow no double width.
+export PUBLISHER_CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+export PUBLISHER_CLOCK_TAP_BUFFER := BUFx8_ASAP7_75t_L
+export PUBLISHER_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PUBLISHER_CLOCK_TRIM_CELLS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export PUBLISHER_CLOCK_DELAY_CELL := BUFx4_ASAP7_75t_L
+export PUBLISHER_CLOCK_DELAY_STEP := 20
+export PUBLISHER_CLOCK_TRUNK_STEP := 70
+export PUBLISHER_CLOCK_REPEATER_STEP := 40
+export PUBLISHER_CLOCK_PIN_GAP := 3
+export PUBLISHER_CLOCK_MAX_SKEW := 15
+export PUBLISHER_CLOCK_MAX_SLEW := 50
+export PUBLISHER_CLOCK_TOLERANCE := 6
+export PUBLISHER_CLOCK_TUNE_ROUNDS := 8
+export PUBLISHER_CLOCK_LAYERS := M5-M7
+export PUBLISHER_BOUNDARY_OFFSET := 20
+export PUBLISHER_MACRO_LEAD := 10
+
+# Slew at the shard clock pins, at which the shard's insertion delay is read from its view
+export PUBLISHER_SHARD_PIN_SLEW := 20
+
+# Publisher repair after the tree and after routing, hold buffers within 8% of the cell area
+# Slew repair on the extracted wires keeps 10% of each limit in hand.
+export PUBLISHER_SETUP_MARGIN := 10
+export PUBLISHER_SLEW_MARGIN := 10
+export PUBLISHER_HOLD_MARGIN := 10
+export PUBLISHER_HOLD_BUFFER_PERCENT := 8
+
+# Publisher routing
+# Global routing goes on with overflow, so that detailed routing shows the faults that the channels leave.
+export PUBLISHER_ALLOW_CONGESTION := 1
+export PUBLISHER_ROUTE_TIME_LIMIT := 2400
+
+# Publisher fill: filler cells alone, as in the shard
+export PUBLISHER_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

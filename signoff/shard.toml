@@ -42,8 +42,22 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_256x128"
 
+# The testbench runs the shard inside the whole publisher, whose gap-fill buffer is this macro
+[[macro]]
+name = "fakeram7_256x256"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# Macro power for the drop analysis, estimates on abstract models
+[power]
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram_256x64 = 2.0
+
+[[allow]]
+what = "unread_input"
+names = ["event_data[4]", "event_data[5]", "event_data[6]", "event_data[7]", "event_data[8]", "event_data[9]", "event_data[10]", "event_data[11]", "event_data[12]", "event_data[13]", "event_data[14]", "event_data[15]", "event_data[16]", "event_data[17]", "event_data[18]", "event_data[19]", "event_data[31]", "event_data[160]", "event_data[161]", "event_data[162]", "event_data[163]", "event_data[164]", "event_data[165]", "event_data[166]", "event_data[167]", "event_data[168]", "event_data[169]", "event_data[170]", "event_data[171]", "event_data[172]", "event_data[173]", "event_data[174]", "event_data[175]", "event_data[176]", "event_data[177]", "event_data[178]", "event_data[179]", "event_data[180]", "event_data[181]", "event_data[182]", "event_data[183]", "event_data[184]", "event_data[185]", "event_data[186]", "event_data[187]", "event_data[188]", "event_data[189]", "event_data[190]", "event_data[191]"]
+reason = "the stamped event crosses the boundary whole; the instrument was matched in the top, bit 31 is reserved and the engine timestamp is carried but not published"

@@ -1,5 +1,8 @@
 # Stage checks
 
+# Load the router's hooks
+source $::env(LAYOUT_HOOKS)
+
 # Read an SDC in which every object query must match
 # Each pattern of get_ports, get_pins, get_cells, get_nets, get_clocks and get_lib_cells is tried on its own while
 # the file is read, because the timer only warns about a pattern that matches nothing and drops the constraint.

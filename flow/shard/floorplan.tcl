@@ -76,10 +76,13 @@ foreach {west east} $banks {
     set x [expr {$x + $bank_width}]
 }
 
-# Stack the level tables facing the port region
-foreach table $tables {
+# Stack the level tables facing the port region, a halo apart
+# Abutted tables put the lowest pin of the upper table 48 nm from the M4 obstruction of the lower one, under the
+# 72 nm that M4 needs beside wide metal.
+set y [expr {$core_top - $table_height}]
+foreach table [lreverse $tables] {
     place_macro_on_tracks $table $x $y MY
-    set y [expr {$y + $table_height}]
+    set y [expr {$y - $table_height - $halo}]
 }
 check_macros
 

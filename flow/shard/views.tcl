@@ -1,18 +1,38 @@
-# Shard timing view for the top
+# Shard abstract and timing views for the top
 
 set flow $::env(FLOW_DIR)
 set results $::env(RESULTS_DIR)
 source $flow/common/checks.tcl
-source $flow/common/libraries.tcl
+source $flow/common/corners.tcl
 
-# Read the placement and the constraints without the clock port's driver
+# Read the final layout with one corner only
+# With several corners loaded, every view would take the slow corner's clock to output.
+set corner $::env(VIEW_CORNER)
+set libraries [dict get {slow SS_LIBS typical TT_LIBS fast FF_LIBS} $corner]
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach lib [concat $::env($libraries) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+read_db $results/final.odb
+
+# Read the functional constraints without the port drivers
 # A driver on the clock port would be counted into every arc of the view.
-read_db $results/2_place.odb
 set ::env(SDC_TIMING_VIEW) 1
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source $::env(RC_TCL)
 
-# Write the slow view from estimated wires
-estimate_parasitics -placement
-write_timing_model -library_name shard_slow -cell_name shard $results/shard_slow.lib
-puts "views: wrote $results/shard_slow.lib"
+# Write the timing view from the extracted wires
+extract_for_timing $::env(EXTRACTION_RULES)
+write_timing_model -library_name shard_$corner -cell_name shard $results/shard_$corner.lib
+puts "views: wrote $results/shard_$corner.lib"
+
+# Write the abstract once, with the slow view
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $results/shard.lef
+    puts "views: wrote $results/shard.lef"
+}

@@ -1,0 +1,47 @@
+# Timing corners
+
+# Read the physical views and the libraries of the named corners, macros in each
+# corners: pairs of corner name and settings variable that lists its libraries, such as {ss SS_LIBS ff FF_LIBS}
+proc read_views {corners} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    define_corners {*}[dict keys $corners]
+    dict for {corner variable} $corners {
+        foreach lib [concat $::env($variable) $::env(MACRO_LIBS)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    puts "corners: read [dict keys $corners]"
+}
+
+# Report the worst setup and hold slack of each corner, to the log and to a report
+proc report_stage_timing {report} {
+    set channel [open $report w]
+    foreach corner [sta::corners] {
+        set name [$corner name]
+        foreach {delay check} {max setup min hold} {
+            set paths [find_timing_paths -path_delay $delay -corner $name -group_path_count 1]
+            if {[llength $paths]} {
+                set slack [get_property [lindex $paths 0] slack]
+                set line [format "timing: %s %s worst slack %.1f ps" $name $check $slack]
+            } else {
+                set line "timing: $name $check has no path"
+            }
+            puts $line
+            puts $channel $line
+        }
+    }
+    foreach delay {max min} {
+        set tns [expr {[sta::total_negative_slack_cmd $delay] * 1e12}]
+        set line [format "timing: all corners %s tns %.1f ps" [dict get {max setup min hold} $delay] $tns]
+        puts $line
+        puts $channel $line
+    }
+    close $channel
+    foreach delay {max min} {
+        report_checks -path_delay $delay -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+            -digits 1 >> $report
+    }
+}

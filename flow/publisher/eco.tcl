@@ -1,0 +1,84 @@
+# Publisher timing repair on extracted wires
+
+set flow $::env(FLOW_DIR)
+set results $::env(RESULTS_DIR)
+source $flow/common/checks.tcl
+source $flow/common/floorplan.tcl
+source $flow/common/corners.tcl
+source $flow/common/clock_tree.tcl
+
+# Read the routed layout at the slow and the fast corner, the shards by their view of each corner
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+define_corners ss ff
+foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner ss $lib
+}
+foreach lib [concat $::env(FF_LIBS) $::env(MACRO_FAST_LIBS)] {
+    read_liberty -corner ff $lib
+}
+read_db $results/4_route.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(PUBLISHER_MIN_LAYER)-$::env(PUBLISHER_MAX_LAYER) \
+    -clock $::env(PUBLISHER_MIN_LAYER)-$::env(PUBLISHER_MAX_LAYER)
+
+# Time the extracted wires in both modes
+# Extraction follows every reading of the constraints, since a later port load is timed wrongly until then.
+set rules $::env(EXTRACTION_RULES)
+extract_for_timing $rules
+report_stage_timing $results/5_eco_before_func.rpt
+set ::env(SIGNOFF_MODE) shift
+read_constraints $::env(SDC)
+extract_for_timing $rules
+report_stage_timing $results/5_eco_before_shift.rpt
+
+# Repair slew, load and setup in functional mode, then hold in both modes, and route the changed nets again
+global_route -start_incremental
+foreach mode {func shift} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_constraints $::env(SDC)
+    extract_for_timing $rules
+    if {$mode eq "func"} {
+        repair_design -slew_margin $::env(PUBLISHER_SLEW_MARGIN)
+        repair_timing -setup -setup_margin 0 -skip_pin_swap
+    }
+    repair_hold_misses $::env(PUBLISHER_HOLD_MARGIN) \
+        -max_buffer_percent $::env(PUBLISHER_HOLD_BUFFER_PERCENT)
+}
+set ::env(SIGNOFF_MODE) func
+read_constraints $::env(SDC)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $results/5_eco_drc.rpt -droute_time_limit $::env(PUBLISHER_ROUTE_TIME_LIMIT) -verbose 1
+set channel [open $results/5_eco_drc.rpt]
+puts "eco: [regexp -all -line {^violation type} [read $channel]] router violations, [check_wiring] wiring faults"
+close $channel
+check_supplies
+check_macros
+
+# Save the repaired layout before extraction, which drops the router's patches
+write_db $results/5_eco.odb
+write_def $results/5_eco.def
+puts "eco: wrote $results/5_eco.odb"
+
+# Report the clock arrivals and the timing on the extracted wires
+extract_for_timing $rules
+report_utilization
+report_clock_groups shard [view_clock_latency shard $::env(PUBLISHER_SHARD_PIN_SLEW)] $results/5_eco_clock.rpt
+report_boundary_timing shard $results/5_eco_boundary.rpt
+foreach mode {func shift} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_constraints $::env(SDC)
+    extract_for_timing $rules
+    report_stage_timing $results/5_eco_timing_$mode.rpt
+    puts "eco: $mode mode"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+}
