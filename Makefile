@@ -83,3 +83,10 @@ ci:
 	echo "ci: failed:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Small pictures of the routed levels for the documents, drawn from the final DEFs
+.PHONY: doc-pictures
+doc-pictures: doc/images/shard.png
+doc/images/shard.png: export MACRO_LEFS := $(foreach macro,$(SHARD_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+doc/images/shard.png: $(SHARD_DIR)/final.odb $(PICTURE_TCL)
+	$(call draw,$(SHARD_DIR)/final.def,$@,build/doc_picture_shard.log,0.3)

@@ -13,9 +13,9 @@ define run_stage
 endef
 
 # Draw a placed level
-# draw: DEF, picture, log
+# draw: DEF, picture, log, optional um per pixel
 define draw
-	PICTURE_DEF=$(1) PICTURE=$(2) PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(1) PICTURE=$(2) PICTURE_RESOLUTION=$(or $(4),0.1) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -threads $(LAYOUT_THREADS) -exit $(PICTURE_TCL) > $(3) 2>&1
 endef
 
