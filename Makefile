@@ -54,7 +54,7 @@ bench-shard:
 .PHONY: check-floorplan-fault
 check-floorplan-fault: $(SHARD_DIR)/2_place.odb
 	mkdir -p build/faults
-	sed -E '/u_node_bank1\.u_macro fakeram_256x128/s/ (N|FN) ;/ FS ;/' $(SHARD_DIR)/2_place.def > build/faults/turned_bank.def
+	sed -E -e '/u_node_bank1\.u_macro fakeram_256x128/s/ N ;/ FN ;/;t' -e '/u_node_bank1\.u_macro fakeram_256x128/s/ FN ;/ N ;/' $(SHARD_DIR)/2_place.def > build/faults/turned_bank.def
 	if $(CHECK_FLOORPLAN) --level shard --def build/faults/turned_bank.def --limits signoff/shard.limits.toml \
 	    > build/faults/turned_bank.log 2>&1; then \
 	    echo "check-floorplan-fault: the check passed a turned bank"; exit 1; fi

@@ -1,0 +1,87 @@
+Runs
+====
+
+Each row is a run that decided something. Slacks are at SS unless marked,
+hold is the worst of SS and FF, and area is standard-cell area. A dash means
+that the stage did not produce the figure. The record of each run, with its
+report lines, diagnosis and fix, is the file of the same name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 9 6 10 12 8 12
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - shard-01-first-synthesis
+     - synthesis, depths 2 to 6
+     - +8.9
+     - 0
+     - –
+     - –
+     - –
+     - 4,057
+   * - shard-02-clock-tree
+     - detailed route, trial trunk rules
+     - +25.9
+     - 0
+     - +0.6
+     - 0
+     - 1
+     - 4,978
+   * - shard-03-hold-repair
+     - detailed route, every narrow end padded
+     - +91.4
+     - 0
+     - +0.03
+     - 0
+     - 1
+     - 5,104
+   * - shard-04-first-route
+     - GDS, timing sign-off
+     - +44.4
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 4,951
+   * - shard-05-signoff
+     - GDS, whole sign-off
+     - +90.2
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 4,984
+   * - publisher-01-clock-tree
+     - clock tree, 10 um channels
+     - +45.8
+     - 0
+     - +11.5
+     - –
+     - –
+     - 3,436
+   * - publisher-02-east-channel
+     - detailed route, stopped
+     - –
+     - –
+     - –
+     - 39,259
+     - 100,474
+     - –
+   * - publisher-02-east-channel, 18 um check
+     - GDS, timing sign-off
+     - +19.3
+     - 0
+     - +7.3
+     - 2
+     - 0
+     - 3,660
+
+The 18 um check lies outside the specification's 10 um channel limit and
+served only to exercise the later stages of the top's flow.
