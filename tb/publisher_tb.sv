@@ -13,6 +13,8 @@ module publisher_tb;
     localparam int GAP_WINDOW = 512;
     localparam int IMAGE_OFFER_CYCLES = 8;
     localparam int READ_CATCH_UP = 6;
+    localparam int HOLD_WAIT_CYCLES = 4;
+    localparam int LATENCY_ALONE_CYCLES = 14;
 
     // Minimum reset length in ns
     localparam real RESET_NS = 60.0;
@@ -245,6 +247,9 @@ module publisher_tb;
     longint image_last_cycle [4];
     bit image_forbidden [4];
     bit expect_pass_start [4];
+    bit last_taken_delta [4];
+    int hold_checks = 0;
+    longint hold_lead_min = 1000000;
 
     // Gap requests
     bit gap_pending = 1'b0;
@@ -267,6 +272,8 @@ module publisher_tb;
     bit setup_ready_high = 1'b0;
     int setup_transfers = 0;
     int setup_numbered = 0;
+    int setup_empty_checks = 0;
+    int setup_numbered_max = 0;
     int gap_first_read_max = 0;
     int gap_delta_beats = 0;
     int gap_offered_cycles = 0;
@@ -286,6 +293,10 @@ module publisher_tb;
     longint previous_ingest_cycle = 0;
     longint previous_delta_cycle [4];
     bit previous_delta_valid [4];
+    longint contention_cycle = 0;
+    int alone_deltas = 0;
+    int alone_after_delta = 0;
+    int alone_latency_max = 0;
 
     // Reset tracking
     int core_low_edges = 0;
@@ -378,6 +389,7 @@ module publisher_tb;
             last_image_cycle[s] = 0;
             image_forbidden[s] = 1'b0;
             expect_pass_start[s] = 1'b0;
+            last_taken_delta[s] = 1'b0;
             joiner_state[s] = 0;
             join_first_kept[s] = 0;
             delta_marker_seen[s] = 1'b0;
@@ -893,6 +905,28 @@ module publisher_tb;
             latency_max = latency;
         latency_count++;
 
+        // A delta whose shard had nothing else in flight is offered at once
+        if (previous_delta_valid[s] && previous_delta_cycle[s] < event_accept_cycle[index] && contention_cycle < event_accept_cycle[index]) begin
+            bit alone;
+            alone = 1'b1;
+            if (expected_next[s] < expected_count[s]) begin
+                logic [63:0] later_stamp;
+                later_stamp = delta_word[expected_list[s][expected_next[s]]][191:128];
+                if (later_stamp < next_stamp && stamp_event[later_stamp] >= 0 && event_accept_cycle[stamp_event[later_stamp]] <= cycle)
+                    alone = 1'b0;
+            end
+            if (alone) begin
+                alone_deltas++;
+                if (last_taken_delta[s])
+                    alone_after_delta++;
+                if (latency > alone_latency_max)
+                    alone_latency_max = latency;
+                if (latency > LATENCY_ALONE_CYCLES)
+                    report_error($sformatf("shard %0d: delta of stamp %0d left %0d cycles after its event with nothing else of the shard in flight, more than %0d",
+                                           s, stamp, latency, LATENCY_ALONE_CYCLES));
+            end
+        end
+
         // Egress spacing of deltas whose events were both taken while the ingest was blocked
         if (previous_delta_valid[s] && event_blocked_pair[index]) begin
             egress_interval_sum[s] += cycle - previous_delta_cycle[s];
@@ -1063,6 +1097,48 @@ module publisher_tb;
                                        s, last_idle_cycle[s], lead, delta_word[expected_list[s][next]][191:128], asof));
         end
         last_image_cycle[s] = cycle;
+    endfunction
+
+    // An image beat whose messages were read after the shard applied an event went out ahead of that
+    // event's delta only if the shard held a lone delta head. The hold needs a delta beat as the
+    // shard's last taken beat and a later event of the shard waiting, which must have been accepted
+    // at the ingest at least HOLD_WAIT_CYCLES before the image beat left (two cycles from the offer
+    // to its taken pulse and two boundary registers that the event must cross).
+    function automatic void check_image_hold(input int s, input logic [63:0] asof);
+        int passed;
+        int position;
+        longint lead;
+        logic [63:0] held_stamp;
+        logic [63:0] later_stamp;
+        if (!checking)
+            return;
+        position = expected_next[s];
+        passed = first_delta_above(s, asof) - position;
+        if (passed <= 0)
+            return;
+        hold_checks++;
+        held_stamp = delta_word[expected_list[s][position]][191:128];
+        if (passed > 1) begin
+            report_error($sformatf("shard %0d: image beat read at as-of stamp %0d left ahead of %0d deltas of its shard, from stamp %0d",
+                                   s, asof, passed, held_stamp));
+            return;
+        end
+        if (!last_taken_delta[s]) begin
+            report_error($sformatf("shard %0d: image beat read at as-of stamp %0d left ahead of the delta of stamp %0d, but the shard's last beat was not a delta beat",
+                                   s, asof, held_stamp));
+            return;
+        end
+        lead = -1;
+        if (position + 1 < expected_count[s]) begin
+            later_stamp = delta_word[expected_list[s][position + 1]][191:128];
+            if (later_stamp < next_stamp && stamp_event[later_stamp] >= 0)
+                lead = cycle - event_accept_cycle[stamp_event[later_stamp]];
+        end
+        if (lead < hold_lead_min)
+            hold_lead_min = lead;
+        if (lead < HOLD_WAIT_CYCLES)
+            report_error($sformatf("shard %0d: image beat read at as-of stamp %0d left ahead of the delta of stamp %0d while no later event of the shard was waiting (%0s)",
+                                   s, asof, held_stamp, lead < 0 ? "none accepted" : $sformatf("next accepted %0d cycles before", lead)));
     endfunction
 
     // One message of a numbered beat
@@ -1281,8 +1357,11 @@ module publisher_tb;
         first_stamp = stream_last[s][1];
         if (second[127:124] != MSG_EMPTY)
             take_message(s, second);
-        if (stream == 1)
+        if (stream == 1) begin
             check_image_wait(s, first[127:124] == MSG_STAMP ? stream_last[s][1] : first_stamp);
+            check_image_hold(s, stream_last[s][1]);
+        end
+        last_taken_delta[s] = stream == 0;
     endfunction
 
     function automatic void take_beat(input logic [255:0] beat, input logic replay);
@@ -1420,6 +1499,10 @@ module publisher_tb;
             egress_held_data = egress_data;
             egress_held_replay = egress_replay;
 
+            // Cycles in which a delta may wait for other reasons than its own shard
+            if (!egress_ready || gap_pending || setup_active)
+                contention_cycle = cycle;
+
             // Gap handshake
             if (gap_pending && gap_ready === 1'b1)
                 report_error("gap_ready high while an answer is under way");
@@ -1435,7 +1518,7 @@ module publisher_tb;
                 transfers_since_accept++;
             end
 
-            // Setup of an answer: at most two numbered beats already issued reach the port
+            // Setup after any gap request, also of count 0: at most two numbered beats already issued reach the port
             if (setup_active) begin
                 setup_ready_high &= egress_ready;
                 if (egress_valid === 1'b1 && egress_ready) begin
@@ -1444,6 +1527,10 @@ module publisher_tb;
                         setup_numbered++;
                 end
                 if (setup_transfers == 4) begin
+                    if (setup_ready_high && gap_count == 0)
+                        setup_empty_checks++;
+                    if (setup_ready_high && setup_numbered > setup_numbered_max)
+                        setup_numbered_max = setup_numbered;
                     if (setup_ready_high && setup_numbered > 2)
                         report_error($sformatf("%0d numbered beats in the first four transfers after the gap request of cycle %0d",
                                                setup_numbered, gap_accept_cycle));
@@ -1470,7 +1557,7 @@ module publisher_tb;
                 gap_offered_cycles = 0;
                 gap_pending = gap_count > 0;
                 transfers_since_accept = 0;
-                setup_active = gap_count > 0;
+                setup_active = 1'b1;
                 setup_ready_high = 1'b1;
                 setup_transfers = 0;
                 setup_numbered = 0;
@@ -1691,6 +1778,10 @@ module publisher_tb;
         #(drive_delay);
         gap_valid = 1'b0;
         started = cycle;
+
+        // Leave the setup cycles of a request with no answer to be judged
+        if (count == 0)
+            repeat (6) clk_step();
         while (gap_pending && cycle - started < 20000)
             clk_step();
         if (gap_pending) begin
@@ -1771,6 +1862,12 @@ module publisher_tb;
                      idle_bound_checks, idle_lead_max);
         if (gap_accepted > 0)
             $display("replay reads: first held beat at most %0d transfers after acceptance", gap_first_read_max);
+        if (alone_deltas > 0)
+            $display("lone deltas: %0d with nothing else of their shard in flight, %0d of them after a delta beat, at most %0d cycles",
+                     alone_deltas, alone_after_delta, alone_latency_max);
+        if (hold_checks > 0)
+            $display("image hold: %0d image beats left ahead of a delta of their shard, the waiting event accepted at least %0d cycles before",
+                     hold_checks, hold_lead_min);
     endtask
 
     task automatic check_counters();
@@ -2027,6 +2124,34 @@ module publisher_tb;
         drive_case_events(first, event_total);
     endtask
 
+    // One add or delete of the bench's own on a shard, with its expected delta
+    function automatic void own_event(input int s, input bit add, input logic [9:0] handle, input logic [7:0] level,
+                                      input logic [31:0] quantity, input logic [63:0] order_id);
+        logic [255:0] word;
+        logic [63:0] stamp;
+        logic [127:0] message;
+        word = '0;
+        word[3:0] = add ? 4'd1 : 4'd4;
+        word[19:4] = instrument_table[s];
+        word[30:21] = handle;
+        word[63:32] = band_base[s] + 32'(level);
+        word[95:64] = quantity;
+        word[159:96] = order_id;
+        event_word[event_total] = {32'd0, word};
+        stamp = next_stamp;
+        message = '0;
+        message[127:124] = add ? MSG_ADD : MSG_DELETE;
+        message[123:122] = 2'(s);
+        message[121:115] = stamp[6:0];
+        message[113:106] = level;
+        message[105:96] = handle;
+        message[95:64] = quantity;
+        if (add)
+            message[63:0] = order_id;
+        add_expected(s, stamp, message);
+        event_total++;
+    endfunction
+
     // One reset pulse of the given kind: 1 core, 2 ring, 3 both
     task automatic reset_pulse(input int kind);
         if (kind[0])
@@ -2153,6 +2278,9 @@ module publisher_tb;
             report_error($sformatf("the case ended before %0d beats were published", beat_number));
         progress("gap requests");
 
+        // A count of 0 under load still pauses the numbered beats
+        gap_request(-3, 0, 1'b1);
+
         // Whole window under load; the next beat number at acceptance can run up to three beats ahead
         for (int attempt = 0; attempt < 8 && gap_loaded_windows < 3; attempt++)
             gap_request(longint'(attempt % 4) - GAP_WINDOW, GAP_WINDOW, 1'b1);
@@ -2172,6 +2300,10 @@ module publisher_tb;
         finish_case();
         $display("gap: %0d requests, %0d full windows, %0d of them under load, %0d beats reported missing", gap_accepted, gap_full_windows,
                  gap_loaded_windows, gap_missing);
+        $display("gap setup: at most %0d numbered beats in the first four transfers, %0d requests of count 0 judged",
+                 setup_numbered_max, setup_empty_checks);
+        if (setup_empty_checks < 2)
+            report_error($sformatf("%0d gap requests of count 0 were judged for their setup cycles, expected 2", setup_empty_checks));
     endtask
 
     // Disable one walker and check that its image stream stops at a level boundary
@@ -2191,6 +2323,45 @@ module publisher_tb;
         image_forbidden[s] = 1'b0;
         expect_pass_start[s] = 1'b1;
         ring_write(shard_address(s, REG_WALKER_ENABLE), 32'h0000_0003);
+    endtask
+
+    // Restart a walker with a lone delta beside the new pass. The shard's last beat is a delta beat and
+    // its new PASS_START is about to stand, yet no other event waits, so the delta must not be held.
+    task automatic walker_restarts(input int s);
+        int handle;
+        int level;
+        int restarts_before;
+        handle = -1;
+        for (int h = 1023; h >= 0 && handle < 0; h--)
+            if (live_level_of[s][h] < 0)
+                handle = h;
+        level = -1;
+        for (int key = 255; key >= 0 && level < 0; key--)
+            if (live_queue[s][key].size() == 0)
+                level = key;
+        restarts_before = alone_after_delta;
+        for (int delay = 16; delay < 64; delay++) begin
+            int first;
+            walker_off(s);
+            first = event_total;
+            own_event(s, 1'b1, 10'(handle), 8'(level), 32'(500 + delay), 64'h0BAD_CAFE_0000_0000 + 64'(delay));
+            drive_events(first, event_total);
+            while (outstanding_deltas() > 0)
+                @(posedge clk);
+            first = event_total;
+            own_event(s, 1'b0, 10'(handle), 8'(level), 32'(500 + delay), 64'd0);
+            fork
+                walker_on_again(s);
+                begin
+                    repeat (delay) @(posedge clk);
+                    drive_events(first, event_total);
+                end
+            join
+            while (outstanding_deltas() > 0)
+                @(posedge clk);
+            repeat (40) @(posedge clk);
+        end
+        $display("walker restarts: %0d lone deltas judged after a delta beat", alone_after_delta - restarts_before);
     endtask
 
     task automatic run_ring();
@@ -2256,6 +2427,7 @@ module publisher_tb;
         repeat (1500) @(posedge clk);
         walker_on_again(2);
         wait_for_deltas(case_name);
+        walker_restarts(2);
         finish_case();
         ring_expect(REG_ID, ID_VALUE, "ID");
     endtask
