@@ -69,7 +69,7 @@ signoff:
 
 # Continuous integration: every step runs, and the summary counts the failures
 CI_STEPS := model-test bench-publisher bench-shard place-shard check-floorplan-shard check-floorplan-fault \
-    equiv-place early-shard early-publisher
+    equiv-place early-shard views-shard early-publisher
 .PHONY: ci equiv-place
 equiv-place: $(SHARD_DIR)/2_place.odb
 	$(MAKE) equiv-shard EQUIV_NETLIST=$(SHARD_DIR)/2_place.v
