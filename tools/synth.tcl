@@ -80,7 +80,9 @@ set_timing_derate -late $arg(-late_derate) -cell_delay
 
 # Synthesize
 synthesize -stages $out/stages
-write_netlist $out/synth.v
+
+# Write one flat module, the cells of a kept module named by its path, so that layout can find them
+write_netlist -flat -paths $out/synth.v
 puts "synth: wrote $out/synth.v"
 
 # Report cells, area and timing, with the SDC's own late derate of 5% on cells
