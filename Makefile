@@ -61,11 +61,24 @@ check-floorplan-fault: $(SHARD_DIR)/2_place.odb
 	grep FAIL build/faults/turned_bank.log
 	echo "check-floorplan-fault: the check failed as it must"
 
-# Full sign-off of both levels, outside CI
-.PHONY: signoff
+# Full sign-off of both levels from synthesis to GDS, then the project's own target checks, outside CI
+# Every step runs; the summary names the ones that failed.
+SIGNOFF_STEPS := signoff-shard signoff-publisher targets
+.PHONY: signoff signoff-shard signoff-publisher
+signoff-shard:
+	$(MAKE) finish-shard views-shard
+	$(SIGNOFF) run signoff/shard.toml
+signoff-publisher:
+	$(MAKE) finish-publisher
+	$(SIGNOFF) run signoff/publisher.toml
 signoff:
-	@echo "signoff: the routed layouts are not built yet"
-	@exit 1
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff: $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "signoff: failed:$${failed:- none}"; \
+	test -z "$$failed"
 
 # Continuous integration: every step runs, and the summary counts the failures
 CI_STEPS := model-test bench-publisher bench-shard place-shard check-floorplan-shard check-floorplan-fault \

@@ -23,6 +23,7 @@
     "rtl/top/reset_control.v",
     "rtl/top/ring_controller.v",
     "rtl/top/shard_port.v",
+    "rtl/top/slot_select.v",
     "rtl/top/steer.v",
     "rtl/top/tdma.v",
     "rtl/top/top_ring_node.v"

@@ -94,12 +94,19 @@ one cycle each.
        neighbours share a bank
 
 A delta needs only the R1 reads, so it is formed in the cycle after the read
-data register and leaves before the write-back is complete. Writes are posted
-into buffers of three entries per macro and drain in any cycle in which their
-macro is free. Because the next event's R1 comes one cycle before the previous
-event's writes are posted, R1 and R2 read data is forwarded from every write
-of an event still in flight. The bank scheduler gives each macro one access a
-cycle: applier reads first, posted writes next, the walker last.
+data register and leaves before the write-back is complete. An event's writes
+wait in a write set of its own (one level write and up to three node writes)
+and drain in any cycle in which their macro is free; four sets are kept, so
+that up to twelve node writes can wait while a burst falls on one bank. All
+writes of an event become visible to later reads in the same cycle, the one
+in which the next event's R1 data arrive, so every read, the walker's
+included, is forwarded from every write of an event still in flight. The
+second neighbour of a delete is read in the W cycle; its new word is not known
+until that read returns, so its change of links is forwarded as a partial
+write laid over older data. An older waiting write to an address is dropped
+once a newer whole word for it is visible. The bank scheduler gives each
+macro one access a cycle: applier reads first, waiting writes next, the walker
+last.
 
 Order nodes are banked on the low handle bits (bank = handle[1:0], row =
 handle[9:2]). The plan first used the high bits, which put every handle below
@@ -198,8 +205,11 @@ Images
 ------
 
 The walker streams each non-empty level as a header, its orders from head to
-tail and an end marker, over passes that start with all 512 bits of the dirty
-map set. Events keep applying while a level is imaged, on that level too. The
+tail and an end marker. The dirty map holds one bit per level and side that
+marks a level that may hold orders: an accepted add sets it, and the walker
+clears it when it finds the level empty. A pass visits only the set bits, in
+level order, through a two-step search over registered group flags, so a pass
+over a sparse book takes a few hundred cycles instead of 512 level reads. Events keep applying while a level is imaged, on that level too. The
 collision check compares, in one cycle, the walker's level with the level of
 every update in flight. When an update unlinks the node that the walker will
 read next, the check moves the walker's cursor to that node's successor, so
@@ -218,8 +228,8 @@ held for the walker.
 Clock plan
 ----------
 
-``clk`` enters at the middle of the south edge and runs up the spine to the
-centre of the die. From there a balanced tree reaches the four shard clock
+``clk`` enters on the south edge at the foot of the spine and runs up the
+spine to its centre. From there a balanced tree reaches the four shard clock
 pins, each in the middle of the shard's spine-facing edge, at equal distance.
 The top's own registers and the gap-fill macros hang on branches delayed by
 the shard's internal insertion delay.
@@ -252,7 +262,10 @@ the shard's internal insertion delay.
 
 SRAM clock pins are on the register tree, not on a tree of their own, and lead
 it slightly to cover part of the macros' 50 ps hold time. Clock wires use
-double width and spacing on M5 to M7. ``ring_clk`` has its own small tree at
+double spacing on M5 to M7 at the minimum width. The plan asked for double
+width too, but the ASAP7 width tables allow no width between the minimum and
+0.12 um on M5 and M6, and those wider wires spread the extracted register
+arrivals of the shard over 37 ps. ``ring_clk`` has its own small tree at
 the south end of the spine.
 
 Hold across the 256-bit boundaries is closed by clock arrival, not by
@@ -293,14 +306,36 @@ R180 and face west, so every shard's ports face the spine.
      - ring (86 pins), clocks, resets and scan (47 pins) at the spine
 
 The horizontal channels between the upper and lower shards are at most 10 um
-wide. The west channel carries ingest to the steering logic at the centre of
-the spine, and the east channel carries egress from the frame multiplexer to
-the egress logic in the east column. Each shard's top-side boundary
+wide, and they are the only place where the top's horizontal wires can pass
+the shards, which block M1 to M6 (M7 runs vertically). A 10 um channel holds
+about 570 usable horizontal tracks. The west channel carries ingest to the
+steering logic at the centre of the spine (about 190 nets). The east channel
+carries egress from the frame multiplexer to the egress logic in the east
+column. In slot i only shard i's beat can be taken, so the multiplexer first
+selects the slot's shard beat in the spine (``slot_select``, kept as its own
+module and placed in a region of the spine level with the channel) and joins
+the replay and idle beats only at the egress register beside the gap-fill
+macros. About 360 nets then cross the east channel; with one merged
+multiplexer about 700 did, and the top could not be routed. Each shard's top-side boundary
 registers lie against that shard's port edge.
 
 Each shard is near square, first estimate 122 x 122 um, recomputed from the
 first synthesis for a utilization of 56% (standard-cell area over the core
-area outside the macros and their halos). Its 564 ports all lie on the edge
+area outside the macros and their halos). The floorplan script sizes it from
+the synthesized netlist with every flop counted at the area of its scan twin.
+The macros stand in five 84 um columns flush with the north and west core
+edges: two bank pairs, each facing a 14 um strip, then the two level tables,
+stacked 2 um apart and facing a 12 um port region. The core width is therefore
+4 x 16.72 + 16.72 + 2 x 14 + 12 = 123.6 um. The columns block their width and
+a 2 um halo on each pin side down to a halo below them, and the height follows
+from the cell area at 56%:
+
+   height = (cell area / 0.56 + blocked area) / 123.6
+
+For the current netlist (4,598 um2 of cells with scan flops) this gives
+123.6 x 131.8 um of core and a die of 124.7 x 132.8 um. The clock tree, hold
+buffers and port buffers raise the routed utilization to 61.6%, which keeps
+the die small. Its 564 ports all lie on the edge
 that faces the spine. The macro pins lie on one long edge, so the macros stand
 in column pairs that face a shared logic strip: two pairs of order banks
 toward the edge opposite the ports, and the two level tables, stacked, facing

@@ -90,6 +90,12 @@ export PUBLISHER_MAX_LAYER := M7
 export PUBLISHER_PLACE_DENSITY := 0.65
 export PUBLISHER_SCAN_CHAINS := 4
 
+# Publisher slot selection, kept in a box in the east half of the spine
+# The box stands this far from the spine's middle and from the boundary register column at its east side, and
+# reaches above and below the channels, since the selected beat leaves through the east channel.
+export PUBLISHER_SELECT_INSET := 5.0
+export PUBLISHER_SELECT_REACH := 20.0
+
 # Shard clock tree
 # Clock buffers come from the LVT library, like the flops. The SRAM clock pins are sinks of the register tree.
 export SHARD_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L

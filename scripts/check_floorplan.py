@@ -527,7 +527,19 @@ def check_publisher(level):
         "ring": ("south", [r"ring_.*"]),
         "clock, reset, test": ("south", [r"clk", r"rst_n", r"scan_.*"]),
     }))
-    level.check("clock pin", lambda: level.clock_in_middle("clk", "south", 0.1))
+    def clock_at_spine():
+        names = [name for name in level.macros() if level.layout["components"][name]["master"] == "shard"]
+        boxes = [level.box(name) for name in names]
+        middle = (die[0] + die[2]) / 2
+        west = max(box[2] for box in boxes if box[2] <= middle)
+        east = min(box[0] for box in boxes if box[2] > middle)
+        pin = level.layout["pins"]["clk"]
+        position = pin["x"] / level.units
+        if not west <= position <= east:
+            raise Failure(f"clk at {position:.1f} um, not at the foot of the spine ({west:.1f} to {east:.1f} um)")
+        return f"clk at {position:.1f} um, spine from {west:.1f} to {east:.1f} um"
+
+    level.check("clock pin", clock_at_spine)
     level.check("routing layers", level.layers)
     domains = {index: "clk" for index in range(chains)}
     domains[chains] = "ring_clk"

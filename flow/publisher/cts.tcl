@@ -31,10 +31,9 @@ if {$shard_latency <= 0} {
 }
 puts [format "clock: shard insertion delay %.1f ps from its slow view" $shard_latency]
 
-# Find the shard clock pins and the shards' boundary registers
+# Find the shards' boundary registers, which placement has put at the shard pins
 set shards [lmap name [instances_of shard] { $block findInst $name }]
 set role_of {}
-set edges {}
 foreach shard $shards {
     set edge [boundary_registers $shard clk]
     foreach role {launch capture} {
@@ -43,58 +42,10 @@ foreach shard $shards {
         }
         puts "clock: [$shard getName] [llength [dict get $edge $role]] $role registers"
     }
-    dict set edges [$shard getName] $edge
 }
 
-# Draw each shard's boundary registers to the shard pin they serve, and the gates in front of them after
-# Global placement leaves them beside the logic that they feed, up to 180 um from the shard. Their tree hangs on
-# the shard's branch, so they must stand by its port edge. The data paths have most of the period to spare. The
-# rest of the logic is then placed again around them.
-set clock_pins [lmap shard $shards { $shard findITerm clk }]
-set pin_points [lmap iterm $clock_pins { pin_centre $iterm }]
-set spine_x [expr {[tcl::mathop::+ {*}[lmap point $pin_points { lindex $point 0 }]] / 4.0}]
-set gap $::env(PUBLISHER_CLOCK_PIN_GAP)
-dict for {shard_name edge} $edges {
-    dict for {register iterm} [dict get $edge pins] {
-        if {![dict exists $role_of $register]} continue
-        lassign [pin_centre $iterm] x y
-        set x [expr {$x < $spine_x ? $x + $gap : $x - $gap}]
-        $register setLocation [to_units $x] [to_units $y]
-        $register setPlacementStatus FIRM
-    }
-}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set registers [gated_registers $inst]
-    if {![llength $registers] || ![dict exists $role_of [lindex $registers 0]]} continue
-    set xs [lmap register $registers { lindex [pin_centre [$register findITerm CLK]] 0 }]
-    set ys [lmap register $registers { lindex [pin_centre [$register findITerm CLK]] 1 }]
-    $inst setLocation [to_units [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
-        [to_units [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-}
-
-# Keep logic out of the channels between upper and lower shards, which carry wires and their repeaters only
-# Horizontal wires pass the shards only in the channels, since the shards block M1 to M6 and M7 runs
-# vertically. Cells placed there crowd them out.
-foreach lower $shards {
-    foreach upper $shards {
-        set low_box [$lower getBBox]
-        set high_box [$upper getBBox]
-        if {[$low_box xMin] != [$high_box xMin] || [$low_box yMax] >= [$high_box yMin]} continue
-        set channel [odb::dbBlockage_create $block [$low_box xMin] [$low_box yMax] [$low_box xMax] [$high_box yMin]]
-        $channel setSoft
-        puts [format "clock: channel between %s and %s kept free of logic" [$lower getName] [$upper getName]]
-    }
-}
-
-# Buffer the ports, so that none meets logic directly
+# Buffer the ports, so that none meets logic directly, and repair slew and load
 buffer_ports
-
-# Place the other cells again around the boundary registers, and repair slew and load on their longer wires
-global_placement -incremental -timing_driven -routability_driven -density $::env(PUBLISHER_PLACE_DENSITY)
-foreach register [dict keys $role_of] {
-    $register setPlacementStatus PLACED
-}
 detailed_placement
 estimate_parasitics -placement
 repair_design
@@ -156,6 +107,9 @@ foreach name [dict keys $groups] {
 
 # Locate the trunk from the clock port to the die centre and the four branches
 # The centre lies midway between the four shard clock pins, which stand at equal distance from it.
+set clock_pins [lmap shard $shards { $shard findITerm clk }]
+set pin_points [lmap iterm $clock_pins { pin_centre $iterm }]
+set spine_x [expr {[tcl::mathop::+ {*}[lmap point $pin_points { lindex $point 0 }]] / 4.0}]
 set centre_y [expr {[tcl::mathop::+ {*}[lmap point $pin_points { lindex $point 1 }]] / 4.0}]
 set core [$block getCoreArea]
 set trunk_start [to_microns [$core yMin]]
@@ -190,6 +144,7 @@ set centre_point [list $spine_x $centre_y]
 build_delay_chain clock_shards_delay $centre_net $shard_branch 0 $centre_point $centre_point \
     $::env(PUBLISHER_CLOCK_DELAY_CELL) $::env(PUBLISHER_CLOCK_ROOT_BUFFER) $::env(PUBLISHER_CLOCK_REPEATER_STEP) \
     $::env(PUBLISHER_CLOCK_LAYERS)
+set gap $::env(PUBLISHER_CLOCK_PIN_GAP)
 set shard_nets {}
 foreach side {south north} {
     set side_pins {}

@@ -44,7 +44,11 @@ foreach mode {func shift} {
     read_constraints $::env(SDC)
     extract_for_timing $rules
     if {$mode eq "func"} {
+        # Lift the case analysis on scan_en while slew is repaired. Repair passes over constant nets, and sign-off
+        # holds scan_en's tree to the slew limit too.
+        unset_case_analysis [get_ports scan_en]
         repair_design -slew_margin $::env(PUBLISHER_SLEW_MARGIN)
+        set_case_analysis 0 [get_ports scan_en]
         repair_timing -setup -setup_margin 0 -skip_pin_swap
     }
     repair_hold_misses $::env(PUBLISHER_HOLD_MARGIN) \

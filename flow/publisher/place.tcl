@@ -6,6 +6,7 @@ source $flow/common/checks.tcl
 source $flow/common/floorplan.tcl
 source $flow/common/scan_swap.tcl
 source $flow/common/scan_stitch.tcl
+source $flow/common/clock_tree.tcl
 source $flow/common/libraries.tcl
 
 # Read the floorplan and constraints
@@ -15,14 +16,107 @@ source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(PUBLISHER_MIN_LAYER)-$::env(PUBLISHER_MAX_LAYER)
 
+set block [ord::get_db_block]
+set shards [lmap name [instances_of shard] { $block findInst $name }]
+set core [$block getCoreArea]
+
+# Find the spine between the west and the east shards, and the channel between each upper and lower shard
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set spine_left [$core xMin]
+set spine_right [$core xMax]
+set channels {}
+foreach lower $shards {
+    set low_box [$lower getBBox]
+    if {[$low_box xMax] <= $middle_x} {
+        set spine_left [expr {max($spine_left, [$low_box xMax])}]
+    } else {
+        set spine_right [expr {min($spine_right, [$low_box xMin])}]
+    }
+    foreach upper $shards {
+        set high_box [$upper getBBox]
+        if {[$low_box xMin] != [$high_box xMin] || [$low_box yMax] >= [$high_box yMin]} continue
+        set side [expr {[$low_box xMax] <= $middle_x ? "west" : "east"}]
+        dict set channels $side [list [$low_box xMin] [$low_box yMax] [$low_box xMax] [$high_box yMin]]
+    }
+}
+if {[dict size $channels] != 2 || $spine_left >= $spine_right} {
+    error "place: expected a spine and a west and an east channel, found [dict keys $channels]"
+}
+
+# Keep logic out of the channels, which carry wires and their repeaters only
+# Horizontal wires pass the shards only in the channels, since the shards block M1 to M6 and M7 runs
+# vertically. Cells placed there crowd them out.
+dict for {side box} $channels {
+    set channel [odb::dbBlockage_create $block {*}$box]
+    $channel setSoft
+    puts "place: $side channel kept free of logic"
+}
+
+# Keep the slot selection in the east half of the spine, level with the channels
+# Placed elsewhere, the four shard beats cross the east channel instead of the one selected beat. The placer
+# keeps other cells out of the box, so it stays clear of the boundary registers at the spine's east side and of
+# the clock tree's centre in the spine's middle, where the delay chains start.
+set inset [to_units $::env(PUBLISHER_SELECT_INSET)]
+set reach [to_units $::env(PUBLISHER_SELECT_REACH)]
+set select_box [list [expr {($spine_left + $spine_right) / 2 + $inset}] \
+    [expr {[lindex [dict get $channels east] 1] - $reach}] [expr {$spine_right - $inset}] \
+    [expr {[lindex [dict get $channels east] 3] + $reach}]]
+set select_region [odb::dbRegion_create $block slot_select]
+odb::dbBox_create $select_region {*}$select_box
+$select_region setRegionType INCLUSIVE
+set select_cells 0
+foreach inst [$block getInsts] {
+    if {[string match u_tdma.u_slot_select.* [$inst getName]]} {
+        $select_region addInst $inst
+        incr select_cells
+    }
+}
+if {!$select_cells} {
+    error "place: no cells of the slot selection found"
+}
+puts [format "place: %d cells of the slot selection kept in x %.1f to %.1f um, y %.1f to %.1f um" $select_cells \
+    {*}[lmap index {0 2 1 3} { to_microns [lindex $select_box $index] }]]
+
 # Place the cells around the open scan inputs
 set density $::env(PUBLISHER_PLACE_DENSITY)
 global_placement -timing_driven -density $density
 
-# Stitch the core chains and the ring clock chain by location and place again around them
+# Draw each shard's boundary registers to the shard pin they serve, and the gates in front of them after
+# Global placement leaves them beside the logic that they feed, up to 180 um from the shard. Their clock tree
+# hangs on the shard's branch, so they must stand by its port edge. The data paths have most of the period to
+# spare.
+set gap $::env(PUBLISHER_CLOCK_PIN_GAP)
+set spine_x [expr {($spine_left + $spine_right) / 2}]
+set boundary {}
+foreach shard $shards {
+    set edge [boundary_registers $shard clk]
+    foreach register [concat [dict get $edge launch] [dict get $edge capture]] {
+        lassign [pin_centre [dict get $edge pins $register]] x y
+        set x [expr {[to_units $x] < $spine_x ? $x + $gap : $x - $gap}]
+        $register setLocation [to_units $x] [to_units $y]
+        $register setPlacementStatus FIRM
+        lappend boundary $register
+    }
+    puts "place: [$shard getName] [llength [dict get $edge launch]] launch and\
+        [llength [dict get $edge capture]] capture registers at its pins"
+}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set registers [gated_registers $inst]
+    if {![llength $registers] || [lindex $registers 0] ni $boundary} continue
+    set xs [lmap register $registers { lindex [pin_centre [$register findITerm CLK]] 0 }]
+    set ys [lmap register $registers { lindex [pin_centre [$register findITerm CLK]] 1 }]
+    $inst setLocation [to_units [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+        [to_units [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Stitch the core chains and the ring clock chain by location and place the rest again around them
 set chains $::env(PUBLISHER_SCAN_CHAINS)
 stitch_scan_chains [list [list clk 0 $chains] [list ring_clk $chains 1]] {rst_n ring_rst_n} 3.0
 global_placement -incremental -timing_driven -density $density
+foreach register $boundary {
+    $register setPlacementStatus PLACED
+}
 
 # Repair slew, load and fanout, scan_en's tree among them, then setup, and legalize
 # Setup repair keeps the logic and its pin order, so that the equivalence check of this netlist stays short.
@@ -37,6 +131,29 @@ check_macros
 check_supplies
 check_constraints $results/2_place_setup.rpt
 report_utilization
+
+# Count the nets across the middle of each channel, by the placed pins of each net
+set report [open $results/2_place_channels.rpt w]
+dict for {side box} $channels {
+    set x [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+    set crossing 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set xs [lmap iterm [$net getITerms] { to_units [lindex [pin_centre $iterm] 0] }]
+        foreach bterm [$net getBTerms] {
+            lassign [$bterm getFirstPinLocation] found bterm_x
+            if {$found} {
+                lappend xs $bterm_x
+            }
+        }
+        if {[llength $xs] > 1 && [tcl::mathfunc::min {*}$xs] < $x && [tcl::mathfunc::max {*}$xs] > $x} {
+            incr crossing
+        }
+    }
+    puts $report "$side channel: $crossing nets across"
+    puts "place: $crossing nets across the $side channel"
+}
+close $report
 
 # Report setup at the slow corner
 estimate_parasitics -placement

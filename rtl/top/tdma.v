@@ -40,9 +40,24 @@ module tdma (
     // Issue a beat whenever the skid buffer is empty
     wire issue = ~skid_valid & ~reset;
 
+    // Select the slot's shard beat beside the shard ports
+    // The selection is kept as a module of its own, so that layout can place it in the spine and only the
+    // selected beat crosses to the egress register.
+    wire slot_offer;
+    wire slot_delta;
+    wire [255:0] slot_data;
+
+    slot_select u_slot_select (
+        .slot(slot),
+        .offer_valid(offer_valid),
+        .offer_delta(offer_delta),
+        .offer_data(offer_data),
+        .slot_valid(slot_offer),
+        .slot_delta(slot_delta),
+        .slot_data(slot_data)
+    );
+
     // Rank the sources of this slot
-    wire slot_offer = |(slot & offer_valid);
-    wire slot_delta = |(slot & offer_valid & offer_delta);
     wire send_delta = slot_delta & ~publish_blocked;
     wire send_replay = ~send_delta & replay_ready;
     wire send_image = slot_offer & ~slot_delta & ~publish_blocked & ~replay_ready;
@@ -57,17 +72,11 @@ module tdma (
     wire [1:0] slot_index = {slot[3] | slot[2], slot[3] | slot[1]};
     wire [255:0] idle_beat = {128'd0, TYPE_IDLE, slot_index, 122'd0};
 
-    reg [255:0] beat;
-    integer j;
+    wire [255:0] beat = ({256{send_replay}} & replay_data) | ({256{send_idle}} & idle_beat) |
+        ({256{send_shard}} & slot_data);
 
-    always @(*) begin
-        beat = {256{send_replay}} & replay_data;
-        beat = beat | ({256{send_idle}} & idle_beat);
-        for (j = 0; j < 4; j = j + 1)
-            beat = beat | ({256{send_shard & slot[j]}} & offer_data[256 * j +: 256]);
-    end
-
-    assign publish_data = beat;
+    // Write only shard beats to the gap-fill buffer, which takes them on publish alone
+    assign publish_data = slot_data;
 
     // Advance the frame and number the published beats
     always @(posedge clk) begin
