@@ -22,3 +22,8 @@ proc check_routed_wires {report} {
 proc route_net_on_layers {layers net} {
     set_net_routing -layers $layers $net
 }
+
+# Repair slew, capacitance and fanout, also on nets behind ports held by case analysis
+proc repair_design_case_ports {} {
+    repair_design -case_ports
+}
