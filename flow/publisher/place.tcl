@@ -121,7 +121,7 @@ foreach register $boundary {
 # Repair slew, load and fanout, scan_en's tree among them, then setup, and legalize
 # Setup repair keeps the logic and its pin order, so that the equivalence check of this netlist stays short.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_case_ports
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
