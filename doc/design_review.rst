@@ -162,3 +162,54 @@ Second review
      - serious
      - Bank = handle[1:0], row = handle[9:2].
      - ``workload`` (sequential half)
+
+Protocol models
+---------------
+
+The two Murphi models (``make model``) found these cases before the RTL of
+the applier, the walker and the merge was relied on. Each rule is now in the
+interface specification, and each counterexample has a testbench run that
+would show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - Counterexample
+     - Rule now specified
+     - Covered by
+   * - Deltas leave ahead of a ``PASS_START`` still queued, and a joiner that
+       starts there misses them or extends their stamps wrongly
+     - The joiner starts from a delta-stream ``STAMP`` and keeps every delta
+       above the pass's as-of stamp, wherever it arrives
+     - the late joiner of every run
+   * - ``LEVEL_END`` stamped later than the read that found the tail loses an
+       order added in between
+     - ``LEVEL_END`` carries the as-of stamp of the read that found the end, or
+       of the cursor move past the last order
+     - ``busy_level``
+   * - An order deleted and added again during its level's image is imaged
+       twice
+     - A delta applies to the first order in queue order with its handle
+     - ``busy_level``
+   * - An image sent ahead of an older delta
+     - Deltas arriving after ``PASS_END`` at or below its stamp are judged by
+       the same rule; the image hold under load is bounded
+     - image-hold check of every run
+   * - Back-to-back adds of one handle, forwarded only from the buffers
+     - Forwarding from every write in flight, the same cycle's included
+     - ``same_level``
+   * - The walker reads a level before an add that its as-of stamp counts
+     - The walker's reads are forwarded like the applier's
+     - ``busy_level``, late joiner
+   * - A delete of the walker's cursor order in the cycle of its read
+     - The cursor moves to the deleted order's successor
+     - ``busy_level``
+   * - Four accesses to one bank every three cycles overflow the buffers
+     - The applier holds the next event until the buffers can take its
+       writes
+     - ``backpressure`` (same-bank runs)
+
+The message model lets an image leave only while the delta queue is empty. The
+design's hold under load lets an image beat pass one lone delta; that case
+rests on the testbench's image-hold check and has not been model-checked.
