@@ -390,8 +390,8 @@ most one node in each of its three cycles (own node, then old tail or first
 neighbour, then second neighbour), and its writes wait in buffers until their
 bank is free. The shard so sustains one event every three cycles on handles
 spread over the banks, whether assigned at random or in sequence. Where every
-access of a run of events falls in one bank, each event takes as many cycles
-as it has accesses (at most six): the applier holds its next event until the
+access of a run of events falls in one bank, each event takes at most as many
+cycles as it has accesses (six at most): the applier holds its next event until the
 buffers can take its writes. It also holds it while the delta queue is full.
 Held events wait in the shard's queue and then in the top, which stops
 sending them when the shard's credits run out. The walker uses the cycles that
@@ -480,7 +480,8 @@ Stamp extension
 Each shard has two streams, deltas and images, and in each the stamps never
 fall. A ``STAMP`` message stands, in the same beat, directly ahead of any
 stream message whose stamp[63:7] differs from that of the previous stamped
-message of the same stream and shard, and ahead of the first one after reset.
+message of the same stream and shard, and ahead of the first one after reset,
+and nowhere else.
 ``PASS_START`` and ``PASS_END`` carry the full stamp and set the image
 stream's upper bits, so no ``STAMP`` is needed ahead of them. A joiner
 therefore extends the seven low bits of each message with the upper bits

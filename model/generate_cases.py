@@ -192,7 +192,76 @@ def case_same_level():
         case.add(shard, side, base, 3)
         case.remove(shard, EXECUTE, 1)
         case.add(shard, side, base, 1)
+
+    for shard in (1, 3):
+        group_edges(case, shard)
+    one_bank_runs(case, 0, BID, 5)
+    one_bank_runs(case, 2, ASK, 250)
     return case
+
+
+def group_edges(case, shard):
+    """Empty the only level of one group of sixteen while the next group holds a lower level."""
+    rng = case.rng
+    for first in (0, 1):
+        starts = range(first, 15, 2)
+        lasting = [(side, 16 * group + 18) for group in starts for side in (BID, ASK)]
+        toggled = [(side, 16 * group + 14) for group in starts for side in (BID, ASK)]
+        handles = iter(case.free_handles(shard))
+        held = {}
+        for side, level in lasting:
+            held[side, level] = next(handles)
+            case.add(shard, side, level, held[side, level], gap=rng.randint(0, 3))
+
+        # Let the walker find each toggled level filled, then empty
+        for _ in range(3):
+            added = []
+            for side, level in toggled:
+                added.append(next(handles))
+                case.add(shard, side, level, added[-1], gap=rng.randint(0, 3))
+            for index, handle in enumerate(added):
+                case.remove(shard, DELETE, handle, gap=600 if index == 0 else rng.randint(0, 3))
+
+            # Give the walker a pass over the emptied levels before the next round
+            case.add(shard, BID, 255, next(handles), gap=600)
+        for handle in held.values():
+            case.remove(shard, DELETE, handle)
+
+
+def one_bank_runs(case, shard, side, level):
+    """Runs of events whose node accesses all fall in bank 0, on a level that only they use."""
+    handles = [handle for handle in case.free_handles(shard) if handle % 4 == 0]
+    queue = case.shard(shard).levels[side][level].queue
+
+    # Adds behind a bank-0 tail, four accesses each
+    for handle in handles[:24]:
+        case.add(shard, side, level, handle)
+    spare = handles[24:40]
+
+    # Partial reduces, two accesses each
+    for handle in list(queue[:12]):
+        case.remove(shard, REDUCE, handle, 1)
+
+    # Deletes in the middle of the queue, six accesses each
+    for _ in range(8):
+        case.remove(shard, DELETE, queue[len(queue) // 2])
+
+    # Delete the tail and add behind its predecessor, then touch that predecessor at once,
+    # with up to two deletes ahead that leave writes of the bank still to drain
+    for count in range(24):
+        for _ in range(count % 3):
+            spare.append(queue[len(queue) // 2])
+            case.remove(shard, DELETE, queue[len(queue) // 2])
+        spare.append(queue[-1])
+        case.remove(shard, DELETE, queue[-1])
+        case.add(shard, side, level, spare.pop(0))
+        if count % 2:
+            case.remove(shard, REDUCE, queue[-2], 1)
+        else:
+            spare.append(queue[-2])
+            case.remove(shard, DELETE, queue[-2])
+        while len(queue) < 12:
+            case.add(shard, side, level, spare.pop(0))
 
 
 def case_busy_level():

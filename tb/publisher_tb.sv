@@ -1353,6 +1353,11 @@ module publisher_tb;
         if (first[127:124] == MSG_STAMP && !carries_low_stamp(second))
             report_error($sformatf("beat %h: STAMP not followed by a stamped message of its stream", beat));
 
+        // A STAMP stands only at the first stamped message of its stream or where the upper stamp bits change
+        if (first[127:124] == MSG_STAMP && stream_upper_valid[s][stream] && stream_upper[s][stream] == first[63:7])
+            report_error($sformatf("shard %0d: STAMP %h although the %s stream's upper stamp bits are unchanged", s, first,
+                                   stream ? "image" : "delta"));
+
         take_message(s, first);
         first_stamp = stream_last[s][1];
         if (second[127:124] != MSG_EMPTY)
