@@ -99,7 +99,11 @@ ci:
 
 # Small pictures of the routed levels for the documents, drawn from the final DEFs
 .PHONY: doc-pictures
-doc-pictures: doc/images/shard.png
+doc-pictures: doc/images/shard.png doc/images/publisher.png
 doc/images/shard.png: export MACRO_LEFS := $(foreach macro,$(SHARD_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 doc/images/shard.png: $(SHARD_DIR)/final.odb $(PICTURE_TCL)
 	$(call draw,$(SHARD_DIR)/final.def,$@,build/doc_picture_shard.log,0.3)
+doc/images/publisher.png: export MACRO_LEFS := $(foreach macro,$(PUBLISHER_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+    $(SHARD_DIR)/shard.lef
+doc/images/publisher.png: $(PUBLISHER_DIR)/final.odb $(PICTURE_TCL)
+	$(call draw,$(PUBLISHER_DIR)/final.def,$@,build/doc_picture_publisher.log,0.75)

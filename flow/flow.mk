@@ -108,6 +108,38 @@ $(PUBLISHER_DIR)/final.def $(PUBLISHER_DIR)/final.odb: $(PUBLISHER_DIR)/final.gd
 $(PUBLISHER_DIR)/final.png: $(PUBLISHER_DIR)/final.gds $(PICTURE_TCL)
 	$(call draw,$(PUBLISHER_DIR)/final.def,$@,$(PUBLISHER_DIR)/final_picture.log)
 
+# Publisher abstract, timing views and parasitics of the final layout, one corner a session
+# Each corner reads the shard's view of the same corner.
+PUBLISHER_VIEW_CORNERS := slow typical fast
+PUBLISHER_MACRO_LIBS := $(foreach macro,$(PUBLISHER_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+PUBLISHER_LAYOUT_VIEWS := $(PUBLISHER_DIR)/publisher.lef \
+    $(foreach corner,$(PUBLISHER_VIEW_CORNERS),$(PUBLISHER_DIR)/publisher_$(corner).lib $(PUBLISHER_DIR)/publisher_$(corner).spef)
+
+$(PUBLISHER_DIR)/publisher_%.lib $(PUBLISHER_DIR)/publisher_%.spef: $(PUBLISHER_DIR)/final.odb $(SHARD_DIR)/shard_%.lib \
+        flow/publisher/views.tcl
+	VIEW_CORNER=$* MACRO_LIBS="$(PUBLISHER_MACRO_LIBS) $(SHARD_DIR)/shard_$*.lib" \
+	    $(PNR) -threads $(LAYOUT_THREADS) -exit flow/publisher/views.tcl 2>&1 | tee $(PUBLISHER_DIR)/7_views_$*.log
+
+$(PUBLISHER_DIR)/publisher.lef: $(PUBLISHER_DIR)/publisher_slow.lib
+
+# Hand-off views of both levels, each file named after its level
+# ASAP7 has one set of extraction rules, so the shard's one SPEF serves every corner.
+HANDOFF_DIR := build/handoff
+HANDOFF_SHARD := $(SHARD_DIR)/final.gds $(SHARD_DIR)/final.v $(SHARD_DIR)/final.spef $(SHARD_LAYOUT_VIEWS) $(SHARD_SDC)
+HANDOFF_PUBLISHER := $(PUBLISHER_DIR)/final.gds $(PUBLISHER_DIR)/final.v $(PUBLISHER_LAYOUT_VIEWS) $(PUBLISHER_SDC)
+
+.PHONY: views-publisher handoff
+views-publisher: $(PUBLISHER_LAYOUT_VIEWS)
+handoff: $(HANDOFF_SHARD) $(HANDOFF_PUBLISHER)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/shard $(HANDOFF_DIR)/publisher
+	for file in $(HANDOFF_SHARD); do \
+	    name=$$(basename $$file); cp $$file $(HANDOFF_DIR)/shard/$${name/final./shard.}; done
+	for file in $(HANDOFF_PUBLISHER); do \
+	    name=$$(basename $$file); cp $$file $(HANDOFF_DIR)/publisher/$${name/final./publisher.}; done
+	cd $(HANDOFF_DIR) && sha256sum shard/* publisher/* > manifest.sha256
+	echo "handoff: $$(wc -l < $(HANDOFF_DIR)/manifest.sha256) files in $(HANDOFF_DIR)"
+
 # Floorplan and scan check of each placed level
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --platform $(PLATFORM_DIR)
 

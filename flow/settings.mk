@@ -159,10 +159,12 @@ export PUBLISHER_MACRO_LEAD := 10
 export PUBLISHER_SHARD_PIN_SLEW := 20
 
 # Publisher repair after the tree and after routing, hold buffers within 8% of the cell area
-# Slew repair on the extracted wires keeps 10% of each limit in hand.
+# Slew repair on the extracted wires keeps 10% of each limit in hand. Hold repair on them aims 5 ps further than
+# at the tree, since sign-off read fast-corner hold on the repaired layout about 6 ps worse than the router did.
 export PUBLISHER_SETUP_MARGIN := 10
 export PUBLISHER_SLEW_MARGIN := 10
 export PUBLISHER_HOLD_MARGIN := 10
+export PUBLISHER_ECO_HOLD_MARGIN := 15
 export PUBLISHER_HOLD_BUFFER_PERCENT := 8
 
 # Publisher routing

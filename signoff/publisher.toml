@@ -126,6 +126,11 @@ lef = "$shard_views/shard.lef"
 gds = "$shard_views/final.gds"
 lib = { slow = "$shard_views/shard_slow.lib", typical = "$shard_views/shard_typical.lib", fast = "$shard_views/shard_fast.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["ingest_data[192]", "ingest_data[193]", "ingest_data[194]", "ingest_data[195]", "ingest_data[196]", "ingest_data[197]", "ingest_data[198]", "ingest_data[199]", "ingest_data[200]", "ingest_data[201]", "ingest_data[202]", "ingest_data[203]", "ingest_data[204]", "ingest_data[205]", "ingest_data[206]", "ingest_data[207]", "ingest_data[208]", "ingest_data[209]", "ingest_data[210]", "ingest_data[211]", "ingest_data[212]", "ingest_data[213]", "ingest_data[214]", "ingest_data[215]", "ingest_data[216]", "ingest_data[217]", "ingest_data[218]", "ingest_data[219]", "ingest_data[220]", "ingest_data[221]", "ingest_data[222]", "ingest_data[223]", "ingest_data[224]", "ingest_data[225]", "ingest_data[226]", "ingest_data[227]", "ingest_data[228]", "ingest_data[229]", "ingest_data[230]", "ingest_data[231]", "ingest_data[232]", "ingest_data[233]", "ingest_data[234]", "ingest_data[235]", "ingest_data[236]", "ingest_data[237]", "ingest_data[238]", "ingest_data[239]", "ingest_data[240]", "ingest_data[241]", "ingest_data[242]", "ingest_data[243]", "ingest_data[244]", "ingest_data[245]", "ingest_data[246]", "ingest_data[247]", "ingest_data[248]", "ingest_data[249]", "ingest_data[250]", "ingest_data[251]", "ingest_data[252]", "ingest_data[253]", "ingest_data[254]", "ingest_data[255]", "gap_data[58]", "gap_data[59]", "gap_data[60]", "gap_data[61]", "gap_data[62]", "gap_data[63]"]
+reason = "the stamp field of an event is ignored at ingest and overwritten by the top, and the reserved bits of a gap request are ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
@@ -137,12 +142,6 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each raw reset reaches only two-stage synchronizers, one in its own clock domain and one in the other"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the tester holds both resets inactive and the synchronizer flops shift as members of their own clock's chain"
 
 [[crossing]]
 scheme = "synchroniser"

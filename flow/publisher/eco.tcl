@@ -49,9 +49,9 @@ foreach mode {func shift} {
         unset_case_analysis [get_ports scan_en]
         repair_design -slew_margin $::env(PUBLISHER_SLEW_MARGIN)
         set_case_analysis 0 [get_ports scan_en]
-        repair_timing -setup -setup_margin 0 -skip_pin_swap
+        repair_timing -setup -setup_margin $::env(PUBLISHER_SETUP_MARGIN) -skip_pin_swap
     }
-    repair_hold_misses $::env(PUBLISHER_HOLD_MARGIN) \
+    repair_hold_misses $::env(PUBLISHER_ECO_HOLD_MARGIN) \
         -max_buffer_percent $::env(PUBLISHER_HOLD_BUFFER_PERCENT)
 }
 set ::env(SIGNOFF_MODE) func

@@ -77,20 +77,20 @@ module gap_fill (
         window_next <= beat_number;
     end
 
-    // Range stage: split the request into misses below, held beats and misses above
+    // Compare stage: compare the window's ends in 24-bit halves, and register the spans at its ends
+    // A 48-bit comparison takes most of a cycle at the slow corner, so the halves' results are joined in the next
+    // cycle, the last of the three setup cycles. Comparison i is a < b for: 0 first < low, 1 low < end,
+    // 2 next < end, 3 first < next.
     reg range_valid;
+    reg [3:0] less_upper;
+    reg [3:0] equal_upper;
+    reg [3:0] less_lower;
     reg [9:0] range_count;
-    reg [9:0] miss_below;
-    reg [9:0] miss_above;
-    reg [47:0] miss_below_first;
-    reg [47:0] miss_above_first;
-    reg [9:0] held_first;
-    reg [9:0] range_next;
-
-    wire below_exists = window_first < window_low;
-    wire below_all = window_end <= {1'b0, window_low};
-    wire above_exists = window_end > {1'b0, window_next};
-    wire above_all = window_first >= window_next;
+    reg [9:0] below_span;
+    reg [9:0] above_span;
+    reg [47:0] range_first;
+    reg [47:0] range_next;
+    reg [9:0] range_low;
 
     wire range_clk;
 
@@ -102,24 +102,37 @@ module gap_fill (
     );
 
     always @(posedge range_clk) begin
+        less_upper[0] <= window_first[47:24] < window_low[47:24];
+        equal_upper[0] <= window_first[47:24] == window_low[47:24];
+        less_lower[0] <= window_first[23:0] < window_low[23:0];
+        less_upper[1] <= {1'b0, window_low[47:24]} < window_end[48:24];
+        equal_upper[1] <= {1'b0, window_low[47:24]} == window_end[48:24];
+        less_lower[1] <= window_low[23:0] < window_end[23:0];
+        less_upper[2] <= {1'b0, window_next[47:24]} < window_end[48:24];
+        equal_upper[2] <= {1'b0, window_next[47:24]} == window_end[48:24];
+        less_lower[2] <= window_next[23:0] < window_end[23:0];
+        less_upper[3] <= window_first[47:24] < window_next[47:24];
+        equal_upper[3] <= window_first[47:24] == window_next[47:24];
+        less_lower[3] <= window_first[23:0] < window_next[23:0];
         range_count <= window_count;
-        if (~below_exists)
-            miss_below <= 10'd0;
-        else if (below_all)
-            miss_below <= window_count;
-        else
-            miss_below <= window_low[9:0] - window_first[9:0];
-        if (~above_exists)
-            miss_above <= 10'd0;
-        else if (above_all)
-            miss_above <= window_count;
-        else
-            miss_above <= window_end[9:0] - window_next[9:0];
-        miss_below_first <= window_first;
-        miss_above_first <= above_all ? window_first : window_next;
-        held_first <= below_exists ? window_low[9:0] : window_first[9:0];
-        range_next <= window_next[9:0];
+        below_span <= window_low[9:0] - window_first[9:0];
+        above_span <= window_end[9:0] - window_next[9:0];
+        range_first <= window_first;
+        range_next <= window_next;
+        range_low <= window_low[9:0];
     end
+
+    // Join the halves and split the request into misses below, held beats and misses above
+    wire [3:0] less = less_upper | (equal_upper & less_lower);
+    wire below_exists = less[0];
+    wire below_all = ~less[1];
+    wire above_exists = less[2];
+    wire above_all = ~less[3];
+
+    wire [9:0] miss_below = ~below_exists ? 10'd0 : below_all ? range_count : below_span;
+    wire [9:0] miss_above = ~above_exists ? 10'd0 : above_all ? range_count : above_span;
+    wire [47:0] miss_above_first = above_all ? range_first : range_next;
+    wire [9:0] held_first = below_exists ? range_low : range_first[9:0];
 
     // Replay state
     reg miss_pending;
@@ -222,7 +235,7 @@ module gap_fill (
     always @(posedge miss_clk) begin
         miss_below_count <= miss_below;
         miss_above_count <= miss_above;
-        miss_below_start <= miss_below_first;
+        miss_below_start <= range_first;
         miss_above_start <= miss_above_first;
     end
 
@@ -230,7 +243,7 @@ module gap_fill (
     always @(posedge clk) begin
         if (range_valid) begin
             read_pointer <= held_first[8:0];
-            slack <= held_first - range_next + 10'd512;
+            slack <= held_first - range_next[9:0] + 10'd512;
         end else begin
             if (read_grant)
                 read_pointer <= read_pointer + 9'd1;
