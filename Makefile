@@ -41,8 +41,8 @@ cases:
 model:
 	sh model/murphi/run.sh
 
-# Testbench on the RTL at both levels, with mutants once the bench passes
-BENCH_CHECKS ?= lock,design,bench,mutants
+# Testbench on the RTL at both levels, with mutants and, since the RTL freeze, coverage
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: bench bench-publisher bench-shard
 bench: bench-publisher bench-shard
 bench-publisher:
