@@ -286,9 +286,11 @@ ingest input, 400 ps egress output, 500 ps gap input) are met from there.
 Floorplan
 ---------
 
-The top is a 4:3 rectangle. Its first estimate is 340 x 255 um: two shards of
+The top is a 4:3 rectangle. Its first estimate was 340 x 255 um: two shards of
 122 um and a channel of 10 um in height, and two shards, a 40 um spine and a
-56 um east column in width. The shards stand 2x2 around the vertical spine.
+56 um east column in width. It is built around the routed shard: two shards
+and the channel set the core height (2 x 132.84 + 10 um), the 4:3 outline sets
+the width, and the die comes to 370.4 x 277.8 um. The shards stand 2x2 around the vertical spine.
 The west copies are placed R0 and MX and face east, the east copies MY and
 R180 and face west, so every shard's ports face the spine.
 

@@ -82,6 +82,30 @@ report lines, diagnosis and fix, is the file of the same name.
      - 2
      - 0
      - 3,660
+   * - shard-06-signoff-pass
+     - GDS, whole sign-off, PASS
+     - +90.2
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 4,984
+   * - publisher-03-slot-select
+     - GDS, timing sign-off
+     - +1.0
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 3,535
+   * - publisher-04-window-split
+     - GDS, whole sign-off
+     - +10.1
+     - 0
+     - +12.0
+     - 0
+     - 1,889 (inside the shards)
+     - 3,668
 
 The 18 um check lies outside the specification's 10 um channel limit and
 served only to exercise the later stages of the top's flow.
