@@ -107,3 +107,13 @@ doc/images/publisher.png: export MACRO_LEFS := $(foreach macro,$(PUBLISHER_MACRO
     $(SHARD_DIR)/shard.lef
 doc/images/publisher.png: $(PUBLISHER_DIR)/final.odb $(PICTURE_TCL)
 	$(call draw,$(PUBLISHER_DIR)/final.def,$@,build/doc_picture_publisher.log,0.75)
+
+# Small pictures of the placed levels for the run records
+doc-pictures: runs/images/shard_placed.png runs/images/publisher_placed.png
+runs/images/shard_placed.png: export MACRO_LEFS := $(foreach macro,$(SHARD_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+runs/images/shard_placed.png: $(SHARD_DIR)/2_place.odb $(PICTURE_TCL)
+	$(call draw,$(SHARD_DIR)/2_place.def,$@,build/doc_picture_shard_placed.log,0.3)
+runs/images/publisher_placed.png: export MACRO_LEFS := $(foreach macro,$(PUBLISHER_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+    $(SHARD_DIR)/shard.lef
+runs/images/publisher_placed.png: $(PUBLISHER_DIR)/2_place.odb $(PICTURE_TCL)
+	$(call draw,$(PUBLISHER_DIR)/2_place.def,$@,build/doc_picture_publisher_placed.log,0.75)

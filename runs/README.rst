@@ -109,3 +109,15 @@ report lines, diagnosis and fix, is the file of the same name.
 
 The 18 um check lies outside the specification's 10 um channel limit and
 served only to exercise the later stages of the top's flow.
+
+Placed layouts
+--------------
+
+.. image:: images/shard_placed.png
+   :alt: Placed shard
+
+.. image:: images/publisher_placed.png
+   :alt: Placed top level
+
+The placed shard and top level of the frozen RTL, drawn by
+``make doc-pictures`` from the placement DEFs.
