@@ -262,3 +262,58 @@ Open
 - Static drop is over the top's 2% on both rails, and drc fails at the
   shards' SRAM pins.
 - Hold buffers take 7.35% of the top's cell area.
+
+
+Sign-off excerpt
+----------------
+
+Check by check, from the report of the whole run (``build/signoff/publisher/report.json``):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  size         2 of 2 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   FAIL  structure    5 of 6 items passed
+           fail unread_input: 70 unread inputs not listed under [[allow]] what = "unread_input": gap_data[58], gap_data[59], gap_data[60], g
+   FAIL  crossings    5 of 6 items passed
+           fail other/rst_n: rst_n, ring_rst_n: matches no crossing that an earlier entry has not taken; see crossings/crossings.tsv (an in
+   N/A   frozen
+   PASS  placement    4 of 4 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   N/A   antenna
+   PASS  power        4 of 4 items passed
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 3.4707 % (at most 2), 24.3 mV at u_shard2 (228.109, 68.064)
+           fail drop/VSS: 4.7954 % (at most 2), 33.6 mV at u_shard2 (228.109, 68.064)
+   FAIL  drc          3 of 4 items passed
+           fail rule/M4.W.3: 1889 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (247.74, 129.70) in pu
+   PASS  lvs          7 of 7 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  exceptions   3 of 3 items passed
+   N/A   rebuilt
+   PASS  levels       1 of 1 items passed
+   PASS  goals        2 of 2 items passed
+   N/A   faults
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for publisher: run once with --record, and commit it
+   verdict: FAIL
+
+Since this run, the unread stamp and reserved bits are listed under
+``[[allow]]`` with their reason, and the shift-mode reset entry that matched no
+crossing was removed; ``--only structure,crossings`` then passed. IR drop,
+DRC and the record stay in signoff/pending.
