@@ -68,3 +68,6 @@ equiv-shard: $(EQUIV_NETLIST) build/synth/shard/synth.v tools/eqcheck/shard.job 
 
 # Router hooks for the layout stages
 export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
+
+# Simulator hook for the project's own checks: simulate.sh [--netlist] [--threads N] FILE_LIST TOP
+SIMULATE = sh tools/simulate.sh --threads $(TARGETS_THREADS)
