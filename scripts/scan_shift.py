@@ -318,7 +318,7 @@ def main():
     parser.add_argument("--models", action="append", default=[], help="macro simulation models")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--simulator", required=True, help="command line of the simulator")
+    parser.add_argument("--simulator", required=True, help="command line of the simulator, which takes a file list and a top module")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -359,7 +359,7 @@ def main():
         file_list = os.path.join(args.out, "files.f")
         with open(file_list, "w") as handle:
             handle.write("\n".join(files) + "\n")
-        command = args.simulator.split() + ["-f", file_list, "--top", "scan_tb"]
+        command = args.simulator.split() + [file_list, "scan_tb"]
         print(f"scan_shift: shifting {cycles} cycles: {' '.join(command)}")
         log = os.path.join(args.out, "sim.log")
         with open(log, "w") as handle:

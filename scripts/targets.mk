@@ -108,7 +108,7 @@ targets-shares:
 
 # Scan shift through every chain of each level's netlist
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --platform $(PLATFORM_DIR) \
-    --simulator "$(SIM) sim -nospecify --threads $(TARGETS_THREADS) --seed 1"
+    --simulator "$(SIMULATE) --netlist"
 SHARD_MODELS := --models tb/models/fakeram_256x64.v --models tb/models/fakeram_256x128.v
 targets-scan: targets-scan-shard targets-scan-publisher
 targets-scan-shard:
@@ -124,7 +124,7 @@ FOUR_STATE_RTL ?= $(PUBLISHER_RTL)
 targets-four-state:
 	mkdir -p $(TARGETS_DIR)/four_state
 	printf '%s\n' $(FOUR_STATE_RTL) $(sort $(wildcard tb/models/*.v)) scripts/four_state.sv > $(TARGETS_DIR)/four_state/files.f
-	status=0; $(SIM) sim -f $(TARGETS_DIR)/four_state/files.f --top four_state_tb --seed 1 --threads $(TARGETS_THREADS) \
+	status=0; $(SIMULATE) $(TARGETS_DIR)/four_state/files.f four_state_tb \
 	    > $(TARGETS_DIR)/four_state/sim.log 2>&1 || status=$$?; \
 	grep -E '^(four_state|PASS|FAIL)' $(TARGETS_DIR)/four_state/sim.log || tail -n 5 $(TARGETS_DIR)/four_state/sim.log; \
 	grep -q '^PASS ' $(TARGETS_DIR)/four_state/sim.log && test $$status -eq 0
