@@ -106,6 +106,14 @@ report lines, diagnosis and fix, is the file of the same name.
      - 0
      - 1,889 (inside the shards)
      - 3,668
+   * - signoff-clean-01
+     - both levels, clean checkout, whole sign-off and target checks
+     - +10.1 (top), +14.8 (flat)
+     - 0
+     - +3.6 (flat)
+     - 0
+     - 1,889 (inside the shards)
+     - 3,668 (top)
 
 The 18 um check lies outside the specification's 10 um channel limit and
 served only to exercise the later stages of the top's flow.
