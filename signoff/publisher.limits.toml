@@ -86,3 +86,8 @@ max = 3.0
 [[goal]]
 figure = "bench_delta_latency_cycles"
 max = 16
+
+# Outline at RTL freeze: two shards and the channel set the height, 4:3 sets the width, 370.4 x 277.8 um
+[[goal]]
+figure = "die_area_um2"
+max = 103000

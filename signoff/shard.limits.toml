@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: the frozen netlist at 56% utilization, 124.7 x 132.8 um
+[[goal]]
+figure = "die_area_um2"
+max = 16600
