@@ -21,13 +21,21 @@ modes = ["shift"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 
+# Scan ports in functional mode carry no captured data: the top's fifth of the period and the spine's wire lie
+# outside, derived in constraints/shard.sdc
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
 # Boundary budgets against the shard's mean register clock, derived in constraints/shard.sdc
 [[timing.port]]
-name = ["rst_n", "event_valid", "event_data", "publish_taken", "ring_in_valid", "ring_in_data", "shard_index", "scan_in"]
+name = ["rst_n", "event_valid", "event_data", "publish_taken", "ring_in_valid", "ring_in_data", "shard_index"]
 input_ns = [0.02, 0.25]
 
 [[timing.port]]
-name = ["event_credit", "publish_valid", "publish_data", "publish_delta", "ring_out_valid", "ring_out_data", "scan_out"]
+name = ["event_credit", "publish_valid", "publish_data", "publish_delta", "ring_out_valid", "ring_out_data"]
 output_ns = [0.0, 0.25]
 
 # Every port is driven and loaded like the top's boundary registers
@@ -52,10 +60,11 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
 
-# Macro power for the drop analysis, estimates on abstract models
+# Macro power for the drop analysis: the specification's 3 mW per 256x128 as the macro's whole power. Its Liberty
+# view already draws 2.84 mW an instance in the workload at TT, so only the difference is added. The 256x64's
+# view draws 2.83 mW, above the specification's 2 mW, and is left as it is, since an addition must be positive.
 [power]
-macro_mw.fakeram_256x128 = 3.0
-macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeram_256x128 = 0.16
 
 [[allow]]
 what = "unread_input"
