@@ -69,9 +69,12 @@ if {$timing_mode eq "shift"} {
     set_output_delay {*}$core_clock -max 3500 [get_ports {scan_out[*]}]
     set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 } else {
-    # Scan data moves only in shift mode; in functional mode the chain ends get the boundary budget
-    set_input_delay {*}$core_clock -max 250 [get_ports {scan_in[*]}]
-    set_input_delay {*}$core_clock -min 20 [get_ports {scan_in[*]}]
-    set_output_delay {*}$core_clock -max 250 [get_ports {scan_out[*]}]
+    # Scan data moves only in shift mode, so in functional mode a chain end carries nothing that is captured. Its
+    # path runs between a scan port of the top, which keeps 200 ps of the period outside the top, and the end flop,
+    # through up to 450 ps of wire in the spine. That 650 ps lies outside the shard, with no minimum delay, as at
+    # the top's scan ports, and the shard keeps the rest of the period.
+    set_input_delay {*}$core_clock -max 650 [get_ports {scan_in[*]}]
+    set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+    set_output_delay {*}$core_clock -max 650 [get_ports {scan_out[*]}]
     set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 }
