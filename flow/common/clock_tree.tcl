@@ -25,7 +25,41 @@ proc is_register {inst} {
     regexp {^S?DFF|^SDF} [[$inst getMaster] getName]
 }
 
+# Give the register whose D pin is the only load of a gate's output, through buffers, or nothing
+proc sole_register_load {inst} {
+    while 1 {
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend outputs [$iterm getNet]
+            }
+        }
+        if {[llength $outputs] != 1} {
+            return {}
+        }
+        set loads {}
+        foreach load [[lindex $outputs 0] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+        if {[llength $loads] != 1} {
+            return {}
+        }
+        set load [lindex $loads 0]
+        set inst [$load getInst]
+        if {[is_register $inst]} {
+            return [expr {[[$load getMTerm] getName] eq "D" ? $inst : ""}]
+        }
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return {}
+        }
+    }
+}
+
 # Find the registers that an output pin drives, through buffers and inverters
+# A register behind one gate that feeds nothing else counts too, since a synchronous reset or an enable puts a
+# gate in front of some capture registers.
 proc loaded_registers {iterm} {
     set registers {}
     set nets [list [$iterm getNet]]
@@ -45,6 +79,8 @@ proc loaded_registers {iterm} {
                         lappend nets [$output getNet]
                     }
                 }
+            } elseif {[set register [sole_register_load $inst]] ne ""} {
+                lappend registers $register
             }
         }
     }
