@@ -19,6 +19,7 @@ if {[llength $banks] != 4 || [llength $tables] != 2} {
     error "floorplan: expected 4 order banks and 2 level tables, found [llength $banks] and [llength $tables]"
 }
 set db [ord::get_db]
+set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set bank_width [expr {[[$db findMaster fakeram_256x128] getWidth] / double($units)}]
 set bank_height [expr {[[$db findMaster fakeram_256x128] getHeight] / double($units)}]
@@ -113,6 +114,46 @@ swap_scan_flops scan_en
 # Build the power grid: rails on M1 and M2, straps on M5 and M6, pins on M6
 source $flow/shard/pdn.tcl
 pdngen
+
+# Shorten the M4 landings of the cuts onto the SRAM supply pins to 40 nm
+# The grid sizes each landing to the pin's full height of 96 nm, an even multiple of the M4 width that the kit's
+# rule M4.W.3 forbids wherever the pin itself is not drawn, as in the top's check of this block's GDS. The kit's
+# own generated 40 nm landing is legal alone and inside the pin.
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set m4_width [[[ord::get_db_tech] findLayer M4] getWidth]
+set landing [expr {round(0.040 * $units)}]
+set landings {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL" || ![$via hasParams]} continue
+            set params [$via getViaParams]
+            if {[[$params getBottomLayer] getName] ne "M4" || [$params getNumCutRows] != 1} continue
+            set height [expr {[$params getYCutSize] + 2 * [$params getYBottomEnclosure]}]
+            if {$height <= $landing || $height % (2 * $m4_width) != 0} continue
+            lappend landings [list $swire $box $via]
+        }
+    }
+}
+set shortened {}
+foreach item $landings {
+    lassign $item swire box via
+    set name "[$via getName]_landing"
+    if {[set short [$block findVia $name]] eq "NULL"} {
+        set params [$via getViaParams]
+        $params setYBottomEnclosure [expr {($landing - [$params getYCutSize]) / 2}]
+        set short [odb::dbVia_create $block $name]
+        $short setViaGenerateRule [$via getViaGenerateRule]
+        $short setViaParams $params
+    }
+    lassign [$box getViaXY] x y
+    set shape [$box getWireShapeType]
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $swire $short $x $y $shape
+    dict incr shortened $name
+}
+puts "floorplan: [llength $landings] SRAM supply pin landings shortened to 40 nm ([dict keys $shortened])"
 check_supplies -floorplanning
 
 # Check the constraints on the swapped netlist

@@ -20,5 +20,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Join the macros' M4 pins to the M5 straps above them
 define_pdn_grid -name macros -macro -cells {fakeram_.*} -voltage_domains Core -halo $::env(SHARD_MACRO_HALO)
 add_pdn_stripe -grid macros -layer M5 -width $::env(SHARD_M5_WIDTH) -pitch $pitch -offset [expr {$pitch / 4}]
-add_pdn_connect -grid macros -layers {M4 M5}
+# One cut row keeps each via's M4 landing 40 nm tall. Two rows make it 96 nm, exactly the SRAM supply pin's height,
+# which the kit's width rule M4.W.3 forbids wherever the pin is not drawn, as in the top's check of the shard GDS.
+add_pdn_connect -grid macros -layers {M4 M5} -max_rows 1
 add_pdn_connect -grid macros -layers {M5 M6}
