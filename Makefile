@@ -69,7 +69,7 @@ signoff-shard:
 	$(MAKE) finish-shard views-shard
 	$(SIGNOFF) run signoff/shard.toml
 signoff-publisher:
-	$(MAKE) finish-publisher
+	$(MAKE) finish-publisher targets-bump-plan
 	$(SIGNOFF) run signoff/publisher.toml
 signoff:
 	failed=""; \
@@ -79,6 +79,12 @@ signoff:
 	done; \
 	echo "signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"
+
+# Bump plan: the drop analysis's feed points under each bump pad, from the routed grid
+.PHONY: bump-plan
+bump-plan: $(PUBLISHER_DIR)/final.def
+	$(PYTHON) scripts/bump_plan.py --def $(PUBLISHER_DIR)/final.def --shard-lef $(SHARD_DIR)/shard.lef \
+	    --out signoff/publisher.bumps.toml
 
 # Continuous integration: every step runs, and the summary counts the failures
 CI_STEPS := model-test bench-publisher bench-shard place-shard check-floorplan-shard check-floorplan-fault \

@@ -253,12 +253,12 @@ the shard's internal insertion delay.
      - at most 20 ps
    * - top registers about the shards' mean
      - 15 ps
-   * - boundary registers, planned offset
-     - 20 ps
+   * - boundary registers, 20 ps late toward a shard and 20 ps early from it
+     - 40 ps
    * - left for extraction
-     - about 35 ps
+     - 5 ps
    * - skew across both levels
-     - under 100 ps (specification)
+     - 100 ps (specification), the sum of the rows above
 
 SRAM clock pins are on the register tree, not on a tree of their own, and lead
 it slightly to cover part of the macros' 50 ps hold time. Clock wires use
@@ -348,11 +348,141 @@ Power plan
 ----------
 
 Shards route M1 to M6 and put their supply pins on M6. The top routes signals
-up to M7, and M8 and M9 carry power, fed at bump sites no more than 50 um
-apart. The specification's static drop of 3% per rail is shared out as 2% for
-the top (bumps to the shard pins) and 1% inside a shard, because the drops of
-the two levels add. Macro power for the drop analysis is 3 mW per 256x128,
-2 mW per 256x64 and 5 mW per 256x256; these are estimates on abstract models.
+up to M7, and M8 and M9 carry supply alone, fed at bumps. The specification's
+static drop of 3% per rail is shared out as 2% for the top (bumps to the shard
+pins) and 1% inside a shard, because the drops of the two levels add. The top
+is designed to 1%, which keeps half of its share in hand for the workload's
+spread and for the bump model.
+
+Macro power
+~~~~~~~~~~~
+
+The drop analysis takes the specification's figure as each SRAM's whole
+power: 3 mW per 256x128, 2 mW per 256x64 and 5 mW per 256x256, estimates on
+abstract models. The sign-off power analysis already draws each macro's Liberty
+power in the workload and adds the configured macro power on top of it, so
+only the difference is configured.
+
+.. list-table:: SRAM power in the drop analysis, workload at TT
+   :header-rows: 1
+
+   * - SRAM
+     - Specification
+     - Liberty view
+     - Added
+   * - 256x128 (four a shard)
+     - 3 mW
+     - 2.84 mW
+     - 0.16 mW
+   * - 256x64 (two a shard)
+     - 2 mW
+     - 2.83 mW
+     - none
+   * - 256x256 (two at the top)
+     - 5 mW
+     - 3.33 mW
+     - 1.67 mW
+
+The 256x64's Liberty view alone draws more than its figure, and an addition
+must be positive, so its Liberty power stands. This counts 1.7 mW a shard more
+than the specification. The top counts each shard with the power of the
+shard's recorded sign-off run.
+
+Bumps
+~~~~~
+
+The bumps stand on a checkerboard whose pitch the shard centres set. Seven
+columns lie between the centres of a west and an east shard (23.53 um) and six
+rows between those of a lower and an upper shard (23.80 um). Fourteen columns
+from x = 28.1 um and eleven rows from y = 19.9 um give 154 sites, 77 of each
+rail, with VDD and VSS alternating along every row and column. Each rail's
+sites are then 47.1 um apart along a row, 47.6 um along a column and 33.5 um
+diagonally, inside the specification's 50 um, and every shard centre lies
+11.8 um from a site of each rail. Each bump is a 16 um pad on M9. It feeds
+the M9 straps of its net under it where M8 straps of the same net cross them,
+four points a pad. ``scripts/bump_plan.py`` derives the sites and the feed
+points from the routed DEF (``make bump-plan``), and the target checks fail
+when the committed plan differs from the routed grid's.
+
+Straps
+~~~~~~
+
+.. list-table:: Top power grid
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch of each net
+     - Over
+   * - M1, M2
+     - 0.018 um
+     - cell rows
+     - top logic
+   * - M5, M6
+     - 0.216 and 0.288 um
+     - 6.48 um
+     - top logic
+   * - M7
+     - 0.544 um
+     - 12.96 um, symmetric about each shard's middle
+     - everything
+   * - M7 feed column
+     - 0.544 um
+     - two pairs 2.16 um apart
+     - each shard's middle
+   * - M8, M9
+     - 2.0 um
+     - 8 um
+     - everything
+
+The drop analysis models a shard as current drawn from its M6 pins, each pin's
+share at the middle of the pin. In run publisher-04 the top's M7 straps
+crossed those pins 7.3 um to either side of the middle. The current then ran
+along the 0.288 um pins to the nearest cut, and that stretch took 13.9 mV of
+the 26.7 mV current-weighted mean drop on VSS. M8 took 5.9 mV, M7 3.7 mV,
+M9 2.5 mV and the cuts 0.6 mV, with M8 and M9 straps of 1.6 um every 25 um.
+
+The feed column now puts a strap of each net within 0.54 um of every pin's
+middle. M8 and M9 carry no signals, so their straps are the kit's widest
+(2 um) and one of each net stands every 8 um. Their sheet of 0.40 ohm a
+square then spreads current like a plane of 1.6 ohm a square in each
+direction, and a 16 um pad covers two straps of its net each way. M7 also
+carries the top's vertical signals over the shards. Its regular straps keep
+the pitch of the shard's M6 grid doubled (12.96 um), which takes 8.4% of the
+M7 tracks over a shard for both nets, and the feed column another 2 um in
+each shard's middle.
+
+.. list-table:: Current-weighted mean drop on VSS by layer (mV)
+   :header-rows: 1
+
+   * - Layer
+     - publisher-04
+     - Grid trial on the same layout
+   * - M6 (shard pins)
+     - 13.9
+     - 1.8
+   * - M7
+     - 3.7
+     - 0.5
+   * - M8
+     - 5.9
+     - 1.8
+   * - M9
+     - 2.5
+     - 0.4
+   * - cuts
+     - 0.6
+     - 0.2
+   * - worst drop, VDD and VSS
+     - 3.47% and 4.80%
+     - 0.78% of either
+
+Both columns count each shard at the 38.1 mW of the run before the macro power
+was corrected. The SRAM supply pins in the shard are joined to its M5 straps
+by one row of cuts, so that each via's M4 landing is 40 nm tall. With two
+rows it was 96 nm, exactly the pin's height, which the kit's width rule M4.W.3
+forbids wherever the pin itself is not drawn, as in the top's check of the
+shard's GDS.
 
 Scan plan
 ---------

@@ -78,9 +78,14 @@ export PUBLISHER_CORE_MARGIN := 1.08
 # Publisher taps
 export PUBLISHER_TAP_DISTANCE := 25
 
-# Publisher power grid: rails, M5 to M7 straps as in the shard, M8 and M9 at half the bump pitch, pins on M9
+# Publisher power grid: rails, M5 to M7 straps as in the shard, pins on M9
+# M8 and M9 carry only supply, at the kit's widest strap of 2 um with a strap of each net every 8 um, so that a
+# 16 um bump pad covers two straps of its net each way. Two M7 pairs 2.16 um apart feed the middle of each shard.
 export PUBLISHER_STRAP_PITCH := 6.48
-export PUBLISHER_BUMP_PITCH := 50.0
+export PUBLISHER_SUPPLY_PITCH := 8.0
+export PUBLISHER_SUPPLY_WIDTH := 2.0
+export PUBLISHER_FEED_PITCH := 2.16
+export PUBLISHER_FEED_PAIRS := 2
 
 # Publisher routing layers
 export PUBLISHER_MIN_LAYER := M2

@@ -69,7 +69,8 @@ run_flat = mkdir -p $(TARGETS_DIR); status=0; \
 TARGETS_MAKEFILE ?= Makefile
 TARGETS_MAKE = $(MAKE) --no-print-directory -f $(TARGETS_MAKEFILE)
 
-.PHONY: targets targets-faults targets-flat-timing targets-clock targets-budgets targets-shares targets-scan \
+.PHONY: targets targets-faults targets-flat-timing targets-clock targets-budgets targets-shares targets-bump-plan \
+    targets-scan \
     targets-scan-shard targets-scan-publisher targets-four-state
 
 # Flat setup and hold in both modes
@@ -119,6 +120,16 @@ targets-scan-publisher:
 	    --clock clk --clock ring_clk $(SHARD_MODELS) --models tb/models/fakeram7_256x256.v \
 	    --out $(TARGETS_DIR)/scan/publisher
 
+# Bump plan of the drop analysis against a fresh one from the routed grid
+TARGET_BUMPS ?= signoff/publisher.bumps.toml
+targets-bump-plan:
+	mkdir -p $(TARGETS_DIR)/bump_plan
+	$(PYTHON) scripts/bump_plan.py --def $(TARGET_TOP_DEF) --shard-lef $(TARGET_SHARD_LEF) \
+	    --out $(TARGETS_DIR)/bump_plan/publisher.bumps.toml
+	if cmp -s $(TARGET_BUMPS) $(TARGETS_DIR)/bump_plan/publisher.bumps.toml; then \
+	    echo "PASS bump plan: $(TARGET_BUMPS) feeds the routed grid"; \
+	else echo "FAIL bump plan: $(TARGET_BUMPS) differs from the routed grid's, run make bump-plan"; exit 1; fi
+
 # Four-state reset of the publisher's RTL
 FOUR_STATE_RTL ?= $(PUBLISHER_RTL)
 targets-four-state:
@@ -130,8 +141,8 @@ targets-four-state:
 	grep -q '^PASS ' $(TARGETS_DIR)/four_state/sim.log && test $$status -eq 0
 
 # Every target check; each runs, and the summary counts the failures
-TARGET_CHECKS := targets-flat-timing targets-clock targets-budgets targets-shares targets-scan-shard \
-    targets-scan-publisher targets-four-state
+TARGET_CHECKS := targets-flat-timing targets-clock targets-budgets targets-shares targets-bump-plan \
+    targets-scan-shard targets-scan-publisher targets-four-state
 targets:
 	passed=0; failed=0; failures=""; \
 	for check in $(TARGET_CHECKS); do \
@@ -174,6 +185,10 @@ targets-faults: $(FLAT_SPEFS)
 	$(call expect_fault,shares,targets-shares TARGET_TOP_DEF=$(FAULTS_DIR)/wide_channel.def,shares,top channels between shards: .*FAIL)
 	$(call expect_fault,scan shift,targets-scan-shard TARGET_SHARD_NETLIST=$(FAULTS_DIR)/scan_enable_low.v \
 	    TARGETS_DIR=$(FAULTS_DIR)/scan,scan_shift,chain [0-9]+ FAIL)
+	sed -f tests/faults/moved_bump.sed $(TARGET_BUMPS) > $(FAULTS_DIR)/moved_bump.toml
+	cmp -s $(TARGET_BUMPS) $(FAULTS_DIR)/moved_bump.toml && { echo "targets-faults: the bump fault matched nothing"; exit 1; } || true
+	$(call expect_fault,bump plan,targets-bump-plan TARGET_BUMPS=$(FAULTS_DIR)/moved_bump.toml \
+	    TARGETS_DIR=$(FAULTS_DIR)/bump_plan,bump_plan,FAIL bump plan)
 	$(call expect_fault,four-state,targets-four-state \
 	    FOUR_STATE_RTL="$(filter-out rtl/top/gap_fill.v,$(PUBLISHER_RTL)) $(FAULTS_DIR)/rtl/gap_fill.v" \
 	    TARGETS_DIR=$(FAULTS_DIR)/four_state,four_state,gap_ready is unknown)

@@ -1,4 +1,4 @@
-include = "signoff/publisher.limits.toml"
+include = ["signoff/publisher.limits.toml", "signoff/publisher.bumps.toml"]
 design = "design.json"
 
 [vars]
@@ -10,91 +10,11 @@ synth = "build/synth/publisher/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# Gap-fill SRAM power is the specification's estimate on abstract models
+# Gap-fill SRAM power: the specification's 5 mW per 256x256 as the macro's whole power. Its Liberty view already
+# draws 3.33 mW an instance in the workload at TT, so only the difference is added. The bump sites and their feed
+# points come from scripts/bump_plan.py, in signoff/publisher.bumps.toml.
 [power]
-macro_mw.fakeram7_256x256 = 5.0
-
-# Bumps on the M9 straps, each rail's 50 um apart, the two rails staggered by half a pitch
-# Each bump feeds its strap at three points over the 16 um of its pad.
-sources.VDD = [
-    ["M9", 19.83, 17.00], ["M9", 19.83, 25.00], ["M9", 19.83, 33.00],
-    ["M9", 19.83, 67.00], ["M9", 19.83, 75.00], ["M9", 19.83, 83.00],
-    ["M9", 19.83, 117.00], ["M9", 19.83, 125.00], ["M9", 19.83, 133.00],
-    ["M9", 19.83, 167.00], ["M9", 19.83, 175.00], ["M9", 19.83, 183.00],
-    ["M9", 19.83, 217.00], ["M9", 19.83, 225.00], ["M9", 19.83, 233.00],
-    ["M9", 19.83, 267.00], ["M9", 19.83, 275.00], ["M9", 69.83, 17.00],
-    ["M9", 69.83, 25.00], ["M9", 69.83, 33.00], ["M9", 69.83, 67.00],
-    ["M9", 69.83, 75.00], ["M9", 69.83, 83.00], ["M9", 69.83, 117.00],
-    ["M9", 69.83, 125.00], ["M9", 69.83, 133.00], ["M9", 69.83, 167.00],
-    ["M9", 69.83, 175.00], ["M9", 69.83, 183.00], ["M9", 69.83, 217.00],
-    ["M9", 69.83, 225.00], ["M9", 69.83, 233.00], ["M9", 69.83, 267.00],
-    ["M9", 69.83, 275.00], ["M9", 119.83, 17.00], ["M9", 119.83, 25.00],
-    ["M9", 119.83, 33.00], ["M9", 119.83, 67.00], ["M9", 119.83, 75.00],
-    ["M9", 119.83, 83.00], ["M9", 119.83, 117.00], ["M9", 119.83, 125.00],
-    ["M9", 119.83, 133.00], ["M9", 119.83, 167.00], ["M9", 119.83, 175.00],
-    ["M9", 119.83, 183.00], ["M9", 119.83, 217.00], ["M9", 119.83, 225.00],
-    ["M9", 119.83, 233.00], ["M9", 119.83, 267.00], ["M9", 119.83, 275.00],
-    ["M9", 169.83, 17.00], ["M9", 169.83, 25.00], ["M9", 169.83, 33.00],
-    ["M9", 169.83, 67.00], ["M9", 169.83, 75.00], ["M9", 169.83, 83.00],
-    ["M9", 169.83, 117.00], ["M9", 169.83, 125.00], ["M9", 169.83, 133.00],
-    ["M9", 169.83, 167.00], ["M9", 169.83, 175.00], ["M9", 169.83, 183.00],
-    ["M9", 169.83, 217.00], ["M9", 169.83, 225.00], ["M9", 169.83, 233.00],
-    ["M9", 169.83, 267.00], ["M9", 169.83, 275.00], ["M9", 219.83, 17.00],
-    ["M9", 219.83, 25.00], ["M9", 219.83, 33.00], ["M9", 219.83, 67.00],
-    ["M9", 219.83, 75.00], ["M9", 219.83, 83.00], ["M9", 219.83, 117.00],
-    ["M9", 219.83, 125.00], ["M9", 219.83, 133.00], ["M9", 219.83, 167.00],
-    ["M9", 219.83, 175.00], ["M9", 219.83, 183.00], ["M9", 219.83, 217.00],
-    ["M9", 219.83, 225.00], ["M9", 219.83, 233.00], ["M9", 219.83, 267.00],
-    ["M9", 219.83, 275.00], ["M9", 269.83, 17.00], ["M9", 269.83, 25.00],
-    ["M9", 269.83, 33.00], ["M9", 269.83, 67.00], ["M9", 269.83, 75.00],
-    ["M9", 269.83, 83.00], ["M9", 269.83, 117.00], ["M9", 269.83, 125.00],
-    ["M9", 269.83, 133.00], ["M9", 269.83, 167.00], ["M9", 269.83, 175.00],
-    ["M9", 269.83, 183.00], ["M9", 269.83, 217.00], ["M9", 269.83, 225.00],
-    ["M9", 269.83, 233.00], ["M9", 269.83, 267.00], ["M9", 269.83, 275.00],
-    ["M9", 319.83, 17.00], ["M9", 319.83, 25.00], ["M9", 319.83, 33.00],
-    ["M9", 319.83, 67.00], ["M9", 319.83, 75.00], ["M9", 319.83, 83.00],
-    ["M9", 319.83, 117.00], ["M9", 319.83, 125.00], ["M9", 319.83, 133.00],
-    ["M9", 319.83, 167.00], ["M9", 319.83, 175.00], ["M9", 319.83, 183.00],
-    ["M9", 319.83, 217.00], ["M9", 319.83, 225.00], ["M9", 319.83, 233.00],
-    ["M9", 319.83, 267.00], ["M9", 319.83, 275.00],
-]
-sources.VSS = [
-    ["M9", 57.33, 42.00], ["M9", 57.33, 50.00], ["M9", 57.33, 58.00],
-    ["M9", 57.33, 92.00], ["M9", 57.33, 100.00], ["M9", 57.33, 108.00],
-    ["M9", 57.33, 142.00], ["M9", 57.33, 150.00], ["M9", 57.33, 158.00],
-    ["M9", 57.33, 192.00], ["M9", 57.33, 200.00], ["M9", 57.33, 208.00],
-    ["M9", 57.33, 242.00], ["M9", 57.33, 250.00], ["M9", 57.33, 258.00],
-    ["M9", 107.33, 42.00], ["M9", 107.33, 50.00], ["M9", 107.33, 58.00],
-    ["M9", 107.33, 92.00], ["M9", 107.33, 100.00], ["M9", 107.33, 108.00],
-    ["M9", 107.33, 142.00], ["M9", 107.33, 150.00], ["M9", 107.33, 158.00],
-    ["M9", 107.33, 192.00], ["M9", 107.33, 200.00], ["M9", 107.33, 208.00],
-    ["M9", 107.33, 242.00], ["M9", 107.33, 250.00], ["M9", 107.33, 258.00],
-    ["M9", 157.33, 42.00], ["M9", 157.33, 50.00], ["M9", 157.33, 58.00],
-    ["M9", 157.33, 92.00], ["M9", 157.33, 100.00], ["M9", 157.33, 108.00],
-    ["M9", 157.33, 142.00], ["M9", 157.33, 150.00], ["M9", 157.33, 158.00],
-    ["M9", 157.33, 192.00], ["M9", 157.33, 200.00], ["M9", 157.33, 208.00],
-    ["M9", 157.33, 242.00], ["M9", 157.33, 250.00], ["M9", 157.33, 258.00],
-    ["M9", 207.33, 42.00], ["M9", 207.33, 50.00], ["M9", 207.33, 58.00],
-    ["M9", 207.33, 92.00], ["M9", 207.33, 100.00], ["M9", 207.33, 108.00],
-    ["M9", 207.33, 142.00], ["M9", 207.33, 150.00], ["M9", 207.33, 158.00],
-    ["M9", 207.33, 192.00], ["M9", 207.33, 200.00], ["M9", 207.33, 208.00],
-    ["M9", 207.33, 242.00], ["M9", 207.33, 250.00], ["M9", 207.33, 258.00],
-    ["M9", 257.33, 42.00], ["M9", 257.33, 50.00], ["M9", 257.33, 58.00],
-    ["M9", 257.33, 92.00], ["M9", 257.33, 100.00], ["M9", 257.33, 108.00],
-    ["M9", 257.33, 142.00], ["M9", 257.33, 150.00], ["M9", 257.33, 158.00],
-    ["M9", 257.33, 192.00], ["M9", 257.33, 200.00], ["M9", 257.33, 208.00],
-    ["M9", 257.33, 242.00], ["M9", 257.33, 250.00], ["M9", 257.33, 258.00],
-    ["M9", 307.33, 42.00], ["M9", 307.33, 50.00], ["M9", 307.33, 58.00],
-    ["M9", 307.33, 92.00], ["M9", 307.33, 100.00], ["M9", 307.33, 108.00],
-    ["M9", 307.33, 142.00], ["M9", 307.33, 150.00], ["M9", 307.33, 158.00],
-    ["M9", 307.33, 192.00], ["M9", 307.33, 200.00], ["M9", 307.33, 208.00],
-    ["M9", 307.33, 242.00], ["M9", 307.33, 250.00], ["M9", 307.33, 258.00],
-    ["M9", 357.33, 42.00], ["M9", 357.33, 50.00], ["M9", 357.33, 58.00],
-    ["M9", 357.33, 92.00], ["M9", 357.33, 100.00], ["M9", 357.33, 108.00],
-    ["M9", 357.33, 142.00], ["M9", 357.33, 150.00], ["M9", 357.33, 158.00],
-    ["M9", 357.33, 192.00], ["M9", 357.33, 200.00], ["M9", 357.33, 208.00],
-    ["M9", 357.33, 242.00], ["M9", 357.33, 250.00], ["M9", 357.33, 258.00],
-]
+macro_mw.fakeram7_256x256 = 1.67
 
 [[mode]]
 name = "func"
