@@ -239,6 +239,7 @@ class Shard:
     def reset(self):
         self.levels = [[Level() for _ in range(LEVELS)] for _ in range(2)]
         self.orders = {}
+        self.level_map = set()
         self.last_stamp = 0
         self.applied = 0
         self.rejected = 0
@@ -258,9 +259,6 @@ class Shard:
         if event.kind == ADD:
             if order is not None:
                 return REASON_IN_USE
-            entry = self.levels[event.side][level]
-            if entry.queue and entry.price != event.price:
-                return REASON_MISMATCH
             return 0
         if order is None:
             return REASON_UNKNOWN
@@ -279,9 +277,12 @@ class Shard:
         entry = self.levels[event.side][level]
         entry.updated = stamp
         if event.kind == ADD:
+            # BAND_BASE changes only while the book is empty, so a level's orders share one price
+            assert not entry.queue or entry.price == event.price
             if not entry.queue:
                 entry.price = event.price
             entry.queue.append(event.handle)
+            self.level_map.add((event.side, level))
             self.orders[event.handle] = Order(event.handle, event.side, level,
                                               event.quantity, event.order_id, stamp)
             return message_add(self.index, stamp, event.side, level, event.handle,
@@ -342,6 +343,9 @@ class Publisher:
         if 1 <= node <= SHARDS:
             shard = self.shards[node - 1]
             if register == REG_BAND_BASE:
+                # Refused while an order rests, which would then lie on another level
+                if shard.orders:
+                    return False
                 shard.band_base = data
                 return True
             if register == REG_WALKER_ENABLE:
@@ -382,18 +386,27 @@ class Walker:
     added again behind the walker counts as a new order. With late_end set, the
     LEVEL_END carries the as-of stamp of the read after the one that found the
     end of the queue, which loses an order added in between.
+
+    The walker visits only the levels of the shard's level map and clears a level
+    that it finds empty at that read. With late_clear set, the clear lands after
+    the events that follow the read, so it erases the mark of an add among them.
     """
 
-    def __init__(self, shard, late_end=False):
+    def __init__(self, shard, late_end=False, late_clear=False):
         self.shard = shard
         self.late_end = late_end
+        self.late_clear = late_clear
         self.slot = None
         self.current = None
         self.pending_end = None
+        self.pending_clear = None
 
     def step(self):
         shard = self.shard
         asof = shard.last_stamp
+        if self.pending_clear is not None:
+            shard.level_map.discard(self.pending_clear)
+            self.pending_clear = None
         if self.pending_end is not None:
             side, level, changed = self.pending_end
             self.pending_end = None
@@ -427,12 +440,19 @@ class Walker:
         while self.slot < 2 * LEVELS:
             side, level = divmod(self.slot, LEVELS)
             entry = shard.levels[side][level]
+            if (side, level) not in shard.level_map:
+                self.slot += 1
+                continue
             if entry.queue:
                 self.current = (side, level, asof, set())
                 return [(STREAM_IMAGE, asof,
                          message_level(shard.index, asof, side, level, len(entry.queue),
                                        entry.price))]
             self.slot += 1
+            if self.late_clear:
+                self.pending_clear = (side, level)
+                return []
+            shard.level_map.discard((side, level))
         self.slot = None
         return [(STREAM_IMAGE, asof, message_pass(shard.index, MSG_PASS_END, asof))]
 

@@ -221,16 +221,11 @@ def test_each_reject_reason():
     assert reject_reason(send(publisher, DELETE, ASK, 1, 110)) == REASON_MISMATCH
     assert reject_reason(send(publisher, REDUCE, BID, 1, 111, 1)) == REASON_MISMATCH
 
-    # Level holding another price, after a base change
-    publisher.ring_write(band_base_address(0), 101)
-    assert reject_reason(send(publisher, ADD, BID, 4, 111, 5)) == REASON_MISMATCH
-    assert send(publisher, ADD, BID, 4, 112, 5)[2] >> 124 == MSG_ADD
-
     # Rejects change nothing and still take a stamp
     assert queue(publisher, BID, 10) == [1]
     assert publisher.shards[0].orders[1].quantity == 5
-    assert publisher.shards[0].rejected == 12
-    assert publisher.shards[0].last_stamp == 14
+    assert publisher.shards[0].rejected == 11
+    assert publisher.shards[0].last_stamp == 12
 
 
 def test_reject_reason_order():
@@ -245,6 +240,24 @@ def test_reject_reason_order():
     assert reject_reason(send(publisher, DELETE, ASK, 2, 111, 0)) == REASON_UNKNOWN
     fields = decode_message(send(publisher, 9, ASK, 0x2AB, 5, 0)[2])
     assert (fields["handle"], fields["event_type"]) == (0x2AB, 9)
+
+
+def test_band_base_written_only_on_an_empty_book():
+    publisher = Publisher()
+    assert publisher.ring_write(band_base_address(1), 1000)
+    send(publisher, ADD, BID, 9, 1010, 5, 9, instrument=1)
+
+    # Refused while handle 9 rests on level 10, so that its delete still finds it there
+    assert not publisher.ring_write(band_base_address(1), 1004)
+    assert publisher.shards[1].band_base == 1000
+    fields = decode_message(send(publisher, DELETE, BID, 9, 1010, instrument=1)[2])
+    assert (fields["type"], fields["level"]) == (MSG_DELETE, 10)
+
+    # Taken on the empty book, after which the same price lies on level 6
+    assert publisher.ring_write(band_base_address(1), 1004)
+    fields = decode_message(send(publisher, ADD, BID, 9, 1010, 5, 9, instrument=1)[2])
+    assert (fields["type"], fields["level"]) == (MSG_ADD, 6)
+    assert publisher.book() == [(1, BID, 6, 0, 9, 5, 9, 1010)]
 
 
 def test_level_wraps_around_zero():
@@ -363,12 +376,12 @@ def test_joiner_keeps_deltas_sent_ahead_of_pass_start():
     assert joiner.book() == expected[:1]
 
 
-def walk_and_join(seed, late_end=False, events=400, levels=4):
+def walk_and_join(seed, late_end=False, late_clear=False, events=400, levels=4):
     """Apply random events with walker reads between them, then rebuild every pass."""
     rng = random.Random(seed)
     publisher = Publisher()
     shard = publisher.shards[0]
-    walker = Walker(shard, late_end=late_end)
+    walker = Walker(shard, late_end=late_end, late_clear=late_clear)
     deltas, images = [], []
     applied = 0
     while applied < events:
@@ -438,6 +451,38 @@ def test_joiner_same_handle_twice_in_one_image():
     assert joiner.book() == shard.book() == [(0, BID, 3, 0, 2, 20, 2, 3), (0, BID, 3, 1, 1, 30, 7, 3)]
 
 
+def test_level_found_empty_keeps_a_later_add():
+    # Ask level 7 holds handle 12, the walker finds it empty after its delete, and handle 40 then joins
+    for late_clear in (False, True):
+        publisher = Publisher()
+        shard = publisher.shards[0]
+        walker = Walker(shard, late_clear=late_clear)
+        items = []
+
+        def event(kind, handle, quantity=0):
+            _, stamp, message = send(publisher, kind, ASK, handle, 7, quantity, handle)
+            items.append((STREAM_DELTA, stamp, message))
+
+        event(ADD, 12, 3)
+        items += walker.step()
+        event(DELETE, 12)
+        items += walker.step()
+        event(ADD, 40, 4)
+        while sum(message >> 124 == MSG_PASS_END for _, _, message in items) < 2:
+            items += walker.step()
+
+        # The next pass images the level, unless a late clear erased the add's mark
+        levels = [decode_message(message)["level"] for _, _, message in items
+                  if message >> 124 == MSG_LEVEL]
+        assert levels == ([] if late_clear else [7])
+        joiner = Joiner(0)
+        for message in insert_stamp_markers(0, items):
+            joiner.feed(message)
+        assert len(joiner.passes) == 2
+        assert joiner.book(0) == shard.book() == [(0, ASK, 7, 0, 40, 4, 40, 7)]
+        assert (joiner.book(1) == shard.book()) != late_clear
+
+
 # Failing checks
 
 def test_wrong_expectation_is_detected():
@@ -453,6 +498,12 @@ def test_wrong_expectation_is_detected():
 
 def test_late_level_end_stamp_is_detected():
     failures = sum(not all(walk_and_join(seed, late_end=True, levels=2)) for seed in range(40))
+    assert failures > 0
+
+
+def test_late_level_clear_is_detected():
+    # Short runs, so that an order whose mark was erased often lasts to the end
+    failures = sum(not all(walk_and_join(seed, late_clear=True, events=40, levels=2)) for seed in range(200))
     assert failures > 0
 
 
