@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from publisher_model import (ADD, ASK, BID, DELETE, EXECUTE, HANDLES, REDUCE, Event,
                              Publisher, band_base_address, book_line, config_line,
                              delta_line, event_line, instrument_address,
-                             walker_enable_address)
+                             walker_enable_address, write_line)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
@@ -22,6 +22,7 @@ class Case:
         self.rng = random.Random(seed)
         self.model = Publisher()
         self.config = []
+        self.later_writes = []
         self.events = []
         self.deltas = []
         self.first_segment = None
@@ -35,6 +36,12 @@ class Case:
     def write(self, address, data):
         self.config.append((address, data))
         self.model.ring_write(address, data)
+
+    def write_between(self, address, data):
+        """A ring write offered once every event so far has been applied."""
+        accepted = self.model.ring_write(address, data)
+        self.later_writes.append((len(self.events), address, data, accepted))
+        return accepted
 
     def send(self, event, gap=0):
         self.clock += gap + 1
@@ -107,10 +114,10 @@ class Case:
     def meta(self):
         first = len(self.events) if self.first_segment is None else self.first_segment
         return [len(self.events), len(self.deltas), len(self.config),
-                len(self.model.book()), self.model.dropped, first, 0, 0]
+                len(self.model.book()), self.model.dropped, first, len(self.later_writes), 0]
 
     def files(self):
-        return {
+        files = {
             "meta.hex": ["%08x" % value for value in self.meta()],
             "config.hex": [config_line(address, data) for address, data in self.config],
             "events.hex": [event_line(gap, event) for gap, event in self.events],
@@ -118,6 +125,9 @@ class Case:
                            for shard, stamp, message in self.deltas],
             "book.hex": [book_line(entry) for entry in self.model.book()],
         }
+        if self.later_writes:
+            files["writes.hex"] = [write_line(*write) for write in self.later_writes]
+        return files
 
 
 def side_levels(bid_low, ask_low, count):
@@ -508,6 +518,68 @@ def case_ring():
     return case
 
 
+def case_dirty_race():
+    case = Case("dirty_race", 111)
+    handles = (12, 40)
+
+    # Ask level 7 of shard 1 holds one order at a time. Each round deletes it and adds the other
+    # handle on the same level at once or one or two cycles later, each round a little later
+    # against the walker's pass, and then leaves time for two more passes.
+    case.add(1, ASK, 7, handles[0], 10)
+    for count in range(240):
+        case.remove(1, DELETE, handles[count % 2], gap=48 + count % 23)
+        case.add(1, ASK, 7, handles[(count + 1) % 2], 10 + count % 90, gap=count % 3)
+    return case
+
+
+def case_band_base():
+    case = Case("band_base", 112)
+    base = 1000
+    for shard in (1, 2):
+        case.write(band_base_address(shard), base)
+
+    # Shard 1 holds handle 9 at price 1010 on bid level 10 and orders on the levels that
+    # the prices would take under a base of 1004. Shard 2's orders all leave again.
+    case.add(1, BID, base + 10, 9, 50)
+    case.add(1, BID, base + 10, 10, 60)
+    case.add(1, BID, base + 6, 11, 70)
+    case.add(1, ASK, base + 14, 12, 80)
+    case.add(2, ASK, base + 30, 20, 5)
+    case.add(2, ASK, base + 30, 21, 6)
+    case.remove(2, DELETE, 20)
+    case.remove(2, EXECUTE, 21)
+
+    # The write is refused on shard 1, which holds orders, and taken on shard 2
+    case.write_between(band_base_address(1), base + 4)
+    case.write_between(band_base_address(2), base + 4)
+
+    # Shard 1 keeps its base: handle 9 is reduced, executed and deleted on level 10,
+    # and a new add at 1010 joins level 10 behind handle 10
+    case.remove(1, REDUCE, 9, 5)
+    case.remove(1, EXECUTE, 9, 5)
+    case.add(1, BID, base + 10, 13, 7)
+    case.remove(1, DELETE, 9)
+    case.add(1, BID, base + 10, 9, 8)
+    case.remove(1, REDUCE, 11, 1)
+
+    # Shard 2 uses the new base: 1034 is level 30, and 1003 lies below the band
+    case.add(2, ASK, base + 34, 20, 9)
+    case.add(2, BID, base + 3, 22, 9)
+    case.add(2, BID, base + 4, 23, 9)
+
+    # Once shard 1 is empty its write is taken, and 1010 then lies on level 6
+    for handle in sorted(case.shard(1).orders):
+        case.remove(1, DELETE, handle)
+    case.write_between(band_base_address(1), base + 4)
+    case.add(1, BID, base + 10, 9, 11)
+    case.add(1, BID, base + 14, 10, 12)
+    case.add(1, ASK, base + 14, 12, 13)
+    levels = side_levels(base + 20, base + 30, 4)
+    for _ in range(40):
+        case.random_event(case.rng.choice((1, 2)), levels, case.rng.randint(0, 3))
+    return case
+
+
 GENERATORS = {
     "workload": case_workload,
     "latency": case_latency,
@@ -519,6 +591,8 @@ GENERATORS = {
     "backpressure": case_backpressure,
     "reset": case_reset,
     "ring": case_ring,
+    "dirty_race": case_dirty_race,
+    "band_base": case_band_base,
 }
 
 

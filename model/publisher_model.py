@@ -626,6 +626,12 @@ def config_line(address, data):
     return "%012x" % (((address & MASK16) << 32) | (data & MASK32))
 
 
+def write_line(index, address, data, accepted):
+    """A ring write offered after the first index events, with its expected error bit."""
+    return "%022x" % (((index & MASK32) << 56) | ((0 if accepted else 1) << 48)
+                      | ((address & MASK16) << 32) | (data & MASK32))
+
+
 def book_line(entry):
     shard, side, level, position, handle, quantity, order_id, price = entry
     value = shard

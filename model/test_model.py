@@ -19,7 +19,7 @@ from publisher_model import (ADD, ASK, BID, DELETE, EXECUTE, MSG_ADD, MSG_DELETE
                              REASON_RANGE, REASON_TYPE, REASON_UNKNOWN, REDUCE,
                              STREAM_DELTA, STREAM_IMAGE, Event, Joiner, Publisher, Walker,
                              band_base_address, book_line, config_line, decode_message,
-                             delta_line, event_line, insert_stamp_markers,
+                             delta_line, event_line, insert_stamp_markers, write_line,
                              instrument_address, message_add, message_delete,
                              message_level, message_level_end, message_order, message_pass,
                              message_reduce, message_reject)
@@ -95,6 +95,7 @@ def test_case_line_widths():
     assert len(delta_line(3, 1 << 63, message_add(3, 1, 0, 0, 0, 1, 1))) == 50
     assert delta_line(3, 2, 0)[:18] == "030000000000000002"
     assert config_line(0x1000, 0xDEADBEEF) == "1000deadbeef"
+    assert write_line(0x12, 0x2000, 0x3EC, False) == "00000012012000000003ec"
     line = book_line((1, 1, 0xFE, 0x0102, 0x3FF, 0x11223344, 0x5566778899AABBCC, 0xCAFEF00D))
     assert line == "0101fe010203ff112233445566778899aabbcccafef00d"
     assert len(line) == 46
@@ -510,9 +511,12 @@ def test_late_level_clear_is_detected():
 # Generated cases
 
 def read_case(folder):
-    files = {}
-    for name in ("meta", "config", "events", "deltas", "book"):
-        with open(os.path.join(folder, name + ".hex")) as handle:
+    files = {"writes": []}
+    for name in ("meta", "config", "events", "deltas", "book", "writes"):
+        path = os.path.join(folder, name + ".hex")
+        if name == "writes" and not os.path.exists(path):
+            continue
+        with open(path) as handle:
             files[name] = handle.read().splitlines()
     return files
 
@@ -534,13 +538,19 @@ def test_generator_is_reproducible(tmp_path):
 def test_case_files(name):
     files = read_case(os.path.join(CASES, name))
     meta = [int(line, 16) for line in files["meta"]]
-    assert len(meta) == 8 and meta[6] == meta[7] == 0
+    assert len(meta) == 8 and meta[7] == 0
     assert meta[0] == len(files["events"]) and meta[1] == len(files["deltas"])
     assert meta[2] == len(files["config"]) and meta[3] == len(files["book"])
+    assert meta[6] == len(files["writes"])
     assert 0 < meta[5] <= meta[0]
     widths = {"config": 12, "events": 72, "deltas": 50, "book": 46}
     for kind, width in widths.items():
         assert files[kind] and all(len(line) == width for line in files[kind])
+
+    # Ring writes between events come in event order, each after an event of the case
+    indexes = [int(line[:8], 16) for line in files["writes"]]
+    assert all(len(line) == 22 for line in files["writes"])
+    assert indexes == sorted(indexes) and all(0 < index <= meta[0] for index in indexes)
 
     # Stamps run from 1 and the event stamp field stays zero
     stamps = [int(line[2:18], 16) for line in files["deltas"]]
@@ -566,6 +576,10 @@ def test_case_sizes_and_coverage():
     reset = read_case(os.path.join(CASES, "reset"))
     meta = [int(line, 16) for line in reset["meta"]]
     assert meta[5] < meta[0] and meta[1] == meta[0] - meta[5]
+
+    # The band base case has a refused write while orders rest and taken writes on empty books
+    writes = read_case(os.path.join(CASES, "band_base"))["writes"]
+    assert sorted(int(line[8:10], 16) for line in writes) == [0, 0, 1]
 
 
 if __name__ == "__main__":
