@@ -188,7 +188,8 @@ Top-level ports
      - 1
      - ring_clk
      - No node answered, the register is not defined or read-only on a
-       write, or the request was lost to a core reset
+       write, a shard refused a ``BAND_BASE`` write, or the request was lost
+       to a core reset
    * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
      - in
      - 1 each
@@ -356,8 +357,7 @@ message in the delta stream: its delta, or a reject.
      - Accepted when
      - Effect and delta
    * - add
-     - Level in range, quantity not 0, handle not in use, and the level is
-       empty or holds the event's price
+     - Level in range, quantity not 0 and handle not in use
      - The order joins the tail of its level's queue. ``ADD`` delta
    * - reduce
      - Handle in use, quantity not 0, side and level equal the order's
@@ -373,10 +373,12 @@ message in the delta stream: its delta, or a reject.
 
 Reject reasons, checked in this order: 1 bad type, 2 level out of range,
 3 quantity 0, 4 handle in use (add), 5 unknown handle, 6 mismatch (the side or
-level of a reduce, execute or delete differs from the order's, or an add's
-price differs from that of the non-empty level it joins). A rejected event
-changes nothing. The amount published by ``REDUCE`` and ``EXECUTE`` is the
-amount in the event, even where it exceeds the remaining quantity.
+level of a reduce, execute or delete differs from the order's). A rejected
+event changes nothing. Every order of a level has the price ``BAND_BASE``
+plus the level, because ``BAND_BASE`` changes only while the book is empty
+(see `Register ring`_), so an add needs no price check. The amount published
+by ``REDUCE`` and ``EXECUTE`` is the amount in the event, even where it
+exceeds the remaining quantity.
 
 Banks and event rate
 ~~~~~~~~~~~~~~~~~~~~
@@ -558,9 +560,13 @@ each order from head to tail, and ``LEVEL_END``, and finally ``PASS_END``.
 The shard keeps a map of 512 bits, one per level and side, of the levels that
 may hold orders. An accepted add sets its level's bit, and the walker clears
 the bit of a level that it finds empty. A pass visits only the levels whose bit
-is set, so a pass over a sparse book is short. After a core reset every bit is
-clear, and a pass over an empty book is a ``PASS_START`` followed by a
-``PASS_END``.
+is set, so a pass over a sparse book is short. A clear never removes the bit
+of an add that the walker's read did not count, so a pass skips a level only
+when the level was empty at some as-of stamp from that of its ``PASS_START``
+to that of its ``PASS_END``. A level that the walker finds empty just before
+an add joins it is imaged by the next pass, if it still holds the order.
+After a core reset every bit is clear, and a pass over an empty book is a
+``PASS_START`` followed by a ``PASS_END``.
 Clearing ``WALKER_ENABLE`` lets the current level image finish with its
 ``LEVEL_END``, and no further image message is sent; setting it again starts a
 new pass.
@@ -685,7 +691,7 @@ bits read 0.
      - ``BAND_BASE``
      - RW
      - 0
-     - Price of level 0
+     - Price of level 0; a write is refused while the book holds orders
    * - 0x001
      - ``WALKER_ENABLE``
      - RW
@@ -719,6 +725,12 @@ bits read 0.
        ``LEVEL`` as-of stamp and at or below its ``LEVEL_END`` as-of stamp,
        summed over the images sent
 
+A write of ``BAND_BASE`` is refused while the shard's book holds an order or
+an add is being applied: the response has ``ring_rsp_error`` high and the
+register keeps its value. Write it while no order rests and no add for the
+shard is on its way. A write that is taken holds the shard's events for two
+cycles.
+
 Where requests meet
 -------------------
 
@@ -742,8 +754,12 @@ Where requests meet
      - Events steered after the write's packet passes node 0 use the new
        entry
    * - ``BAND_BASE`` written while the book holds orders
-     - Events that reach the shard after the write use the new base. An add
-       to a level that holds another price is rejected (reason 6)
+     - The write is refused with ``ring_rsp_error`` and the orders keep their
+       levels
+   * - ``BAND_BASE`` written on an empty book while an add reaches the shard
+     - The order is free. An add that goes first is applied with the old
+       base and the write is refused. Otherwise the write is taken and the
+       add uses the new base
    * - A ring request and a core reset
      - The request completes with ``ring_rsp_error``
    * - A ring request and a ring reset
@@ -756,9 +772,10 @@ Without contention, a delta leaves the egress port at most 14 cycles after
 the rising edge at which its event was accepted at the ingest port: 10 cycles
 of registers to the top's side of the shard boundary and up to three cycles of
 slot wait, then the egress register. The bound that the design must meet is
-16 cycles. The testbench measures it as the number of rising edges from the
-ingest transfer to the egress transfer of the beat that carries the delta,
-with ``egress_ready`` held high.
+16 cycles. An event that a taken ``BAND_BASE`` write holds meets contention.
+The testbench measures it as the number of rising edges from the ingest
+transfer to the egress transfer of the beat that carries the delta, with
+``egress_ready`` held high.
 
 Each shard sustains one event every three cycles under the bank rule above.
 The egress gives each shard one beat every four cycles, which carries two
