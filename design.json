@@ -71,9 +71,9 @@
       "+test=reset_ring",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
       "+test=gap",
-      "+test=ring",
+      "+test=ring,band_base",
       "+test=same_level",
-      "+test=busy_level",
+      "+test=busy_level,dirty_race",
       "+test=backpressure",
       "+test=errors",
       "+test=stamps"

@@ -8,6 +8,7 @@ module publisher_tb;
     localparam int MAX_DELTAS = 16384;
     localparam int MAX_CONFIG = 256;
     localparam int MAX_BOOK = 4096;
+    localparam int MAX_WRITES = 64;
     localparam int BEAT_HISTORY = 4096;
     localparam int ERROR_LIMIT = 8;
     localparam int GAP_WINDOW = 512;
@@ -15,6 +16,8 @@ module publisher_tb;
     localparam int READ_CATCH_UP = 6;
     localparam int HOLD_WAIT_CYCLES = 4;
     localparam int LATENCY_ALONE_CYCLES = 14;
+    localparam int RACE_DELAYS = 64;
+    localparam int REFILL_SKIPS_MIN = 20;
 
     // Minimum reset length in ns
     localparam real RESET_NS = 60.0;
@@ -112,6 +115,7 @@ module publisher_tb;
 
     // Run settings
     string test_name = "";
+    string tests [$];
     string case_name = "";
     string case_root = "tests/cases";
     real clk_period = 1.0;
@@ -121,6 +125,7 @@ module publisher_tb;
     real ring_drive_delay = 2.0;
     int seed = 1;
     longint watchdog_cycles = 400000;
+    longint run_start_cycle = 0;
     longint cycle = 0;
     int error_count = 0;
     bit finished = 1'b0;
@@ -132,7 +137,9 @@ module publisher_tb;
     logic [287:0] event_word [0:MAX_EVENTS-1];
     logic [199:0] delta_word [0:MAX_DELTAS-1];
     logic [183:0] book_word [0:MAX_BOOK-1];
+    logic [87:0] write_word [0:MAX_WRITES-1];
     int event_total = 0;
+    int write_total = 0;
     int delta_total = 0;
     int config_total = 0;
     int book_total = 0;
@@ -142,6 +149,11 @@ module publisher_tb;
     // Register model
     logic [15:0] instrument_table [4];
     logic [31:0] band_base [4];
+    typedef struct packed {
+        logic [63:0] first_stamp;
+        logic [31:0] base;
+    } base_entry_t;
+    base_entry_t base_history [4][$];
     bit walker_on [4];
 
     // Ingest bookkeeping
@@ -162,6 +174,11 @@ module publisher_tb;
     int expected_next [4];
     int expected_applied [4];
     int expected_rejected [4];
+    logic [127:0] delta_alternative [0:MAX_DELTAS-1];
+    bit delta_has_alternative [0:MAX_DELTAS-1];
+    bit delta_took_alternative [0:MAX_DELTAS-1];
+    int race_index [4];
+    logic [31:0] race_base [4];
     bit checking = 1'b0;
     int deltas_received = 0;
     longint last_delta_cycle = 0;
@@ -207,6 +224,25 @@ module publisher_tb;
     bit final_compare_done [4];
     int join_compares [4];
     int join_deepest = 0;
+
+    // Levels that each pass skipped, judged against the live book's history
+    typedef struct packed {
+        logic [63:0] stamp;
+        logic filled;
+    } level_change_t;
+    typedef struct packed {
+        logic [63:0] start_asof;
+        logic [63:0] end_asof;
+        logic [511:0] imaged;
+    } pass_record_t;
+    level_change_t level_changes [4][512][$];
+    pass_record_t pass_records [4][$];
+    bit pass_open [4];
+    pass_record_t pass_current [4];
+    int passes_judged [4];
+    int refill_skips [4];
+    int refill_imaged [4];
+    bit refill_watch [4][512];
 
     // Egress frame and streams
     bit slot_locked = 1'b0;
@@ -294,6 +330,7 @@ module publisher_tb;
     longint previous_delta_cycle [4];
     bit previous_delta_valid [4];
     longint contention_cycle = 0;
+    bit base_write_active = 1'b0;
     int alone_deltas = 0;
     int alone_after_delta = 0;
     int alone_latency_max = 0;
@@ -351,6 +388,8 @@ module publisher_tb;
         for (int s = 0; s < 4; s++) begin
             instrument_table[s] = 16'(s);
             band_base[s] = '0;
+            base_history[s].delete();
+            base_history[s].push_back('{first_stamp: '0, base: '0});
             walker_on[s] = 1'b1;
         end
     endfunction
@@ -372,6 +411,7 @@ module publisher_tb;
             expected_next[s] = 0;
             expected_applied[s] = 0;
             expected_rejected[s] = 0;
+            race_index[s] = -1;
             previous_delta_valid[s] = 1'b0;
             for (int stream = 0; stream < 2; stream++) begin
                 stream_upper[s][stream] = '0;
@@ -402,7 +442,11 @@ module publisher_tb;
                 live_queue[s][key].delete();
                 join_queue[s][key].delete();
                 join_level_state[s][key] = 0;
+                level_changes[s][key].delete();
+                refill_watch[s][key] = 1'b0;
             end
+            pass_records[s].delete();
+            pass_open[s] = 1'b0;
         end
         reset_register_model();
     endfunction
@@ -426,6 +470,9 @@ module publisher_tb;
             image_price[s] = '0;
             join_pass_asof[s] = '0;
             join_compare_asof[s] = '0;
+            passes_judged[s] = 0;
+            refill_skips[s] = 0;
+            refill_imaged[s] = 0;
             for (int stream = 0; stream < 2; stream++) begin
                 stamp_markers[s][stream] = 0;
                 upper_changes[s][stream] = 0;
@@ -472,8 +519,9 @@ module publisher_tb;
         book_total = meta[3];
         expected_dropped = meta[4];
         first_segment = meta[5];
+        write_total = meta[6];
         if (event_total > MAX_EVENTS || delta_total > MAX_DELTAS || config_total > MAX_CONFIG ||
-            book_total > MAX_BOOK || first_segment > event_total) begin
+            book_total > MAX_BOOK || first_segment > event_total || write_total > MAX_WRITES) begin
             report_error($sformatf("case %s exceeds the bench's tables", name));
             finish_run();
         end
@@ -485,6 +533,13 @@ module publisher_tb;
             $readmemh({directory, "/deltas.hex"}, delta_word, 0, delta_total - 1);
         if (book_total > 0)
             $readmemh({directory, "/book.hex"}, book_word, 0, book_total - 1);
+        if (write_total > 0) begin
+            if (!file_exists({directory, "/writes.hex"})) begin
+                report_error($sformatf("case file %s/writes.hex is missing", directory));
+                finish_run();
+            end
+            $readmemh({directory, "/writes.hex"}, write_word, 0, write_total - 1);
+        end
         $display("case %s: %0d events (%0d before the reset), %0d deltas, %0d config writes, %0d orders in the final book, %0d dropped",
                  name, event_total, first_segment, delta_total, config_total, book_total, expected_dropped);
     endtask
@@ -500,6 +555,7 @@ module publisher_tb;
             end
             expected_list[s][expected_count[s]] = i;
             expected_count[s]++;
+            delta_has_alternative[i] = 1'b0;
             if (delta_word[i][127:124] == MSG_REJECT)
                 expected_rejected[s]++;
             else
@@ -510,6 +566,7 @@ module publisher_tb;
     // Append one expected delta made by the bench itself
     function automatic void add_expected(input int s, input logic [63:0] stamp, input logic [127:0] message);
         delta_word[delta_total] = {8'(s), stamp, message};
+        delta_has_alternative[delta_total] = 1'b0;
         expected_list[s][expected_count[s]] = delta_total;
         expected_count[s]++;
         delta_total++;
@@ -556,6 +613,8 @@ module publisher_tb;
             entry.quantity = message[95:64];
             entry.order_id = message[63:0];
             entry.price = event_word[stamp_event[stamp]][63:32];
+            if (live_queue[s][key].size() == 0)
+                note_level_change(s, key, stamp, 1'b1);
             live_queue[s][key].push_back(entry);
             live_level_of[s][handle] = key;
             return;
@@ -580,6 +639,8 @@ module publisher_tb;
         if (remaining == 0) begin
             live_queue[s][key].delete(position);
             live_level_of[s][handle] = -1;
+            if (live_queue[s][key].size() == 0)
+                note_level_change(s, key, stamp, 1'b0);
         end else begin
             entry.quantity = remaining;
             live_queue[s][key][position] = entry;
@@ -849,6 +910,75 @@ module publisher_tb;
         joiner_state[s] = 0;
     endfunction
 
+    // Pass judgement
+
+    function automatic void note_level_change(input int s, input int key, input logic [63:0] stamp, input logic filled);
+        level_change_t change;
+        change.stamp = stamp;
+        change.filled = filled;
+        level_changes[s][key].push_back(change);
+    endfunction
+
+    // BAND_BASE as it stood for an image read at the given as-of stamp. A write is taken only while the
+    // book is empty, so no level is read at the last stamp before it.
+    function automatic logic [31:0] base_at(input int s, input logic [63:0] asof);
+        for (int i = base_history[s].size() - 1; i > 0; i--)
+            if (asof >= base_history[s][i].first_stamp)
+                return base_history[s][i].base;
+        return base_history[s][0].base;
+    endfunction
+
+    // Whether a level held orders at every stamp from one to another, and whether it was empty in between
+    function automatic void level_history(input int s, input int key, input logic [63:0] from, input logic [63:0] to,
+                                          output bit always_filled, output bit refilled);
+        int i;
+        i = level_changes[s][key].size() - 1;
+        while (i >= 0 && level_changes[s][key][i].stamp > to)
+            i--;
+        always_filled = i >= 0 && level_changes[s][key][i].filled && level_changes[s][key][i].stamp <= from;
+        refilled = 1'b0;
+        if (i >= 1 && level_changes[s][key][i].filled && level_changes[s][key][i].stamp > from) begin
+            while (i >= 0 && level_changes[s][key][i].stamp > from)
+                i--;
+            refilled = i >= 0 && level_changes[s][key][i].filled;
+        end
+    endfunction
+
+    // A pass skips only a level that was empty at some stamp between its PASS_START and PASS_END, judged
+    // once every delta up to its PASS_END stamp has arrived. A level skipped although it held orders at both
+    // ends of the pass is watched: the next pass must image it unless it empties again.
+    function automatic void judge_passes(input int s);
+        pass_record_t record;
+        while (pass_records[s].size() > 0) begin
+            record = pass_records[s][0];
+            if (expected_next[s] < expected_count[s] &&
+                delta_word[expected_list[s][expected_next[s]]][191:128] <= record.end_asof)
+                return;
+            void'(pass_records[s].pop_front());
+            passes_judged[s]++;
+            for (int key = 0; key < 512; key++) begin
+                bit always_filled;
+                bit refilled;
+                if (record.imaged[key]) begin
+                    if (refill_watch[s][key])
+                        refill_imaged[s]++;
+                    refill_watch[s][key] = 1'b0;
+                    continue;
+                end
+                level_history(s, key, record.start_asof, record.end_asof, always_filled, refilled);
+                if (always_filled)
+                    report_error($sformatf("shard %0d: the pass from as-of stamp %0d to %0d skipped %s, which held orders throughout",
+                                           s, record.start_asof, record.end_asof, side_level(key)));
+                if (refilled) begin
+                    refill_skips[s]++;
+                    refill_watch[s][key] = 1'b1;
+                end else if (refill_watch[s][key] && !always_filled) begin
+                    refill_watch[s][key] = 1'b0;
+                end
+            end
+        end
+    endfunction
+
     // Egress decoding
 
     // Stream of a message: 0 delta, 1 image, 2 none, 3 not allowed in a numbered beat
@@ -946,6 +1076,12 @@ module publisher_tb;
             return;
         end
         index = expected_list[s][expected_next[s]];
+        if (delta_has_alternative[index] && message === delta_alternative[index] && stamp === delta_word[index][191:128]) begin
+            delta_word[index][127:0] = message;
+            delta_took_alternative[index] = 1'b1;
+            if (index == race_index[s])
+                base_history[s].push_back('{first_stamp: stamp, base: race_base[s]});
+        end
         if (message !== delta_word[index][127:0] || stamp !== delta_word[index][191:128])
             report_error($sformatf("shard %0d delta %0d: got %h with stamp %0d, expected %h with stamp %0d",
                                    s, expected_next[s], message, stamp, delta_word[index][127:0], delta_word[index][191:128]));
@@ -960,6 +1096,7 @@ module publisher_tb;
         apply_live(s, message, delta_word[index][191:128]);
         measure_delta(s, delta_word[index][191:128]);
         join_delta(s, message, delta_word[index][191:128]);
+        judge_passes(s);
     endfunction
 
     function automatic void take_image(input int s, input logic [127:0] message, input logic [63:0] stamp);
@@ -983,6 +1120,9 @@ module publisher_tb;
                     report_error($sformatf("shard %0d: PASS_START inside the image of %s", s, side_level(image_key[s])));
                 image_in_pass[s] = 1'b1;
                 join_pass_start(s, stamp);
+                pass_open[s] = checking;
+                pass_current[s].start_asof = stamp;
+                pass_current[s].imaged = '0;
             end
             MSG_PASS_END: begin
                 if (!image_in_pass[s] || image_in_level[s])
@@ -990,6 +1130,12 @@ module publisher_tb;
                 image_in_pass[s] = 1'b0;
                 passes_seen[s]++;
                 join_pass_end(s, stamp);
+                if (pass_open[s] && checking) begin
+                    pass_current[s].end_asof = stamp;
+                    pass_records[s].push_back(pass_current[s]);
+                    judge_passes(s);
+                end
+                pass_open[s] = 1'b0;
             end
             MSG_LEVEL: begin
                 if (!image_in_pass[s] || image_in_level[s])
@@ -1003,6 +1149,10 @@ module publisher_tb;
                 image_seen[s] = 0;
                 image_price[s] = message[63:32];
                 image_orders[s].delete();
+                pass_current[s].imaged[key] = 1'b1;
+                if (checking && message[63:32] != base_at(s, stamp) + 32'(key % 256))
+                    report_error($sformatf("shard %0d: LEVEL of %s at as-of stamp %0d has price %0d, but BAND_BASE %0d plus the level is %0d",
+                                           s, side_level(key), stamp, message[63:32], base_at(s, stamp), base_at(s, stamp) + 32'(key % 256)));
             end
             MSG_ORDER: begin
                 if (!image_in_level[s])
@@ -1417,7 +1567,7 @@ module publisher_tb;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
-        if (cycle > watchdog_cycles) begin
+        if (cycle - run_start_cycle > watchdog_cycles) begin
             report_error($sformatf("watchdog: run longer than %0d cycles", watchdog_cycles));
             finish_run();
         end
@@ -1504,8 +1654,9 @@ module publisher_tb;
             egress_held_data = egress_data;
             egress_held_replay = egress_replay;
 
-            // Cycles in which a delta may wait for other reasons than its own shard
-            if (!egress_ready || gap_pending || setup_active)
+            // Cycles in which a delta may wait for other reasons than its own shard; a BAND_BASE write that
+            // is taken holds the shard's events for two cycles
+            if (!egress_ready || gap_pending || setup_active || base_write_active)
                 contention_cycle = cycle;
 
             // Gap handshake
@@ -1753,8 +1904,10 @@ module publisher_tb;
         node = int'(address[15:12]);
         if (node == 0 && address[11:0] >= 12'h010 && address[11:0] <= 12'h013)
             instrument_table[address[1:0]] = data[15:0];
-        if (node >= 1 && node <= 4 && address[11:0] == REG_BAND_BASE)
+        if (node >= 1 && node <= 4 && address[11:0] == REG_BAND_BASE) begin
             band_base[node - 1] = data;
+            base_history[node - 1].push_back('{first_stamp: 64'(next_stamp), base: data});
+        end
         if (node >= 1 && node <= 4 && address[11:0] == REG_WALKER_ENABLE)
             walker_on[node - 1] = data[0];
     endfunction
@@ -2509,6 +2662,197 @@ module publisher_tb;
             report_error("no level image was changed under the walker");
     endtask
 
+    // Every delta of the events sent so far has arrived
+    task automatic wait_applied();
+        longint started;
+        int received;
+        started = cycle;
+        do begin
+            @(posedge clk);
+            received = expected_next[0] + expected_next[1] + expected_next[2] + expected_next[3];
+        end while (received < next_stamp - 1 && cycle - started < 20000);
+        if (received < next_stamp - 1)
+            report_error($sformatf("%0d of %0d deltas received 20000 cycles after the last event", received, next_stamp - 1));
+    endtask
+
+    function automatic int live_orders(input int s);
+        int total;
+        total = 0;
+        for (int key = 0; key < 512; key++)
+            total += live_queue[s][key].size();
+        return total;
+    endfunction
+
+    // A refilled level that the walker reads between a delete and an add must be imaged by the next pass
+    task automatic run_dirty_race();
+        int judged;
+        int skips;
+        int imaged;
+        watchdog_cycles = 200000;
+        judged = passes_judged[1];
+        skips = refill_skips[1];
+        imaged = refill_imaged[1];
+        run_case(case_name);
+        judged = passes_judged[1] - judged;
+        skips = refill_skips[1] - skips;
+        imaged = refill_imaged[1] - imaged;
+        $display("dirty race: %0d passes of shard 1 judged, %0d skipped a level that held orders at their start and end, the next pass imaged %0d of those levels",
+                 judged, skips, imaged);
+        if (skips < REFILL_SKIPS_MIN)
+            report_error($sformatf("only %0d passes read the level between its delete and the next add, expected at least %0d", skips,
+                                   REFILL_SKIPS_MIN));
+    endtask
+
+    // One ring write of the case between events, with the error bit that the model expects
+    task automatic case_write(input logic [87:0] word);
+        logic [15:0] address;
+        logic [31:0] data;
+        logic [31:0] rdata;
+        bit expected_error;
+        bit error;
+        int s;
+        int held;
+        address = word[47:32];
+        data = word[31:0];
+        expected_error = word[48];
+        s = int'(address[15:12]) - 1;
+        held = s >= 0 && s < 4 ? live_orders(s) : 0;
+        if (s >= 0 && s < 4 && address[11:0] == REG_BAND_BASE && expected_error != (held > 0))
+            report_error($sformatf("writes.hex expects error %b for a BAND_BASE write to shard %0d, which holds %0d orders", expected_error, s, held));
+        base_write_active = 1'b1;
+        ring_access(1'b1, address, data, rdata, error);
+        base_write_active = 1'b0;
+        if (error !== expected_error)
+            report_error($sformatf("ring write %0d to %h while shard %0d holds %0d orders: error %b, expected %b", data, address, s, held, error,
+                                   expected_error));
+        if (!expected_error)
+            note_write(address, data);
+        $display("ring write %0d to %h with %0d orders resting: %s", data, address, held, error ? "refused" : "taken");
+        if (s >= 0 && s < 4 && address[11:0] == REG_BAND_BASE)
+            ring_expect(address, band_base[s], $sformatf("BAND_BASE of shard %0d", s));
+    endtask
+
+    // BAND_BASE writes on an empty book that meet an add. Either may go first, but an add that goes first
+    // with the old base makes the write fail, or its order would rest on a level of another price.
+    task automatic band_base_race(input int s);
+        int event_first;
+        int write_first;
+        event_first = 0;
+        write_first = 0;
+        for (int delay = 0; delay < RACE_DELAYS; delay++) begin
+            logic [31:0] old_base;
+            logic [31:0] new_base;
+            logic [31:0] rdata;
+            logic [7:0] new_level;
+            logic [7:0] level;
+            logic [63:0] stamp;
+            int first;
+            int index;
+            bit error;
+            bit took_new;
+            old_base = band_base[s];
+            new_base = old_base ^ 32'd4;
+            new_level = 8'(old_base + 32'd20 - new_base);
+
+            // Add at level 20 of the old base, or at the new base's level of the same price
+            first = event_total;
+            stamp = next_stamp;
+            own_event(s, 1'b1, 10'(delay), 8'd20, 32'(100 + delay), 64'hBA5E_0000_0000_0000 + 64'(delay));
+            index = delta_total - 1;
+            delta_alternative[index] = delta_word[index][127:0];
+            delta_alternative[index][113:106] = new_level;
+            delta_has_alternative[index] = 1'b1;
+            delta_took_alternative[index] = 1'b0;
+            race_index[s] = index;
+            race_base[s] = new_base;
+
+            // Start at a ring_clk edge, so that the add's delay alone moves it against the write
+            @(posedge ring_clk);
+            fork
+                begin
+                    base_write_active = 1'b1;
+                    ring_access(1'b1, shard_address(s, REG_BAND_BASE), new_base, rdata, error);
+                    base_write_active = 1'b0;
+                end
+                begin
+                    repeat (delay) @(posedge clk);
+                    drive_events(first, event_total);
+                end
+            join
+            wait_applied();
+            race_index[s] = -1;
+            took_new = delta_took_alternative[index];
+            if (trace)
+                $display("band base race delay %0d: write %s, add on level %0d", delay, error ? "refused" : "taken", took_new ? new_level : 8'd20);
+
+            // Judge the order of the two
+            if (!error && !took_new) begin
+                report_error($sformatf("shard %0d: BAND_BASE write of %0d taken after the add of stamp %0d joined level 20 at the old base %0d",
+                                       s, new_base, stamp, old_base));
+                base_history[s].push_back('{first_stamp: stamp + 1, base: new_base});
+            end
+            if (error && took_new)
+                report_error($sformatf("shard %0d: BAND_BASE write of %0d refused, yet the add of stamp %0d took level %0d from it",
+                                       s, new_base, stamp, new_level));
+            if (!error)
+                band_base[s] = new_base;
+            if (error)
+                event_first++;
+            else
+                write_first++;
+            ring_expect(shard_address(s, REG_BAND_BASE), band_base[s], $sformatf("BAND_BASE of shard %0d", s));
+
+            // Delete the order from the level that it took
+            level = took_new ? new_level : 8'd20;
+            own_event(s, 1'b0, 10'(delay), level, 32'(100 + delay), 64'd0);
+            drive_events(event_total - 1, event_total);
+            wait_applied();
+        end
+        $display("band base race: %0d adds went ahead of the write, which was refused, and %0d after it, which took the new base",
+                 event_first, write_first);
+        if (event_first == 0 || write_first == 0)
+            report_error("the BAND_BASE race did not see both orders of the write and the add");
+    endtask
+
+    // BAND_BASE written while orders rest and while the book is empty, then against an add in flight
+    task automatic run_band_base();
+        int first;
+        watchdog_cycles = 200000;
+        load_case(case_name);
+        if (write_total == 0) begin
+            report_error("the band base case has no ring writes between events");
+            finish_run();
+        end
+        power_on(100.0);
+        apply_config();
+        start_checking();
+        driver_done = 1'b0;
+        first = 0;
+        for (int w = 0; w < write_total; w++) begin
+            int index;
+            index = int'(write_word[w][87:56]);
+            if (index > first) begin
+                drive_events(first, index);
+                first = index;
+            end
+            wait_applied();
+            case_write(write_word[w]);
+        end
+        drive_events(first, event_total);
+        driver_done = 1'b1;
+        wait_for_deltas(case_name);
+        band_base_race(3);
+        finish_case();
+    endtask
+
+    function automatic string default_case(input string run);
+        case (run)
+            "reset_core": return "reset";
+            "reset_ring": return "gap";
+            default: return run;
+        endcase
+    endfunction
+
     // Main
 
     initial begin
@@ -2520,17 +2864,9 @@ module publisher_tb;
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("cases=%s", case_root));
         trace = $test$plusargs("trace");
-        case (test_name)
-            "reset_core": case_name = "reset";
-            "reset_ring": case_name = "gap";
-            "backpressure": case_name = "backpressure";
-            default: case_name = test_name;
-        endcase
-        void'($value$plusargs("case=%s", case_name));
         void'($urandom(seed));
         drive_delay = clk_period * 0.2;
         ring_drive_delay = ring_period * 0.2;
-        $display("run %s: case %s, clk %0.3f ns, ring_clk %0.3f ns, seed %0d", test_name, case_name, clk_period, ring_period, seed);
 
         fork
             forever #(clk_period / 2.0) clk = ~clk;
@@ -2540,21 +2876,42 @@ module publisher_tb;
             end
         join_none
 
-        case (test_name)
-            "workload": run_workload();
-            "latency": run_latency();
-            "reset_core": run_reset_core();
-            "reset_ring": run_reset_ring();
-            "reset_sweep": run_reset_sweep();
-            "gap": run_gap();
-            "ring": run_ring();
-            "same_level": run_plain(1'b0);
-            "busy_level": run_plain(1'b1);
-            "backpressure": run_backpressure();
-            "errors": run_errors();
-            "stamps": run_stamps();
-            default: report_error($sformatf("unknown test %s", test_name));
-        endcase
+        // Run each test of a comma-separated list in turn, each from its own power-on
+        tests.delete();
+        begin
+            int start;
+            start = 0;
+            for (int i = 0; i <= test_name.len(); i++)
+                if (i == test_name.len() || test_name[i] == ",") begin
+                    tests.push_back(test_name.substr(start, i - 1));
+                    start = i + 1;
+                end
+        end
+        foreach (tests[i]) begin
+            case_name = default_case(tests[i]);
+            if (tests.size() == 1)
+                void'($value$plusargs("case=%s", case_name));
+            $display("run %s: case %s, clk %0.3f ns, ring_clk %0.3f ns, seed %0d", tests[i], case_name, clk_period, ring_period, seed);
+            checking = 1'b0;
+            run_start_cycle = cycle;
+            case (tests[i])
+                "workload": run_workload();
+                "latency": run_latency();
+                "reset_core": run_reset_core();
+                "reset_ring": run_reset_ring();
+                "reset_sweep": run_reset_sweep();
+                "gap": run_gap();
+                "ring": run_ring();
+                "same_level": run_plain(1'b0);
+                "busy_level": run_plain(1'b1);
+                "backpressure": run_backpressure();
+                "errors": run_errors();
+                "stamps": run_stamps();
+                "dirty_race": run_dirty_race();
+                "band_base": run_band_base();
+                default: report_error($sformatf("unknown test %s", tests[i]));
+            endcase
+        end
         finish_run();
     end
 
