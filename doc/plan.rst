@@ -114,6 +114,15 @@ handle[9:2]). The plan first used the high bits, which put every handle below
 access of a delete into one single-port macro and halved the event rate. On
 the low bits, consecutive handles fall in different banks.
 
+The applier counts the orders in the book. The shard's ring node refuses a
+write of ``BAND_BASE`` while that count is not zero or an add lies between its
+R1 and its decode, the add that issues in the cycle of the check included,
+because the orders of the old base would otherwise rest on levels of another
+price. A write that it takes holds R1 in the two cycles of its data flits, so
+that no event takes the old base after the check. With the base fixed while
+orders rest, a level's orders always share its price, and the applier has no
+price comparison.
+
 Memories
 --------
 
@@ -216,6 +225,14 @@ read next, the check moves the walker's cursor to that node's successor, so
 the walker never follows a stale link. Every image message carries its own
 as-of stamp, and a joiner applies a later delta to an order only when the
 delta's stamp is above that order's as-of stamp.
+
+The clear of a level found empty lands at the end of the cycle after the
+walker's read, and the bit of an accepted add at the end of the cycle after
+its writes become visible. The first add that the read did not count becomes
+visible in the cycle after the read at the earliest, so its bit lands a cycle
+after the clear, and a set also wins over a clear in the same cycle. The
+search reads the map at least two cycles after the ``PASS_START`` takes its
+as-of stamp, by which time every add that the stamp counts has set its bit.
 
 The first plan aborted an image on a collision and, on the second attempt,
 held events for that level at R1 until the image ended. A level of 1,000

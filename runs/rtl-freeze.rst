@@ -40,3 +40,34 @@ At the freeze, the testbench passes all twelve runs, coverage is 99.1% of lines
 and 98.3% of branches, and mutants are caught 26 of 30 and 18 of 20 at the
 shard level and 28 of 30 and 19 of 20 at the top. Coverage runs in CI from
 here on.
+
+Changes after the freeze
+------------------------
+
+Each change below answers a case of the third design review and a testbench
+run that failed on the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Case and failing test
+     - Shard cells
+   * - A ``BAND_BASE`` write is refused while the book holds an order or an
+       add is under way (an 11-bit order count in the applier), a taken
+       write holds R1 for two cycles, and the add's price check is removed
+     - Third review, case 3. ``+test=band_base`` on the frozen RTL:
+       ``ring write 1004 to 2000 while shard 1 holds 4 orders: error 0,
+       expected 1``, then the delete of handle 9 rejected with reason 6
+     - 4,057.2 to 4,055.5 um2 after synthesis, 4,598.0 to 4,597.1 um2 with
+       scan flops (floorplan), 7,419 to 7,430 registers; 488 rows and the
+       die unchanged
+
+Synthesis reports the worst setup slack at -13.7 ps after the change, against
++8.9 ps before, on the ring node's 32-bit event counters, which the change does
+not touch. With the applier's change alone the same report gives -31.3 ps on
+those counters, so the figure moves with the synthesis of unrelated logic.
+The new paths have more than 29 ps of slack, and synthesis's own estimate of
+the layout meets the clock with 1 ps to spare before and after. Layout and
+sign-off have not been run on the changed RTL.
+

@@ -5,6 +5,8 @@ module applier (
     input scan_en,
     input clear_done,
     input [31:0] band_base,
+    input base_hold,
+    output book_busy,
 
     input head_valid,
     input [255:0] head_event,
@@ -82,7 +84,8 @@ module applier (
     wire advance;
 
     // Issue the level and own node reads of the head event, outside the cycle of a second neighbour read
-    wire issue = head_valid & clear_done & ~lookup_valid & ~decode_valid & ~far_valid;
+    // and outside the last two cycles of a BAND_BASE write
+    wire issue = head_valid & clear_done & ~lookup_valid & ~decode_valid & ~far_valid & ~base_hold;
     wire [31:0] head_price = head_event[63:32];
     wire [31:0] head_offset = head_price - band_base;
 
@@ -182,9 +185,9 @@ module applier (
     wire quantity_zero = ~is_delete & (event_quantity == 32'd0);
     wire handle_in_use = is_add & node_valid;
     wire handle_unknown = ~is_add & ~node_valid;
-    wire price_mismatch = level_valid & (level_price != event_price);
-    wire order_mismatch = (node_side != event_side) | (node_level != event_level);
-    wire mismatch = is_add ? price_mismatch : order_mismatch;
+
+    // An add needs no price check, because BAND_BASE changes only while the book is empty
+    wire mismatch = ~is_add & ((node_side != event_side) | (node_level != event_level));
 
     reg [3:0] reason;
 
@@ -242,6 +245,21 @@ module applier (
     assign following_handle = node_next;
     assign following_link = node_previous;
     assign following_head = node_head;
+
+    // Count the orders in the book, and report an add under way, for the BAND_BASE write check; an add
+    // that issues in the cycle of the check has taken the old base too
+    reg [10:0] order_count;
+
+    always @(posedge clk) begin
+        if (reset)
+            order_count <= 11'd0;
+        else if (advance & add_accepted)
+            order_count <= order_count + 11'd1;
+        else if (advance & removed)
+            order_count <= order_count - 11'd1;
+    end
+
+    assign book_busy = (order_count != 11'd0) | ((lookup_valid | decode_valid) & is_add) | (issue & (head_event[3:0] == TYPE_ADD));
 
     // Load the write set once the delta can be taken and the set has drained
     assign advance = decode_valid & (~delta_valid | delta_ready) & set_free[event_set];

@@ -11,6 +11,8 @@ module ring_node (
 
     output reg [31:0] band_base,
     output reg walker_enable,
+    input book_busy,
+    output base_hold,
 
     input count_applied,
     input count_rejected,
@@ -70,9 +72,13 @@ module ring_node (
         end
     end
 
-    // Answer in the control flit
+    wire base_register = register_writable & ~register_number[0];
+
+    // Answer in the control flit; a BAND_BASE write is refused while the book holds an order or an add
+    // is under way, because the resting orders would then lie on levels of another price
     wire answer = control_flit & addressed;
-    wire refused = answer & (~register_defined | (flit_data[0] & ~register_writable));
+    wire base_refused = flit_data[0] & base_register & book_busy;
+    wire refused = answer & (~register_defined | (flit_data[0] & ~register_writable) | base_refused);
 
     reg write_access;
     reg read_access;
@@ -82,10 +88,14 @@ module ring_node (
             write_access <= 1'b0;
             read_access <= 1'b0;
         end else if (control_flit) begin
-            write_access <= answer & flit_data[0] & register_writable;
+            write_access <= answer & flit_data[0] & register_writable & ~base_refused;
             read_access <= answer & ~flit_data[0];
         end
     end
+
+    // Hold the applier in the two data flits of a BAND_BASE write that is taken, so that no event takes
+    // the old base after the check
+    assign base_hold = write_access & base_register & flit_index[1];
 
     // Register the count pulses
     reg applied_pulse;

@@ -69,6 +69,8 @@ module shard #(
 
     // Applier
     wire [31:0] band_base;
+    wire base_hold;
+    wire book_busy;
     wire walker_enable;
     wire applier_level_read;
     wire applier_level_side;
@@ -124,6 +126,8 @@ module shard #(
         .scan_en(scan_en),
         .clear_done(clear_done),
         .band_base(band_base),
+        .base_hold(base_hold),
+        .book_busy(book_busy),
         .head_valid(head_valid),
         .head_event(head_event),
         .head_pop(head_pop),
@@ -450,6 +454,8 @@ module shard #(
         .ring_out_data(ring_out_data),
         .band_base(band_base),
         .walker_enable(walker_enable),
+        .book_busy(book_busy),
+        .base_hold(base_hold),
         .count_applied(count_applied),
         .count_rejected(count_rejected),
         .count_level(count_level),
