@@ -16,6 +16,12 @@ const
   CURSOR_FIXUP: true;
   BANK_STALL: true;
 
+  -- Cycles from the walker's read of an empty level to the end of the cycle in
+  -- which its clear lands in the level map.  The mark of an add lands at the
+  -- end of the cycle after its writes issue.  The design has 1; 3 reproduces
+  -- the counterexample.
+  CLEAR_DELAY: 1;
+
 type
   handle_t: 0..HANDLES-1;
   pointer_t: 0..HANDLES;
@@ -92,6 +98,13 @@ type
   log_index_t: 0..EVENTS-1;
   log_count_t: 0..EVENTS;
 
+  stage_t: 1..CLEAR_DELAY;
+
+  map_change_t: record
+    valid: boolean;
+    level: level_t;
+  end;
+
 var
   -- macros and posted-write buffers
   node_memory: array[handle_t] of node_t;
@@ -141,6 +154,12 @@ var
   image_held: array[handle_t] of boolean;
   deltas: array[log_index_t] of delta_t;
   delta_count: log_count_t;
+
+  -- level map of the levels that may hold orders, the mark of the add that
+  -- issued in the last cycle, and the clears on their way, stage 1 landing next
+  level_map: array[level_t] of boolean;
+  map_mark: map_change_t;
+  map_clear: array[stage_t] of map_change_t;
 
   -- progress
   idle_cycles: wait_t;
@@ -507,6 +526,51 @@ begin
   end;
 end;
 
+-- Level map
+
+function no_change(): map_change_t;
+var c: map_change_t;
+begin
+  undefine c;
+  c.valid := false;
+  return c;
+end;
+
+function change_of(l: level_t): map_change_t;
+var c: map_change_t;
+begin
+  c.valid := true;
+  c.level := l;
+  return c;
+end;
+
+function marking(l: level_t): boolean;
+begin
+  if map_mark.valid then
+    return map_mark.level = l;
+  end;
+  return false;
+end;
+
+-- Land the pending mark and the oldest clear, the mark winning over a clear
+-- of its level, then move the clears on.
+procedure update_map(new_mark: map_change_t; new_clear: map_change_t);
+begin
+  if map_clear[1].valid then
+    level_map[map_clear[1].level] := false;
+  end;
+  if map_mark.valid then
+    level_map[map_mark.level] := true;
+  end;
+  for k: stage_t do
+    if k < CLEAR_DELAY then
+      map_clear[k] := map_clear[k + 1];
+    end;
+  end;
+  map_clear[CLEAR_DELAY] := new_clear;
+  map_mark := new_mark;
+end;
+
 -- Buffers
 
 procedure post_node(h: handle_t; n: node_t);
@@ -603,6 +667,13 @@ begin
   walker_state := W_HEADER;
   walker_level := 0;
   start_level();
+  for l: level_t do
+    level_map[l] := false;
+  end;
+  map_mark := no_change();
+  for k: stage_t do
+    map_clear[k] := no_change();
+  end;
   idle_cycles := 0;
 end;
 
@@ -621,17 +692,26 @@ ruleset start: boolean; kind: kind_t; h: handle_t; l: level_t do
   var walker_entry: entry_t;
   var progress: boolean;
   var unlinked: handle_t;
+  var skipped: boolean;
+  var new_mark: map_change_t;
+  var new_clear: map_change_t;
   begin
     progress := false;
+    skipped := false;
+    new_mark := no_change();
+    new_clear := no_change();
     for b: bank_t do
       node_busy[b] := false;
     end;
     level_busy := false;
 
-    -- Apply the issuing event to the reference book
+    -- Apply the issuing event to the reference book; an accepted add marks its level
     if issuing then
       apply_reference();
       progress := true;
+      if issue_accepted & issue_event.kind = ADD then
+        new_mark := change_of(issue_event.level);
+      end;
     end;
 
     -- Read for the applier, with forwarding
@@ -696,9 +776,12 @@ ruleset start: boolean; kind: kind_t; h: handle_t; l: level_t do
       end;
     end;
 
-    -- Grant the walker a macro that neither the applier nor a posted write needs
+    -- Grant the walker a macro that neither the applier nor a posted write needs,
+    -- and skip a level that the map does not mark
     walker_granted := false;
-    if walker_state = W_HEADER then
+    if walker_state = W_HEADER & !level_map[walker_level] then
+      skipped := true;
+    elsif walker_state = W_HEADER then
       walker_granted := !level_busy & level_buffer.fill = 0;
       if walker_granted then
         walker_entry := checked_entry(walker_level, WALKER_FORWARD);
@@ -728,6 +811,7 @@ ruleset start: boolean; kind: kind_t; h: handle_t; l: level_t do
       progress := true;
       if walker_state = W_HEADER then
         if walker_entry.count = 0 then
+          new_clear := change_of(walker_level);
           next_level();
         else
           header_asof := applied;
@@ -755,7 +839,11 @@ ruleset start: boolean; kind: kind_t; h: handle_t; l: level_t do
       progress := true;
       joiner_check();
       next_level();
+    elsif skipped then
+      progress := true;
+      next_level();
     end;
+    update_map(new_mark, new_clear);
 
     -- Drain posted writes into free macros
     for b: bank_t do
@@ -853,6 +941,11 @@ end;
 
 invariant "book in the macros equals the reference after each event"
   !issuing -> memory_matches_book();
+
+invariant "level map marks every level that holds orders"
+  forall l: level_t do
+    book[l].length > 0 -> (level_map[l] | marking(l))
+  end;
 
 liveness "events complete and the pass ends"
   walker_state = W_DONE;

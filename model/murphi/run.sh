@@ -104,6 +104,8 @@ check pipeline_fixup "$(variant "$pipeline" CURSOR_FIXUP false)" \
   "walker: read an order not on its level|joiner: "
 check pipeline_stall "$(variant "$pipeline" BANK_STALL false)" \
   "posted-write buffer overflow"
+check pipeline_map "$(variant "$pipeline" CLEAR_DELAY 3)" \
+  "level map marks every level that holds orders"
 
 if [ "$failures" -ne 0 ]; then
   echo "FAIL: $failures model check(s) failed"
