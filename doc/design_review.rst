@@ -163,6 +163,63 @@ Second review
      - Bank = handle[1:0], row = handle[9:2].
      - ``workload`` (sequential half)
 
+Third review
+------------
+
+The architecture changed after the second review: banks on handle[1:0],
+images that are never aborted, with the cursor rule and an as-of stamp on
+every message, ``STAMP`` messages per stream, recorded offers in the egress
+stage, a lone delta held behind an image beat under load, and a level map
+that marks the levels that may hold orders. These changes were reviewed in
+the same way, from the requirements, the plan and the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Ask level 7 holds only handle 12. Event 500 deletes it and the walker
+       reads the level empty as of 500; event 501 adds handle 40 there. If
+       the walker's clear landed after the bit that the add sets, the next
+       pass would skip the level and its joiner would drop the add as older
+       than the pass.
+     - serious
+     - None needed in the RTL: the clear lands at the end of the cycle after
+       the read, and the first add that the read did not count sets its bit
+       a cycle later. The rule is now stated: a pass skips only a level that
+       was empty at an as-of stamp within the pass.
+     - ``dirty_race`` and the testbench's check of every pass's skipped
+       levels; pipeline model (``CLEAR_DELAY``)
+   * - 3
+     - ``BAND_BASE`` 1000, handle 9 at price 1010 on bid level 10, then a
+       write of 1004, which the specification allowed: the delete of handle
+       9 maps to level 6 and is rejected (reason 6), the order stays in every
+       image, and an add at 1010 joins level 6, so one price stands on two
+       levels.
+     - serious
+     - A ``BAND_BASE`` write is refused with ``ring_rsp_error`` while the
+       shard holds an order or an add is under way, and a taken write holds
+       the applier for two cycles. The add's price check, which can no
+       longer fail, is removed.
+     - ``band_base``: refused and taken writes from the case, and an add
+       swept across a write on an empty book
+
+Case 1 was checked at the cycle of the race. A probe on the walker's clear and
+the map's set, in a copy of the RTL that is not kept, showed that every pass
+of ``dirty_race`` that read the level between the delete and the add (51 when
+the run stands alone, 37 after ``busy_level``) had the add's writes become
+visible in the cycle after the walker's read, which is the narrowest window
+that the case describes. Its bit landed one cycle after the clear each time.
+A copy whose clear landed a cycle later and won over a set made the run fail
+at the first such pass, both in the check of skipped levels and in the late
+joiner.
+
 Protocol models
 ---------------
 
