@@ -535,7 +535,7 @@ def case_dirty_race():
 def case_band_base():
     case = Case("band_base", 112)
     base = 1000
-    for shard in (1, 2):
+    for shard in range(4):
         case.write(band_base_address(shard), base)
 
     # Shard 1 holds handle 9 at price 1010 on bid level 10 and orders on the levels that
@@ -548,10 +548,12 @@ def case_band_base():
     case.add(2, ASK, base + 30, 21, 6)
     case.remove(2, DELETE, 20)
     case.remove(2, EXECUTE, 21)
+    case.add(0, ASK, base + 200, 30, 14)
+    case.add(3, BID, base + 1, 31, 15)
 
-    # The write is refused on shard 1, which holds orders, and taken on shard 2
-    case.write_between(band_base_address(1), base + 4)
-    case.write_between(band_base_address(2), base + 4)
+    # The write is refused on shards 0, 1 and 3, which hold orders, and taken on shard 2
+    for shard in range(4):
+        case.write_between(band_base_address(shard), base + 4)
 
     # Shard 1 keeps its base: handle 9 is reduced, executed and deleted on level 10,
     # and a new add at 1010 joins level 10 behind handle 10
@@ -577,6 +579,12 @@ def case_band_base():
     levels = side_levels(base + 20, base + 30, 4)
     for _ in range(40):
         case.random_event(case.rng.choice((1, 2)), levels, case.rng.randint(0, 3))
+
+    # Leave only handle 9 on shard 1, which the testbench deletes before its own writes
+    for shard in range(4):
+        for handle in sorted(case.shard(shard).orders):
+            if (shard, handle) != (1, 9):
+                case.remove(shard, DELETE, handle)
     return case
 
 

@@ -579,7 +579,7 @@ def test_case_sizes_and_coverage():
 
     # The band base case has a refused write while orders rest and taken writes on empty books
     writes = read_case(os.path.join(CASES, "band_base"))["writes"]
-    assert sorted(int(line[8:10], 16) for line in writes) == [0, 0, 1]
+    assert sorted(int(line[8:10], 16) for line in writes) == [0, 0, 1, 1, 1]
 
 
 if __name__ == "__main__":

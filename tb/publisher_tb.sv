@@ -16,7 +16,7 @@ module publisher_tb;
     localparam int READ_CATCH_UP = 6;
     localparam int HOLD_WAIT_CYCLES = 4;
     localparam int LATENCY_ALONE_CYCLES = 14;
-    localparam int RACE_DELAYS = 64;
+    localparam int RACE_DELAYS = 48;
     localparam int REFILL_SKIPS_MIN = 20;
 
     // Minimum reset length in ns
@@ -2739,7 +2739,8 @@ module publisher_tb;
         int write_first;
         event_first = 0;
         write_first = 0;
-        for (int delay = 0; delay < RACE_DELAYS; delay++) begin
+        // The write passes each ring node four cycles after the one before
+        for (int delay = 4 * s; delay < 4 * s + RACE_DELAYS; delay++) begin
             logic [31:0] old_base;
             logic [31:0] new_base;
             logic [31:0] rdata;
@@ -2783,7 +2784,7 @@ module publisher_tb;
             race_index[s] = -1;
             took_new = delta_took_alternative[index];
             if (trace)
-                $display("band base race delay %0d: write %s, add on level %0d", delay, error ? "refused" : "taken", took_new ? new_level : 8'd20);
+                $display("band base race shard %0d delay %0d: write %s, add on level %0d", s, delay, error ? "refused" : "taken", took_new ? new_level : 8'd20);
 
             // Judge the order of the two
             if (!error && !took_new) begin
@@ -2808,8 +2809,8 @@ module publisher_tb;
             drive_events(event_total - 1, event_total);
             wait_applied();
         end
-        $display("band base race: %0d adds went ahead of the write, which was refused, and %0d after it, which took the new base",
-                 event_first, write_first);
+        $display("band base race on shard %0d: %0d adds went ahead of the write, which was refused, and %0d after it, which took the new base",
+                 s, event_first, write_first);
         if (event_first == 0 || write_first == 0)
             report_error("the BAND_BASE race did not see both orders of the write and the add");
     endtask
@@ -2841,8 +2842,25 @@ module publisher_tb;
         drive_events(first, event_total);
         driver_done = 1'b1;
         wait_for_deltas(case_name);
-        band_base_race(3);
-        finish_case();
+        if (dropped_seen != expected_dropped)
+            report_error($sformatf("the steering table drops %0d events, the case expects %0d", dropped_seen, expected_dropped));
+        check_final_book();
+
+        // Empty every book, then race a write against an add on each shard
+        for (int s = 0; s < 4; s++)
+            for (int key = 0; key < 256; key++)
+                while (live_queue[s][key].size() > 0) begin
+                    own_event(s, 1'b0, live_queue[s][key][0].handle, 8'(key), live_queue[s][key][0].quantity, 64'd0);
+                    drive_events(event_total - 1, event_total);
+                    wait_applied();
+                end
+        if (live_orders(0) + live_orders(1) + live_orders(2) + live_orders(3) != 0)
+            report_error("the band base case leaves ask orders, which the bench cannot delete");
+        for (int s = 0; s < 4; s++)
+            band_base_race(s);
+        wait_final_images();
+        check_counters();
+        check_image_counters();
     endtask
 
     function automatic string default_case(input string run);
