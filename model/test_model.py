@@ -19,7 +19,7 @@ from publisher_model import (ADD, ASK, BID, DELETE, EXECUTE, MSG_ADD, MSG_DELETE
                              REASON_RANGE, REASON_TYPE, REASON_UNKNOWN, REDUCE,
                              STREAM_DELTA, STREAM_IMAGE, Event, Joiner, Publisher, Walker,
                              band_base_address, book_line, config_line, decode_message,
-                             delta_line, event_line, insert_stamp_markers,
+                             delta_line, event_line, insert_stamp_markers, write_line,
                              instrument_address, message_add, message_delete,
                              message_level, message_level_end, message_order, message_pass,
                              message_reduce, message_reject)
@@ -95,6 +95,7 @@ def test_case_line_widths():
     assert len(delta_line(3, 1 << 63, message_add(3, 1, 0, 0, 0, 1, 1))) == 50
     assert delta_line(3, 2, 0)[:18] == "030000000000000002"
     assert config_line(0x1000, 0xDEADBEEF) == "1000deadbeef"
+    assert write_line(0x12, 0x2000, 0x3EC, False) == "00000012012000000003ec"
     line = book_line((1, 1, 0xFE, 0x0102, 0x3FF, 0x11223344, 0x5566778899AABBCC, 0xCAFEF00D))
     assert line == "0101fe010203ff112233445566778899aabbcccafef00d"
     assert len(line) == 46
@@ -221,16 +222,11 @@ def test_each_reject_reason():
     assert reject_reason(send(publisher, DELETE, ASK, 1, 110)) == REASON_MISMATCH
     assert reject_reason(send(publisher, REDUCE, BID, 1, 111, 1)) == REASON_MISMATCH
 
-    # Level holding another price, after a base change
-    publisher.ring_write(band_base_address(0), 101)
-    assert reject_reason(send(publisher, ADD, BID, 4, 111, 5)) == REASON_MISMATCH
-    assert send(publisher, ADD, BID, 4, 112, 5)[2] >> 124 == MSG_ADD
-
     # Rejects change nothing and still take a stamp
     assert queue(publisher, BID, 10) == [1]
     assert publisher.shards[0].orders[1].quantity == 5
-    assert publisher.shards[0].rejected == 12
-    assert publisher.shards[0].last_stamp == 14
+    assert publisher.shards[0].rejected == 11
+    assert publisher.shards[0].last_stamp == 12
 
 
 def test_reject_reason_order():
@@ -245,6 +241,24 @@ def test_reject_reason_order():
     assert reject_reason(send(publisher, DELETE, ASK, 2, 111, 0)) == REASON_UNKNOWN
     fields = decode_message(send(publisher, 9, ASK, 0x2AB, 5, 0)[2])
     assert (fields["handle"], fields["event_type"]) == (0x2AB, 9)
+
+
+def test_band_base_written_only_on_an_empty_book():
+    publisher = Publisher()
+    assert publisher.ring_write(band_base_address(1), 1000)
+    send(publisher, ADD, BID, 9, 1010, 5, 9, instrument=1)
+
+    # Refused while handle 9 rests on level 10, so that its delete still finds it there
+    assert not publisher.ring_write(band_base_address(1), 1004)
+    assert publisher.shards[1].band_base == 1000
+    fields = decode_message(send(publisher, DELETE, BID, 9, 1010, instrument=1)[2])
+    assert (fields["type"], fields["level"]) == (MSG_DELETE, 10)
+
+    # Taken on the empty book, after which the same price lies on level 6
+    assert publisher.ring_write(band_base_address(1), 1004)
+    fields = decode_message(send(publisher, ADD, BID, 9, 1010, 5, 9, instrument=1)[2])
+    assert (fields["type"], fields["level"]) == (MSG_ADD, 6)
+    assert publisher.book() == [(1, BID, 6, 0, 9, 5, 9, 1010)]
 
 
 def test_level_wraps_around_zero():
@@ -363,12 +377,12 @@ def test_joiner_keeps_deltas_sent_ahead_of_pass_start():
     assert joiner.book() == expected[:1]
 
 
-def walk_and_join(seed, late_end=False, events=400, levels=4):
+def walk_and_join(seed, late_end=False, late_clear=False, events=400, levels=4):
     """Apply random events with walker reads between them, then rebuild every pass."""
     rng = random.Random(seed)
     publisher = Publisher()
     shard = publisher.shards[0]
-    walker = Walker(shard, late_end=late_end)
+    walker = Walker(shard, late_end=late_end, late_clear=late_clear)
     deltas, images = [], []
     applied = 0
     while applied < events:
@@ -438,6 +452,38 @@ def test_joiner_same_handle_twice_in_one_image():
     assert joiner.book() == shard.book() == [(0, BID, 3, 0, 2, 20, 2, 3), (0, BID, 3, 1, 1, 30, 7, 3)]
 
 
+def test_level_found_empty_keeps_a_later_add():
+    # Ask level 7 holds handle 12, the walker finds it empty after its delete, and handle 40 then joins
+    for late_clear in (False, True):
+        publisher = Publisher()
+        shard = publisher.shards[0]
+        walker = Walker(shard, late_clear=late_clear)
+        items = []
+
+        def event(kind, handle, quantity=0):
+            _, stamp, message = send(publisher, kind, ASK, handle, 7, quantity, handle)
+            items.append((STREAM_DELTA, stamp, message))
+
+        event(ADD, 12, 3)
+        items += walker.step()
+        event(DELETE, 12)
+        items += walker.step()
+        event(ADD, 40, 4)
+        while sum(message >> 124 == MSG_PASS_END for _, _, message in items) < 2:
+            items += walker.step()
+
+        # The next pass images the level, unless a late clear erased the add's mark
+        levels = [decode_message(message)["level"] for _, _, message in items
+                  if message >> 124 == MSG_LEVEL]
+        assert levels == ([] if late_clear else [7])
+        joiner = Joiner(0)
+        for message in insert_stamp_markers(0, items):
+            joiner.feed(message)
+        assert len(joiner.passes) == 2
+        assert joiner.book(0) == shard.book() == [(0, ASK, 7, 0, 40, 4, 40, 7)]
+        assert (joiner.book(1) == shard.book()) != late_clear
+
+
 # Failing checks
 
 def test_wrong_expectation_is_detected():
@@ -456,12 +502,21 @@ def test_late_level_end_stamp_is_detected():
     assert failures > 0
 
 
+def test_late_level_clear_is_detected():
+    # Short runs, so that an order whose mark was erased often lasts to the end
+    failures = sum(not all(walk_and_join(seed, late_clear=True, events=40, levels=2)) for seed in range(200))
+    assert failures > 0
+
+
 # Generated cases
 
 def read_case(folder):
-    files = {}
-    for name in ("meta", "config", "events", "deltas", "book"):
-        with open(os.path.join(folder, name + ".hex")) as handle:
+    files = {"writes": []}
+    for name in ("meta", "config", "events", "deltas", "book", "writes"):
+        path = os.path.join(folder, name + ".hex")
+        if name == "writes" and not os.path.exists(path):
+            continue
+        with open(path) as handle:
             files[name] = handle.read().splitlines()
     return files
 
@@ -483,13 +538,19 @@ def test_generator_is_reproducible(tmp_path):
 def test_case_files(name):
     files = read_case(os.path.join(CASES, name))
     meta = [int(line, 16) for line in files["meta"]]
-    assert len(meta) == 8 and meta[6] == meta[7] == 0
+    assert len(meta) == 8 and meta[7] == 0
     assert meta[0] == len(files["events"]) and meta[1] == len(files["deltas"])
     assert meta[2] == len(files["config"]) and meta[3] == len(files["book"])
+    assert meta[6] == len(files["writes"])
     assert 0 < meta[5] <= meta[0]
     widths = {"config": 12, "events": 72, "deltas": 50, "book": 46}
     for kind, width in widths.items():
         assert files[kind] and all(len(line) == width for line in files[kind])
+
+    # Ring writes between events come in event order, each after an event of the case
+    indexes = [int(line[:8], 16) for line in files["writes"]]
+    assert all(len(line) == 22 for line in files["writes"])
+    assert indexes == sorted(indexes) and all(0 < index <= meta[0] for index in indexes)
 
     # Stamps run from 1 and the event stamp field stays zero
     stamps = [int(line[2:18], 16) for line in files["deltas"]]
@@ -515,6 +576,10 @@ def test_case_sizes_and_coverage():
     reset = read_case(os.path.join(CASES, "reset"))
     meta = [int(line, 16) for line in reset["meta"]]
     assert meta[5] < meta[0] and meta[1] == meta[0] - meta[5]
+
+    # The band base case has a refused write while orders rest and taken writes on empty books
+    writes = read_case(os.path.join(CASES, "band_base"))["writes"]
+    assert sorted(int(line[8:10], 16) for line in writes) == [0, 0, 1, 1, 1]
 
 
 if __name__ == "__main__":
