@@ -70,13 +70,13 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=gap",
+      "+test=gap,held_delta",
       "+test=ring",
       "+test=same_level",
       "+test=busy_level",
       "+test=backpressure",
       "+test=errors",
-      "+test=stamps"
+      "+test=stamps,stamp_placement,quiet_stamp"
     ]
   },
   "spec": "doc/interface.rst",

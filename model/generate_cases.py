@@ -508,6 +508,77 @@ def case_ring():
     return case
 
 
+def case_held_delta():
+    """Bursts on shard 1 whose last delta meets a gap request while every walker has images ready."""
+    case = Case("held_delta", 111)
+    rng = case.rng
+    levels = side_levels(20, 30, 6)
+
+    # Rest orders on every shard, most of them on shard 1
+    for count in range(160):
+        shard = 1 if count % 2 else rng.choice((0, 2, 3))
+        side = rng.randrange(2)
+        case.add(shard, side, rng.choice(levels[side]), rng.choice(case.free_handles(shard)))
+
+    # Each round leaves the previous answer time to end, then sends one to three events to shard 1,
+    # 0 to 9 cycles apart. Every third round the other shards keep their own slots busy while the
+    # answer runs.
+    for round_index in range(36):
+        busy = round_index % 3 == 2
+        spacing = 3 * (round_index // 3 % 4)
+        for position in range(1 + round_index % 3):
+            gap = (3000 if round_index % 3 == 0 else 1500) if position == 0 else spacing
+            case.random_event(1, levels, gap)
+        if busy:
+            for count in range(48):
+                case.random_event((0, 2, 3)[count % 3], levels, rng.randint(0, 2))
+    return case
+
+
+def case_quiet_stamp():
+    """Shard 3 halts with resting orders while the other shards trade, once for long and once briefly."""
+    case = Case("quiet_stamp", 112)
+    rng = case.rng
+    levels = side_levels(60, 70, 5)
+
+    # Build the book of shard 3 and a few orders elsewhere
+    for count in range(120):
+        side = rng.randrange(2)
+        case.add(3, side, rng.choice(levels[side]), rng.choice(case.free_handles(3)))
+        if count % 4 == 0:
+            case.random_event(rng.randrange(3), levels)
+
+    # A long halt, over which the stamps cross several 128 boundaries
+    for _ in range(400):
+        case.random_event(rng.randrange(3), levels, rng.randint(2, 6))
+    for _ in range(20):
+        case.random_event(3, levels, rng.randint(0, 3))
+
+    # A short halt that starts just after a 128 boundary and stays below the next one
+    while case.model.next_stamp % 128 != 4:
+        case.random_event(3 if case.model.next_stamp % 16 == 0 else rng.randrange(3), levels)
+    case.random_event(3, levels)
+    for _ in range(60):
+        case.random_event(rng.randrange(3), levels, 30)
+    for _ in range(20):
+        case.random_event(3, levels, rng.randint(0, 3))
+    return case
+
+
+def case_stamp_placement():
+    """STAMP markers while the queues of shard 0 are backed up, in both streams."""
+    case = Case("stamp_placement", 113)
+    rng = case.rng
+    levels = side_levels(90, 100, 8)
+    for _ in range(40):
+        side = rng.randrange(2)
+        case.add(0, side, rng.choice(levels[side]), rng.choice(case.free_handles(0)))
+    for count in range(760):
+        shard = 0 if count % 2 == 0 else rng.randrange(1, 4)
+        case.random_event(shard, levels)
+    return case
+
+
 GENERATORS = {
     "workload": case_workload,
     "latency": case_latency,
@@ -519,6 +590,9 @@ GENERATORS = {
     "backpressure": case_backpressure,
     "reset": case_reset,
     "ring": case_ring,
+    "held_delta": case_held_delta,
+    "quiet_stamp": case_quiet_stamp,
+    "stamp_placement": case_stamp_placement,
 }
 
 

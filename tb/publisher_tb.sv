@@ -15,6 +15,10 @@ module publisher_tb;
     localparam int READ_CATCH_UP = 6;
     localparam int HOLD_WAIT_CYCLES = 4;
     localparam int LATENCY_ALONE_CYCLES = 14;
+    localparam int HOLD_LIMIT_CYCLES = 8;
+    localparam int EVENT_CYCLES_MAX = 6;
+    localparam int CHAIN_OUTSTANDING = 2;
+    localparam int SETUP_TRANSFERS = 8;
 
     // Minimum reset length in ns
     localparam real RESET_NS = 60.0;
@@ -121,6 +125,7 @@ module publisher_tb;
     real ring_drive_delay = 2.0;
     int seed = 1;
     longint watchdog_cycles = 400000;
+    longint watchdog_start = 0;
     longint cycle = 0;
     int error_count = 0;
     bit finished = 1'b0;
@@ -298,6 +303,38 @@ module publisher_tb;
     int alone_after_delta = 0;
     int alone_latency_max = 0;
 
+    // Bound on a held delta: each judged event's latest formation time, less the pipeline
+    longint hold_virtual [0:MAX_EVENTS-1];
+    bit hold_judged [0:MAX_EVENTS-1];
+    int hold_unclear_mark [0:MAX_EVENTS-1];
+    int hold_stamp_mark [0:MAX_EVENTS-1];
+    bit chain_open [4];
+    longint chain_virtual [4];
+    int unclear_slots [4];
+    int pass_stamp_beats [4];
+    longint previous_delta_beat_cycle [4];
+    longint ingest_stall_cycle = -1000;
+    longint egress_stall_cycle = -1000;
+    int held_checks = 0;
+    longint held_slack_min = 1000000;
+    int held_round_checks = 0;
+
+    // Joiners restarted in mid-stream
+    bit restart_active [4];
+    longint restart_cycle [4];
+    int restart_pass_ends [4];
+    int restarts_done = 0;
+    int join_stamp_index [4];
+
+    // STAMP beats behind a lone-message beat of a backed-up queue, by stream
+    longint transfer_count = 0;
+    bit lone_beat [4][2];
+    bit lone_backed [4][2];
+    longint stream_beat_transfer [4][2];
+    int placement_seen [2];
+    int placement_backed = 0;
+    bit event_unstalled [0:MAX_EVENTS-1];
+
     // Reset tracking
     int core_low_edges = 0;
     int core_high_edges = 0;
@@ -394,6 +431,15 @@ module publisher_tb;
             join_first_kept[s] = 0;
             delta_marker_seen[s] = 1'b0;
             delta_marker_stamp[s] = '0;
+            join_stamp_index[s] = 0;
+            restart_active[s] = 1'b0;
+            chain_open[s] = 1'b0;
+            previous_delta_beat_cycle[s] = -1000;
+            for (int stream = 0; stream < 2; stream++) begin
+                lone_beat[s][stream] = 1'b0;
+                lone_backed[s][stream] = 1'b0;
+                stream_beat_transfer[s][stream] = -1000;
+            end
             join_final[s] = 1'b0;
             final_compare_done[s] = 1'b0;
             for (int h = 0; h < 1024; h++)
@@ -430,11 +476,19 @@ module publisher_tb;
                 stamp_markers[s][stream] = 0;
                 upper_changes[s][stream] = 0;
             end
+            unclear_slots[s] = 0;
+            pass_stamp_beats[s] = 0;
         end
+        placement_seen[0] = 0;
+        placement_seen[1] = 0;
+        placement_backed = 0;
         for (int i = 0; i < MAX_EVENTS; i++) begin
             event_shard[i] = -1;
             event_accept_cycle[i] = 0;
             event_blocked_pair[i] = 1'b0;
+            hold_judged[i] = 1'b0;
+            hold_virtual[i] = 0;
+            event_unstalled[i] = 1'b0;
         end
         for (int i = 0; i <= MAX_EVENTS + 1; i++)
             stamp_event[i] = -1;
@@ -713,15 +767,20 @@ module publisher_tb;
         int first;
         if (!checking || joiner_state[s] == 2)
             return;
+        if (restart_active[s] && !delta_marker_seen[s])
+            return;
         if (delta_marker_seen[s] && delta_marker_stamp[s] > asof)
             return;
         joiner_state[s] = 1;
         join_pass_asof[s] = asof;
 
-        // Keep the deltas received so far above the pass's stamp
+        // Keep the deltas received since the joiner's first delta STAMP above the pass's stamp
         first = expected_next[s];
-        while (first > 0 && received_stamp(s, first - 1) > asof)
+        while (first > join_stamp_index[s] && received_stamp(s, first - 1) > asof)
             first--;
+        if (first > 0 && first == join_stamp_index[s] && received_stamp(s, first - 1) > asof)
+            report_error($sformatf("late joiner, shard %0d: the delta of stamp %0d, above the PASS_START's %0d, left ahead of the delta STAMP %0d that the joiner starts from",
+                                   s, received_stamp(s, first - 1), asof, delta_marker_stamp[s]));
         join_first_kept[s] = first;
         join_early_deltas += expected_next[s] - first;
         join_final[s] = driver_done && expected_next[s] == expected_count[s];
@@ -802,6 +861,30 @@ module publisher_tb;
                 $display("    kept delta %h stamp %0d", received_message(s, i), received_stamp(s, i));
     endfunction
 
+    // Restart the late joiner of a shard: it forgets the stream's upper stamp bits and must start again
+    // from a delta-stream STAMP that it receives from now on
+    function automatic void joiner_restart(input int s);
+        joiner_state[s] = 0;
+        delta_marker_seen[s] = 1'b0;
+        restart_active[s] = 1'b1;
+        restart_cycle[s] = cycle;
+        restart_pass_ends[s] = 0;
+        $display("late joiner of shard %0d restarted at cycle %0d", s, cycle);
+    endfunction
+
+    // A restarted joiner must rebuild the book from the first pass that starts after its restart
+    function automatic void note_restart_pass_end(input int s);
+        if (!restart_active[s])
+            return;
+        restart_pass_ends[s]++;
+        if (restart_pass_ends[s] >= 2) begin
+            report_error($sformatf("late joiner of shard %0d, restarted at cycle %0d: no book after %0d PASS_END, %0s",
+                                   s, restart_cycle[s], restart_pass_ends[s],
+                                   delta_marker_seen[s] ? "its first delta STAMP came too late" : "no delta-stream STAMP received"));
+            restart_active[s] = 1'b0;
+        end
+    endfunction
+
     function automatic bit join_same(input join_entry_t joined, input live_entry_t live);
         return joined.handle == live.handle && joined.quantity == live.quantity && joined.order_id == live.order_id;
     endfunction
@@ -844,6 +927,12 @@ module publisher_tb;
         join_compares[s]++;
         if (deepest > join_deepest)
             join_deepest = deepest;
+        if (restart_active[s]) begin
+            restarts_done++;
+            restart_active[s] = 1'b0;
+            $display("late joiner of shard %0d, restarted at cycle %0d, rebuilt the book at cycle %0d after %0d PASS_END",
+                     s, restart_cycle[s], cycle, restart_pass_ends[s] + 1);
+        end
         if (join_final[s])
             final_compare_done[s] = 1'b1;
         joiner_state[s] = 0;
@@ -906,7 +995,8 @@ module publisher_tb;
         latency_count++;
 
         // A delta whose shard had nothing else in flight is offered at once
-        if (previous_delta_valid[s] && previous_delta_cycle[s] < event_accept_cycle[index] && contention_cycle < event_accept_cycle[index]) begin
+        if (previous_delta_valid[s] && previous_delta_cycle[s] < event_accept_cycle[index] && contention_cycle < event_accept_cycle[index] &&
+            event_unstalled[index]) begin
             bit alone;
             alone = 1'b1;
             if (expected_next[s] < expected_count[s]) begin
@@ -958,6 +1048,7 @@ module publisher_tb;
             return;
         end
         apply_live(s, message, delta_word[index][191:128]);
+        check_hold_bound(s, stamp_event[delta_word[index][191:128]]);
         measure_delta(s, delta_word[index][191:128]);
         join_delta(s, message, delta_word[index][191:128]);
     endfunction
@@ -990,6 +1081,7 @@ module publisher_tb;
                 image_in_pass[s] = 1'b0;
                 passes_seen[s]++;
                 join_pass_end(s, stamp);
+                note_restart_pass_end(s);
             end
             MSG_LEVEL: begin
                 if (!image_in_pass[s] || image_in_level[s])
@@ -1154,6 +1246,7 @@ module publisher_tb;
             if (stream == 0 && !delta_marker_seen[s]) begin
                 delta_marker_seen[s] = 1'b1;
                 delta_marker_stamp[s] = message[63:0];
+                join_stamp_index[s] = expected_next[s];
             end
             return;
         end
@@ -1313,6 +1406,96 @@ module publisher_tb;
             report_error($sformatf("beat %0d published over held beat %0d before its replay", number, old));
     endfunction
 
+    // A numbered beat issued now might be held back to keep a beat still to be replayed. The next beat
+    // number can run up to three beats ahead of the port, and the replay reads up to two beats ahead.
+    function automatic bit gap_may_block();
+        if (!gap_pending)
+            return 1'b0;
+        for (int c = 0; c < GAP_CANDIDATES; c++) begin
+            bit miss;
+            logic [255:0] miss_beat;
+            longint held_first;
+            longint held_count;
+            longint replayed;
+            if (!gap_alive[c])
+                continue;
+            gap_plan(c, miss, miss_beat, held_first, held_count);
+            replayed = gap_answer_index - (miss ? 1 : 0);
+            if (replayed < 0)
+                replayed = 0;
+            for (int ahead = 0; ahead <= 3; ahead++) begin
+                longint old;
+                old = beat_number + ahead - GAP_WINDOW;
+                if (old >= held_first + replayed && old < held_first + held_count)
+                    return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    // Bound the time that a delta can wait in its shard. Its event applies at most EVENT_CYCLES_MAX
+    // cycles after the shard's previous one, so a delta whose chain of events began on an idle shard
+    // is formed no later than a known cycle. From there the delta leaves within the alone latency,
+    // or in the slot after the shard's previous delta beat, plus the longest hold behind an image beat.
+    // A slot that a gap request's setup or the overwrite rule may have taken, and a pass STAMP beat of
+    // the shard, each cost one more slot.
+    function automatic void check_hold_bound(input int s, input int index);
+        longint deadline;
+        longint slack;
+        int extra;
+        if (!checking || index < 0 || !hold_judged[index])
+            return;
+        if (egress_stall_cycle >= event_accept_cycle[index] - 2)
+            return;
+        extra = (unclear_slots[s] - hold_unclear_mark[index]) + (pass_stamp_beats[s] - hold_stamp_mark[index]);
+        deadline = hold_virtual[index] + LATENCY_ALONE_CYCLES;
+        if (previous_delta_beat_cycle[s] + 4 > deadline)
+            deadline = previous_delta_beat_cycle[s] + 4;
+        deadline += HOLD_LIMIT_CYCLES + 4 * extra;
+        slack = deadline - cycle;
+        held_checks++;
+        if (slack < held_slack_min)
+            held_slack_min = slack;
+        if (slack < 0)
+            report_error($sformatf("shard %0d: delta of the event accepted at cycle %0d left %0d cycles after its bound (%0d slots lost to gap requests or pass STAMPs), so it waited more than %0d cycles in its shard",
+                                   s, event_accept_cycle[index], -slack, extra, HOLD_LIMIT_CYCLES));
+    endfunction
+
+    // Judge an accepted event's delta if its shard was idle or ran a short chain of events from idle
+    function automatic void note_hold_chain(input int s, input int index);
+        int outstanding;
+        outstanding = accepted_for_shard[s] - expected_next[s];
+        if (outstanding == 0) begin
+            chain_open[s] = 1'b1;
+            chain_virtual[s] = cycle;
+        end else if (chain_open[s] && outstanding <= CHAIN_OUTSTANDING) begin
+            chain_virtual[s] += EVENT_CYCLES_MAX;
+            if (chain_virtual[s] < cycle)
+                chain_virtual[s] = cycle;
+        end else begin
+            chain_open[s] = 1'b0;
+        end
+        event_unstalled[index] = ingest_stall_cycle < cycle - 8;
+        if (!event_unstalled[index])
+            chain_open[s] = 1'b0;
+        hold_judged[index] = chain_open[s];
+        hold_virtual[index] = chain_virtual[s];
+        hold_unclear_mark[index] = unclear_slots[s];
+        hold_stamp_mark[index] = pass_stamp_beats[s];
+    endfunction
+
+    // An accepted event can wait in the top while the ingest is blocked, so recent ones are not judged
+    function automatic void note_ingest_stall();
+        ingest_stall_cycle = cycle;
+        for (int s = 0; s < 4; s++)
+            chain_open[s] = 1'b0;
+        for (int i = ingest_index - 1; i >= 0 && i >= ingest_index - 6; i--)
+            if (event_accept_cycle[i] >= cycle - 4) begin
+                hold_judged[i] = 1'b0;
+                event_unstalled[i] = 1'b0;
+            end
+    endfunction
+
     function automatic void take_numbered(input logic [255:0] beat);
         logic [127:0] first;
         logic [127:0] second;
@@ -1367,6 +1550,27 @@ module publisher_tb;
             check_image_hold(s, stream_last[s][1]);
         end
         last_taken_delta[s] = stream == 0;
+        note_placement(s, stream, first, second);
+        if (stream == 0 && first[127:124] == MSG_STAMP && second[127:124] == MSG_EMPTY)
+            pass_stamp_beats[s]++;
+        if (stream == 0 && (stream_of(second) == 0 && second[127:124] != MSG_STAMP || first[127:124] != MSG_STAMP))
+            previous_delta_beat_cycle[s] = cycle;
+    endfunction
+
+    // Count STAMP beats that directly follow a lone-message beat of their stream and shard. Of the delta
+    // stream, count apart those that left in the next slot of their shard behind a lone beat that itself
+    // followed the stream's previous beat in the next slot, so that its queue was backed up.
+    function automatic void note_placement(input int s, input int stream, input logic [127:0] first, input logic [127:0] second);
+        bit next_slot;
+        next_slot = transfer_count - stream_beat_transfer[s][stream] == 4;
+        if (first[127:124] == MSG_STAMP && second[127:124] != MSG_EMPTY && lone_beat[s][stream]) begin
+            placement_seen[stream]++;
+            if (stream == 0 && lone_backed[s][stream] && next_slot)
+                placement_backed++;
+        end
+        lone_beat[s][stream] = second[127:124] == MSG_EMPTY && first[127:124] != MSG_STAMP && carries_low_stamp(first);
+        lone_backed[s][stream] = next_slot;
+        stream_beat_transfer[s][stream] = transfer_count;
     endfunction
 
     function automatic void take_beat(input logic [255:0] beat, input logic replay);
@@ -1376,6 +1580,11 @@ module publisher_tb;
             $display("beat cycle %0d slot %0d%s: %h %h", cycle, slot, replay ? " replay" : "", beat[255:128], beat[127:0]);
         idle = !replay && beat[127:124] == MSG_IDLE;
         image = !replay && !idle && stream_of(beat[127:0]) == 1;
+        transfer_count++;
+
+        // A slot in which a shard's delta beat may have been held back by a gap request
+        if (slot_locked && (transfers_since_accept < SETUP_TRANSFERS || gap_may_block()))
+            unclear_slots[slot]++;
 
         // Once the answer's held beats are read, a replay beat goes ahead of images and idle beats
         if (gap_pending) begin
@@ -1417,7 +1626,7 @@ module publisher_tb;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
-        if (cycle > watchdog_cycles) begin
+        if (cycle - watchdog_start > watchdog_cycles) begin
             report_error($sformatf("watchdog: run longer than %0d cycles", watchdog_cycles));
             finish_run();
         end
@@ -1459,8 +1668,10 @@ module publisher_tb;
             // Ingest transfer
             if (ingest_valid && gap_pending)
                 gap_offered_cycles++;
-            if (ingest_valid && ingest_ready !== 1'b1)
+            if (ingest_valid && ingest_ready !== 1'b1) begin
                 ingest_wait++;
+                note_ingest_stall();
+            end
             if (!ingest_valid && ingest_wait == 0)
                 previous_blocked = 1'b0;
             if (ingest_valid && ingest_ready === 1'b1) begin
@@ -1490,6 +1701,7 @@ module publisher_tb;
                 end else begin
                     stamp_event[next_stamp] = ingest_index;
                     next_stamp++;
+                    note_hold_chain(s, ingest_index);
                     accepted_for_shard[s]++;
                 end
             end
@@ -1507,6 +1719,8 @@ module publisher_tb;
             // Cycles in which a delta may wait for other reasons than its own shard
             if (!egress_ready || gap_pending || setup_active)
                 contention_cycle = cycle;
+            if (!egress_ready)
+                egress_stall_cycle = cycle;
 
             // Gap handshake
             if (gap_pending && gap_ready === 1'b1)
@@ -1873,6 +2087,8 @@ module publisher_tb;
         if (hold_checks > 0)
             $display("image hold: %0d image beats left ahead of a delta of their shard, the waiting event accepted at least %0d cycles before",
                      hold_checks, hold_lead_min);
+        if (held_checks > 0)
+            $display("delta wait: %0d deltas judged against the bound on the hold, the least slack %0d cycles", held_checks, held_slack_min);
     endtask
 
     task automatic check_counters();
@@ -2509,38 +2725,137 @@ module publisher_tb;
             report_error("no level image was changed under the walker");
     endtask
 
-    // Main
+    // Gap requests that meet the last delta of a burst on shard 1, accepted 1 to 12 cycles after its event
+    task automatic run_held_delta();
+        int triggers [$];
+        int last_one;
+        int met;
+        int judged;
+        bit in_round;
+        watchdog_cycles = 200000;
+        load_case(case_name);
 
-    initial begin
-        init_state();
-        if (!$value$plusargs("test=%s", test_name))
-            test_name = "workload";
-        void'($value$plusargs("period_ns=%f", clk_period));
-        void'($value$plusargs("ring_period_ns=%f", ring_period));
-        void'($value$plusargs("seed=%d", seed));
-        void'($value$plusargs("cases=%s", case_root));
-        trace = $test$plusargs("trace");
-        case (test_name)
+        // A round begins after a gap of 1000 cycles or more; find its last event of shard 1
+        in_round = 1'b0;
+        last_one = -1;
+        for (int i = 0; i < event_total; i++) begin
+            if (event_word[i][287:256] >= 1000) begin
+                if (in_round && last_one >= 0)
+                    triggers.push_back(last_one);
+                in_round = 1'b1;
+                last_one = -1;
+            end
+            if (in_round && event_word[i][19:4] == 16'd1)
+                last_one = i;
+        end
+        if (in_round && last_one >= 0)
+            triggers.push_back(last_one);
+
+        power_on(100.0);
+        apply_config();
+        start_checking();
+        fork
+            drive_case_events(0, event_total);
+        join_none
+        met = 0;
+        judged = 0;
+        foreach (triggers[k]) begin
+            int stamp;
+            wait (events_sent > triggers[k]);
+            repeat (k % 12) @(posedge clk);
+            if (k % 2 == 0)
+                gap_request(-GAP_WINDOW, GAP_WINDOW, 1'b1);
+            else
+                gap_request(-400, 400, 1'b1);
+
+            // Report how the round's last delta met the request
+            stamp = triggers[k] + 1;
+            if (stamp_event[stamp] != triggers[k] || delta_cycle[stamp - 1] == 0) begin
+                report_error($sformatf("held_delta round %0d: the delta of event %0d has not left by the end of the answer", k, triggers[k]));
+                continue;
+            end
+            if (delta_cycle[stamp - 1] > gap_accept_cycle)
+                met++;
+            if (hold_judged[triggers[k]])
+                judged++;
+            $display("held_delta round %0d: gap request accepted %0d cycles after the last event of shard 1, whose delta left %0d cycles after its event%0s",
+                     k, gap_accept_cycle - event_accept_cycle[triggers[k]], delta_cycle[stamp - 1] - event_accept_cycle[triggers[k]],
+                     hold_judged[triggers[k]] ? "" : " (not judged)");
+        end
+        wait_for_deltas(case_name);
+        finish_case();
+        $display("held_delta: %0d rounds, %0d last deltas left after their gap request was accepted, %0d of them judged; %0d deltas judged in all, least slack %0d cycles",
+                 triggers.size(), met, judged, held_checks, held_slack_min);
+        if (met < 12 || judged < 12)
+            report_error($sformatf("held_delta: only %0d rounds met a gap request with their last delta, %0d judged, expected 12", met, judged));
+    endtask
+
+    // Restart the late joiner of shard 3 while it sits out the other shards' trading
+    task automatic run_quiet_stamp();
+        int restarts [$];
+        int quiet;
+        bit seen;
+        watchdog_cycles = 200000;
+        load_case(case_name);
+
+        // Ten events into each stretch of 50 or more events without shard 3
+        quiet = 0;
+        seen = 1'b0;
+        for (int i = 0; i < event_total; i++) begin
+            int length;
+            if (event_word[i][19:4] == 16'd3) begin
+                seen = 1'b1;
+                quiet = 0;
+                continue;
+            end
+            quiet++;
+            if (!seen || quiet != 10)
+                continue;
+            length = 9;
+            while (i - 9 + length < event_total && event_word[i - 9 + length][19:4] != 16'd3)
+                length++;
+            if (length >= 50)
+                restarts.push_back(i);
+        end
+
+        power_on(100.0);
+        apply_config();
+        start_checking();
+        fork
+            drive_case_events(0, event_total);
+        join_none
+        foreach (restarts[k]) begin
+            wait (events_sent > restarts[k]);
+            joiner_restart(3);
+        end
+        wait_for_deltas(case_name);
+        finish_case();
+        $display("quiet_stamp: %0d of %0d restarted joiners rebuilt the book of shard 3 while it was quiet", restarts_done, restarts.size());
+        if (restarts.size() < 2 || restarts_done != restarts.size())
+            report_error($sformatf("quiet_stamp: %0d of %0d restarted joiners rebuilt the book", restarts_done, restarts.size()));
+    endtask
+
+    task automatic run_stamp_placement();
+        watchdog_cycles = 200000;
+        run_case(case_name);
+        $display("STAMP placement: %0d delta and %0d image STAMP beats directly behind a lone-message beat, %0d of the delta ones in a backed-up queue",
+                 placement_seen[0], placement_seen[1], placement_backed);
+        if (placement_backed == 0 || placement_seen[1] == 0)
+            report_error("stamp_placement: the case put no STAMP behind a lone-message beat of a backed-up delta queue, or none in the image stream");
+    endtask
+
+    // One test from power-on, with its case
+    task automatic run_test(input string name, input bit single);
+        case (name)
             "reset_core": case_name = "reset";
             "reset_ring": case_name = "gap";
-            "backpressure": case_name = "backpressure";
-            default: case_name = test_name;
+            default: case_name = name;
         endcase
-        void'($value$plusargs("case=%s", case_name));
-        void'($urandom(seed));
-        drive_delay = clk_period * 0.2;
-        ring_drive_delay = ring_period * 0.2;
-        $display("run %s: case %s, clk %0.3f ns, ring_clk %0.3f ns, seed %0d", test_name, case_name, clk_period, ring_period, seed);
-
-        fork
-            forever #(clk_period / 2.0) clk = ~clk;
-            begin
-                #(ring_phase);
-                forever #(ring_period / 2.0) ring_clk = ~ring_clk;
-            end
-        join_none
-
-        case (test_name)
+        if (single)
+            void'($value$plusargs("case=%s", case_name));
+        watchdog_start = cycle;
+        $display("run %s: case %s, clk %0.3f ns, ring_clk %0.3f ns, seed %0d", name, case_name, clk_period, ring_period, seed);
+        case (name)
             "workload": run_workload();
             "latency": run_latency();
             "reset_core": run_reset_core();
@@ -2553,8 +2868,62 @@ module publisher_tb;
             "backpressure": run_backpressure();
             "errors": run_errors();
             "stamps": run_stamps();
-            default: report_error($sformatf("unknown test %s", test_name));
+            "held_delta": run_held_delta();
+            "quiet_stamp": run_quiet_stamp();
+            "stamp_placement": run_stamp_placement();
+            default: report_error($sformatf("unknown test %s", name));
         endcase
+    endtask
+
+    // Clear what one test of a list leaves behind before the next one powers on
+    function automatic void next_test();
+        init_state();
+        checking = 1'b0;
+        driver_done = 1'b0;
+        ingest_junk = 1'b0;
+        events_sent = 0;
+        for (int i = 0; i < MAX_DELTAS; i++)
+            delta_cycle[i] = 0;
+    endfunction
+
+    // Main
+
+    initial begin
+        string tests [$];
+        int start;
+        init_state();
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        void'($value$plusargs("period_ns=%f", clk_period));
+        void'($value$plusargs("ring_period_ns=%f", ring_period));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("cases=%s", case_root));
+        trace = $test$plusargs("trace");
+        void'($urandom(seed));
+        drive_delay = clk_period * 0.2;
+        ring_drive_delay = ring_period * 0.2;
+
+        // A run may name several tests, separated by commas, each from its own power-on
+        start = 0;
+        for (int i = 0; i <= test_name.len(); i++)
+            if (i == test_name.len() || test_name[i] == ",") begin
+                tests.push_back(test_name.substr(start, i - 1));
+                start = i + 1;
+            end
+
+        fork
+            forever #(clk_period / 2.0) clk = ~clk;
+            begin
+                #(ring_phase);
+                forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+            end
+        join_none
+
+        foreach (tests[i]) begin
+            if (i > 0)
+                next_test();
+            run_test(tests[i], tests.size() == 1);
+        end
         finish_run();
     end
 
