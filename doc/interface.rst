@@ -480,12 +480,21 @@ Stamp extension
 Each shard has two streams, deltas and images, and in each the stamps never
 fall. A ``STAMP`` message stands, in the same beat, directly ahead of any
 stream message whose stamp[63:7] differs from that of the previous stamped
-message of the same stream and shard, and ahead of the first one after reset,
-and nowhere else.
+message of the same stream and shard, and ahead of the first one after reset.
 ``PASS_START`` and ``PASS_END`` carry the full stamp and set the image
-stream's upper bits, so no ``STAMP`` is needed ahead of them. A joiner
-therefore extends the seven low bits of each message with the upper bits
-of the last ``STAMP`` or pass marker of that stream and shard.
+stream's upper bits, so no ``STAMP`` is needed ahead of them.
+
+The delta stream also carries a pass ``STAMP`` with every ``PASS_START``. Its
+stamp is the ``PASS_START``'s as-of stamp P, which is the stamp of the last
+delta to enter the delta stream before it (0 when no event has been applied
+since reset). It follows every delta with a stamp at or below P, goes ahead of
+every later one, and leaves the egress before its ``PASS_START``. The next pass
+``STAMP`` comes only after that ``PASS_START`` has left. A pass ``STAMP`` is
+not a stamped message for the rule above, so the first delta after reset still
+has a ``STAMP`` of its own. ``STAMP`` messages stand nowhere else.
+
+A joiner extends the seven low bits of each message with the upper bits of
+the last ``STAMP`` or pass marker of that stream and shard.
 
 Beats
 -----
@@ -494,7 +503,8 @@ A beat is 256 bits: message 0 in [127:0] and message 1 in [255:128], in that
 order. A beat holds messages of one shard and one stream, or a replay answer,
 or an idle marker. A message joins the last beat of its queue when that beat
 holds one message and has never been offered; otherwise it starts a new beat.
-A lone message has ``EMPTY`` beside it.
+A lone message has ``EMPTY`` beside it. A pass ``STAMP`` stands alone in its beat,
+with ``EMPTY`` beside it, and no message joins that beat.
 
 The shard offers the head of its delta queue first, with one exception that
 keeps images flowing under load. When the shard's last taken beat was a delta
@@ -560,7 +570,11 @@ may hold orders. An accepted add sets its level's bit, and the walker clears
 the bit of a level that it finds empty. A pass visits only the levels whose bit
 is set, so a pass over a sparse book is short. After a core reset every bit is
 clear, and a pass over an empty book is a ``PASS_START`` followed by a
-``PASS_END``.
+``PASS_END``. A pass starts only when no delta waits to enter the delta queue
+and the previous ``PASS_START`` has left the egress. It then waits for a cycle
+in which no event is on its way through the shard, but for no more than seven
+cycles in a row of events, so that its pass ``STAMP`` does not delay a delta
+of a shard without contention.
 Clearing ``WALKER_ENABLE`` lets the current level image finish with its
 ``LEVEL_END``, and no further image message is sent; setting it again starts a
 new pass.
@@ -578,11 +592,14 @@ Rebuilding a book
 
 A joiner extends the stamps of the delta stream from that stream's own
 ``STAMP`` messages. It therefore first waits for a delta-stream ``STAMP`` of
-the shard and keeps every delta from then on. It then starts at the first
-``PASS_START`` whose as-of stamp P is at or above that ``STAMP``'s stamp, drops
-kept deltas with stamps at or below P, and keeps the rest, including deltas
-that the egress sent ahead of the ``PASS_START`` beat. At ``PASS_END`` it builds
-each level as follows.
+the shard and keeps every delta from then on. Every ``PASS_START`` has its pass
+``STAMP`` ahead of it, so a joiner that starts to listen before a
+``PASS_START`` can start with that pass, also on a shard that applies no
+events. It starts at the first ``PASS_START`` whose as-of stamp P is at or
+above the stamp of its first delta-stream ``STAMP``, drops kept deltas with
+stamps at or below P, and keeps the rest, including deltas that the egress
+sent ahead of the ``PASS_START`` beat. At ``PASS_END`` it builds each level as
+follows.
 
 * A level imaged in the pass starts as the image's orders in order. Each kept
   delta of that level with a stamp above the ``LEVEL`` as-of stamp is then

@@ -40,3 +40,26 @@ At the freeze, the testbench passes all twelve runs, coverage is 99.1% of lines
 and 98.3% of branches, and mutants are caught 26 of 30 and 18 of 20 at the
 shard level and 28 of 30 and 19 of 20 at the top. Coverage runs in CI from
 here on.
+
+Changes from the third review
+-----------------------------
+
+The third design review reopened the RTL for changes that a failing test
+showed. Each change below names its review case and the run that failed on
+the frozen design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Record
+   * - A pass ``STAMP`` in the delta stream with every ``PASS_START``; a pass
+       starts only with no delta waiting at the applier and the previous
+       ``PASS_START`` gone, and waits up to seven cycles of events for a quiet
+       cycle (``walker``, ``merge``, ``egress_stage``, 3 flops)
+     - A joiner restarted while its shard was quiet found no delta-stream
+       ``STAMP`` and could not start from any pass
+     - design review, third review case 4; ``quiet_stamp`` failed with
+       "late joiner of shard 3, restarted at cycle 832: no book after 2
+       PASS_END, no delta-stream STAMP received"

@@ -326,6 +326,11 @@ module publisher_tb;
     int restarts_done = 0;
     int join_stamp_index [4];
 
+    // Pass STAMPs and the stamped messages seen in each stream since reset
+    bit pass_stamp_pending [4];
+    logic [63:0] pass_stamp_value [4];
+    bit stream_stamped [4][2];
+
     // STAMP beats behind a lone-message beat of a backed-up queue, by stream
     longint transfer_count = 0;
     bit lone_beat [4][2];
@@ -413,6 +418,7 @@ module publisher_tb;
             for (int stream = 0; stream < 2; stream++) begin
                 stream_upper[s][stream] = '0;
                 stream_upper_valid[s][stream] = 1'b0;
+                stream_stamped[s][stream] = 1'b0;
                 stream_last[s][stream] = '0;
             end
             image_in_pass[s] = 1'b0;
@@ -432,6 +438,7 @@ module publisher_tb;
             delta_marker_seen[s] = 1'b0;
             delta_marker_stamp[s] = '0;
             join_stamp_index[s] = 0;
+            pass_stamp_pending[s] = 1'b0;
             restart_active[s] = 1'b0;
             chain_open[s] = 1'b0;
             previous_delta_beat_cycle[s] = -1000;
@@ -767,9 +774,7 @@ module publisher_tb;
         int first;
         if (!checking || joiner_state[s] == 2)
             return;
-        if (restart_active[s] && !delta_marker_seen[s])
-            return;
-        if (delta_marker_seen[s] && delta_marker_stamp[s] > asof)
+        if (!delta_marker_seen[s] || delta_marker_stamp[s] > asof)
             return;
         joiner_state[s] = 1;
         join_pass_asof[s] = asof;
@@ -966,6 +971,7 @@ module publisher_tb;
             return '0;
         end
         full = {stream_upper[s][stream], message[121:115]};
+        stream_stamped[s][stream] = 1'b1;
         if (full < stream_last[s][stream])
             report_error($sformatf("shard %0d: %s stamp falls from %0d to %0d (message %h)", s, stream ? "image" : "delta",
                                    stream_last[s][stream], full, message));
@@ -1070,6 +1076,10 @@ module publisher_tb;
         end
         case (kind)
             MSG_PASS_START: begin
+                if (!pass_stamp_pending[s] || pass_stamp_value[s] != stamp)
+                    report_error($sformatf("shard %0d: PASS_START of as-of stamp %0d without a pass STAMP of that stamp ahead of it in the delta stream",
+                                           s, stamp));
+                pass_stamp_pending[s] = 1'b0;
                 if (image_in_level[s])
                     report_error($sformatf("shard %0d: PASS_START inside the image of %s", s, side_level(image_key[s])));
                 image_in_pass[s] = 1'b1;
@@ -1254,6 +1264,7 @@ module publisher_tb;
             if (message[121:64] != 0)
                 report_error($sformatf("shard %0d: pass marker %h has bits set in reserved fields", s, message));
             set_upper(s, 1, message[63:0]);
+            stream_stamped[s][1] = 1'b1;
             take_image(s, message, message[63:0]);
             return;
         end
@@ -1502,6 +1513,7 @@ module publisher_tb;
         int s;
         int stream;
         logic [63:0] first_stamp;
+        bit pass_stamp;
         first = beat[127:0];
         second = beat[255:128];
         s = int'(first[123:122]);
@@ -1533,11 +1545,21 @@ module publisher_tb;
         end else if (second != 0) begin
             report_error($sformatf("beat %h: EMPTY message with bits set", beat));
         end
-        if (first[127:124] == MSG_STAMP && !carries_low_stamp(second))
+        pass_stamp = first[127:124] == MSG_STAMP && stream == 0 && second[127:124] == MSG_EMPTY;
+        if (first[127:124] == MSG_STAMP && !carries_low_stamp(second) && !pass_stamp)
             report_error($sformatf("beat %h: STAMP not followed by a stamped message of its stream", beat));
 
-        // A STAMP stands only at the first stamped message of its stream or where the upper stamp bits change
-        if (first[127:124] == MSG_STAMP && stream_upper_valid[s][stream] && stream_upper[s][stream] == first[63:7])
+        // A pass STAMP stands alone and carries the stamp of the shard's next PASS_START
+        if (pass_stamp) begin
+            if (pass_stamp_pending[s])
+                report_error($sformatf("shard %0d: pass STAMP %h while the one of stamp %0d has no PASS_START yet", s, first,
+                                       pass_stamp_value[s]));
+            pass_stamp_pending[s] = 1'b1;
+            pass_stamp_value[s] = first[63:0];
+        end
+
+        // Any other STAMP stands only at the first stamped message of its stream or where the upper stamp bits change
+        if (first[127:124] == MSG_STAMP && !pass_stamp && stream_stamped[s][stream] && stream_upper[s][stream] == first[63:7])
             report_error($sformatf("shard %0d: STAMP %h although the %s stream's upper stamp bits are unchanged", s, first,
                                    stream ? "image" : "delta"));
 

@@ -6,9 +6,13 @@ module egress_stage #(
     input reset,
     input scan_en,
     input event_waiting,
+    output delta_idle,
+    output delta_space,
+    output image_empty,
 
     input delta_valid,
     input delta_marker,
+    input delta_alone,
     input [127:0] delta_marker_message,
     input [127:0] delta_message,
     output delta_ready,
@@ -76,10 +80,12 @@ module egress_stage #(
         if (reset)
             delta_expected <= 1'b0;
         else
-            delta_expected <= event_waiting | (delta_expected & ~delta_take);
+            delta_expected <= event_waiting | (delta_expected & ~(delta_take & ~delta_alone));
     end
 
     wire event_pending = event_waiting | delta_expected;
+
+    assign delta_idle = ~event_pending;
 
     // Delta queue state
     reg [2:0] delta_count;
@@ -95,6 +101,8 @@ module egress_stage #(
     wire delta_room = (delta_count != DELTA_FULL) | delta_pop;
     wire delta_offer = delta_count_left != 3'd0;
     wire delta_single = delta_count_left == 3'd1;
+
+    assign delta_space = active & delta_room;
 
     // The offer register holds the delta head from the cycle after it is chosen,
     // so a head not chosen last cycle, or new after a pop, was never offered.
@@ -117,6 +125,8 @@ module egress_stage #(
     wire image_offer = image_count_left != 2'd0;
     wire image_single = image_count_left == 2'd1;
     wire image_head_seen = image_head_offered & ~image_pop;
+
+    assign image_empty = image_count == 2'd0;
 
     // Let an image beat go ahead of a lone delta head that was never offered
     // while another event is on its way, so that the next delta can join it. The
@@ -165,7 +175,9 @@ module egress_stage #(
     // half and a flag that marks the second half as used, which keeps the stamp
     // compare out of the clock gate enables and off most of the data inputs.
     wire delta_fill = delta_take & delta_room;
-    wire delta_join = delta_take & delta_tail_open;
+    // A lone STAMP starts a closed beat and leaves an open beat ahead of it with EMPTY
+    wire delta_join = delta_take & delta_tail_open & ~delta_alone;
+    wire delta_paired = delta_marker & ~delta_alone;
     wire [127:0] delta_low_data = delta_marker ? delta_marker_message : delta_message;
 
     always @(posedge clk) begin
@@ -220,7 +232,7 @@ module egress_stage #(
 
             always @(posedge high_clk) begin
                 high <= delta_message;
-                high_used <= join_enable ^ delta_marker;
+                high_used <= join_enable ^ delta_paired;
             end
 
             assign delta_beats[i * 256 +: 256] = {high, low};

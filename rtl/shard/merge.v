@@ -7,6 +7,8 @@ module merge #(
     input scan_en,
     input [1:0] shard_index,
     input event_waiting,
+    input pass_due,
+    output pass_ready,
 
     // verilator lint_off UNUSEDSIGNAL
     input delta_valid,
@@ -38,7 +40,30 @@ module merge #(
 
     // Mark a delta whose upper stamp bits differ from the last one
     wire delta_marker = ~delta_seen | (delta_stamp[63:7] != delta_upper);
-    wire [127:0] delta_marker_message = {TYPE_STAMP, shard_index, 1'b0, 57'd0, delta_stamp};
+
+    // Put a pass STAMP into the delta stream in the cycle in which the walker takes its PASS_START.
+    // With no delta waiting at the applier, the stamp of the last delta taken equals the pass's as-of
+    // stamp, and the applier still holds it; before the first delta the STAMP carries 0.
+    wire delta_idle;
+    wire delta_space;
+    wire image_empty;
+    reg [2:0] pass_wait;
+
+    // The last PASS_START must have left first, so that pass STAMPs and PASS_STARTs alternate
+    assign pass_ready = delta_space & image_empty & ~delta_valid & (delta_idle | (pass_wait == 3'd7));
+    wire pass_insert = pass_due & pass_ready;
+
+    // Wait for a cycle with no event on its way, so that the STAMP beat never delays a lone delta,
+    // but start the pass once events have been on their way for seven cycles in a row
+    always @(posedge clk) begin
+        if (reset | ~pass_due | pass_insert | delta_idle)
+            pass_wait <= 3'd0;
+        else if (pass_wait != 3'd7)
+            pass_wait <= pass_wait + 3'd1;
+    end
+
+    wire [63:0] marker_stamp = delta_stamp & {64{delta_valid | delta_seen}};
+    wire [127:0] delta_marker_message = {TYPE_STAMP, shard_index, 1'b0, 57'd0, marker_stamp};
     wire [127:0] delta_stamped = {delta_message[127:124], shard_index, delta_stamp[6:0], delta_message[114:0]};
 
     // Pass markers carry the full stamp and need no marker of their own
@@ -96,8 +121,12 @@ module merge #(
         .reset(reset),
         .scan_en(scan_en),
         .event_waiting(event_waiting),
-        .delta_valid(delta_valid),
-        .delta_marker(delta_marker),
+        .delta_idle(delta_idle),
+        .delta_space(delta_space),
+        .image_empty(image_empty),
+        .delta_valid(delta_valid | pass_insert),
+        .delta_marker(delta_marker | pass_insert),
+        .delta_alone(pass_insert),
         .delta_marker_message(delta_marker_message),
         .delta_message(delta_stamped),
         .delta_ready(delta_ready),

@@ -332,6 +332,8 @@ module shard #(
     wire image_ready;
     wire count_level;
     wire count_pass;
+    wire pass_due;
+    wire pass_ready;
 
     walker u_walker (
         .clk(clk),
@@ -340,6 +342,8 @@ module shard #(
         .clear_done(clear_done),
         .walker_enable(walker_enable),
         .visible_stamp(visible_stamp),
+        .pass_due(pass_due),
+        .pass_ready(pass_ready),
         .search(search),
         .search_from(search_from),
         .found_valid(found_valid),
@@ -425,6 +429,8 @@ module shard #(
         .scan_en(scan_en),
         .shard_index(shard_index),
         .event_waiting(head_valid),
+        .pass_due(pass_due),
+        .pass_ready(pass_ready),
         .delta_valid(delta_valid),
         .delta_message(delta_message),
         .delta_stamp(delta_stamp),

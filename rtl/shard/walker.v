@@ -6,6 +6,8 @@ module walker (
     input clear_done,
     input walker_enable,
     input [63:0] visible_stamp,
+    output pass_due,
+    input pass_ready,
 
     output search,
     output [9:0] search_from,
@@ -96,7 +98,9 @@ module walker (
     assign node_read = in_node_read & message_free & ~cursor_hit;
     assign node_read_handle = cursor;
 
-    wire pass_start = (state == START) & walker_enable & message_free;
+    // Start a pass only when the merge can put its STAMP into the delta stream in the same cycle
+    assign pass_due = (state == START) & walker_enable & message_free;
+    wire pass_start = pass_due & pass_ready;
 
     // Ask the level map for the next level that may hold orders, and clear the bit of a level found empty
     wire in_search = state == SEARCH;
@@ -201,7 +205,7 @@ module walker (
                 START: begin
                     if (~walker_enable)
                         state <= IDLE;
-                    else if (message_free)
+                    else if (message_free & pass_ready)
                         state <= SELECT;
                 end
                 SELECT: begin
