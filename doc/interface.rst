@@ -503,18 +503,44 @@ A beat is 256 bits: message 0 in [127:0] and message 1 in [255:128], in that
 order. A beat holds messages of one shard and one stream, or a replay answer,
 or an idle marker. A message joins the last beat of its queue when that beat
 holds one message and has never been offered; otherwise it starts a new beat.
-A lone message has ``EMPTY`` beside it. A pass ``STAMP`` stands alone in its beat,
-with ``EMPTY`` beside it, and no message joins that beat.
+A lone message has ``EMPTY`` beside it.
+
+A ``STAMP`` and the message that it stands ahead of always share a beat, as
+message 0 and message 1, and they never join another beat. If the last beat of
+the queue then holds one message and has never been offered, it is closed with
+``EMPTY`` beside that message. With a never-offered beat [D1] of stamp 255 in
+the delta queue, a delta D2 of stamp 256 therefore gives the beats [D1,
+``EMPTY``] and [``STAMP``, D2], and the image stream behaves the same way. A
+pass ``STAMP`` stands alone in its beat with ``EMPTY`` beside it, closes an open
+beat ahead of it in the same way, and no message joins its beat.
 
 The shard offers the head of its delta queue first, with one exception that
-keeps images flowing under load. When the shard's last taken beat was a delta
-beat, another event is waiting to be applied (or has waited since that beat was
-taken), the delta head holds one message, has never been offered and is the
-only beat in the delta queue, and an image beat is ready, the image beat is
-offered instead. The delta head can then take a second delta before its
-turn. At the full event rate delta beats so carry two deltas and leave about a
-third of the slot to images. Without contention no event is waiting, and a
-delta is offered at once.
+keeps images flowing under load. The delta head is held back, and an image beat
+offered in its place, only while all of these hold:
+
+* the shard's last taken beat was a delta beat;
+* the delta head holds one message, has never been offered and is the only
+  beat in the delta queue;
+* an image beat is ready;
+* another event has reached the shard (it waits in the event queue or is
+  being applied) and its delta has not yet entered the delta queue.
+
+The hold ends when that delta enters the queue, where it joins the head or,
+behind a ``STAMP``, starts a beat of its own. A hold lasts at most 8 cycles,
+because the waiting event applies within the 6 cycles that the bank rule
+allows an event and its delta enters the queue 2 cycles later. A delta whose
+event is the last one to reach the shard is never held, so a replay never
+keeps it waiting: it goes ahead of the replay in its shard's slot. At the full
+event rate delta beats carry two deltas and leave about a third of the slot to
+images. Without contention no event is waiting, and a delta is offered at
+once.
+
+At the egress port the hold is seen as follows. A delta whose event was
+accepted while no other delta of its shard was in flight leaves within 22
+cycles of the ingest transfer (the 14 cycles under `Latency and throughput`_
+and the 8 of the hold). Each slot of its shard that goes to the setup cycles
+of a gap request, to the overwrite rule or to a pass ``STAMP`` beat in between
+adds 4 cycles, and a low ``egress_ready`` adds its own cycles.
 
 Egress frame
 ~~~~~~~~~~~~
