@@ -648,6 +648,27 @@ tail). The price of a level is ``BAND_BASE`` plus the level. After
 ``PASS_END``, with every later delta applied, the joiner's book equals the
 shard's.
 
+After a core reset
+~~~~~~~~~~~~~~~~~~
+
+A core reset empties every book and restarts the stamps at 1 and the beat
+numbers at 0. At the egress port you see ``egress_valid`` low for the reset,
+then idle beats, and then streams whose stamps start again from the bottom.
+Each shard's delta stream begins with a ``STAMP`` below the last stamp that
+you hold for it (the pass ``STAMP`` of stamp 0, or the ``STAMP`` ahead of the
+first delta), and its image stream with a ``PASS_START`` of as-of stamp 0 or
+just above. The stamps of a stream otherwise never fall, so a ``STAMP`` or
+pass marker below the last stamp of its stream, or a drop of ``egress_valid``,
+marks a core reset.
+
+After a core reset you must discard the book and the kept deltas of every
+shard and start again as a late joiner from the next delta-stream ``STAMP``.
+Orders that rested before the reset are gone, and an event for one of them is
+rejected as an unknown handle. Count beat numbers again from 0 at the first
+numbered beat after ``egress_valid`` rises: a gap request names beats by these
+numbers, and beats published before the reset are no longer held, so asking
+for them gives ``REPLAY_MISS``.
+
 Register ring
 -------------
 
