@@ -378,6 +378,9 @@ class Publisher:
 class Walker:
     """Untimed image source: each step() is one walker read at the shard's present state.
 
+    A PASS_START comes with the pass STAMP of the delta stream, which carries the same stamp and
+    must reach the egress ahead of it and behind every delta already applied.
+
     An order is identified by handle and add stamp, so a handle that is freed and
     added again behind the walker counts as a new order. With late_end set, the
     LEVEL_END carries the as-of stamp of the read after the one that found the
@@ -403,7 +406,8 @@ class Walker:
         if self.slot is None:
             self.slot = 0
             self.current = None
-            return [(STREAM_IMAGE, asof, message_pass(shard.index, MSG_PASS_START, asof))]
+            return [pass_stamp_item(shard.index, asof),
+                    (STREAM_IMAGE, asof, message_pass(shard.index, MSG_PASS_START, asof))]
 
         if self.current is not None:
             side, level, header, seen = self.current
@@ -439,17 +443,27 @@ class Walker:
 
 # Stamp markers
 
+def pass_stamp_item(shard, stamp):
+    """The pass STAMP that the delta stream carries with a PASS_START of the given stamp."""
+    return (STREAM_DELTA, stamp, message_stamp(shard, STREAM_DELTA, stamp))
+
+
 def insert_stamp_markers(shard, items):
     """Turn (stream, full stamp, message) items of one shard into its message list.
 
     Items of each stream are in that stream's order; a STAMP goes directly ahead
     of a message whose upper stamp bits differ from the last ones sent in its
-    stream, and a pass marker sets the image stream's upper bits.
+    stream, and a pass marker sets the image stream's upper bits. A pass STAMP
+    item passes through and is not a stamped message, so the first delta after
+    reset still gets a STAMP of its own.
     """
     upper = [None, None]
     messages = []
     for stream, stamp, message in items:
         kind = (message >> 124) & 0xF
+        if kind == MSG_STAMP:
+            messages.append(message)
+            continue
         if kind in (MSG_PASS_START, MSG_PASS_END):
             upper[STREAM_IMAGE] = stamp >> 7
             messages.append(message)
@@ -461,14 +475,51 @@ def insert_stamp_markers(shard, items):
     return messages
 
 
+# Beats
+
+def pack_beats(messages, offered=()):
+    """Pack one shard's messages of one stream into beats, as (message 0, message 1) pairs.
+
+    A message joins the last beat when that beat holds one message and had not
+    been offered before the message arrived (offered holds the indexes of the
+    messages that found it offered). A STAMP and the message that it stands for
+    (the next one, with the same low stamp bits) share a beat of their own, and a
+    pass STAMP stands alone; either closes an open beat ahead of it with EMPTY.
+    """
+    beats = []
+    open_beat = False
+    index = 0
+    while index < len(messages):
+        message = messages[index]
+        if (message >> 124) & 0xF == MSG_STAMP:
+            following = messages[index + 1] if index + 1 < len(messages) else None
+            paired = (following is not None and (following >> 124) & 0xF not in
+                      (MSG_EMPTY, MSG_STAMP, MSG_PASS_START, MSG_PASS_END)
+                      and (following >> 115) & MASK7 == message & MASK7)
+            beats.append([message, following if paired else MSG_EMPTY])
+            open_beat = False
+            index += 2 if paired else 1
+            continue
+        if open_beat and index not in offered:
+            beats[-1][1] = message
+            open_beat = False
+        else:
+            beats.append([message, MSG_EMPTY])
+            open_beat = True
+        index += 1
+    return [tuple(beat) for beat in beats]
+
+
 # Joiner
 
 class Joiner:
     """Rebuilds one shard's book from its delta and image messages.
 
-    Deltas are kept from the start of listening, so a delta that the egress sent
-    ahead of the PASS_START beat is not lost; the rule keeps those whose stamp is
-    above the pass's starting as-of stamp.
+    The joiner can start listening anywhere in the stream. It keeps deltas from
+    its first delta-stream STAMP on, so a delta that the egress sent ahead of the
+    PASS_START beat is not lost, and it builds a pass only from a PASS_START
+    whose stamp is at or above that STAMP's; the rule keeps the deltas whose
+    stamp is above the pass's starting as-of stamp.
     """
 
     def __init__(self, shard, band_base=0):
@@ -480,6 +531,7 @@ class Joiner:
         self.pass_start = None
         self.passes = []
         self.current = None
+        self.first_stamp = None
 
     def _extend(self, stream, low):
         if self.upper[stream] is None:
@@ -496,12 +548,17 @@ class Joiner:
                              % (fields["shard"], self.shard))
         if kind == MSG_STAMP:
             self.upper[fields["stream"]] = fields["stamp"] >> 7
+            if fields["stream"] == STREAM_DELTA and self.first_stamp is None:
+                self.first_stamp = fields["stamp"]
             return
         if kind == MSG_PASS_START:
             self.upper[STREAM_IMAGE] = fields["stamp"] >> 7
+            self.current = None
+            if self.first_stamp is None or fields["stamp"] < self.first_stamp:
+                self.images = None
+                return
             self.pass_start = fields["stamp"]
             self.images = {}
-            self.current = None
             return
         if kind == MSG_PASS_END:
             self.upper[STREAM_IMAGE] = fields["stamp"] >> 7
@@ -510,12 +567,14 @@ class Joiner:
             self.images = None
             return
         if kind in DELTA_TYPES:
+            if self.first_stamp is None:
+                return
             fields["stamp"] = self._extend(STREAM_DELTA, fields["stamp7"])
             self.deltas.append(fields)
             return
-        stamp = self._extend(STREAM_IMAGE, fields["stamp7"])
         if self.images is None:
             return
+        stamp = self._extend(STREAM_IMAGE, fields["stamp7"])
         if kind == MSG_LEVEL:
             self.current = {"side": fields["side"], "level": fields["level"],
                             "price": fields["price"], "header": stamp, "orders": []}

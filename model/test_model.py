@@ -22,7 +22,8 @@ from publisher_model import (ADD, ASK, BID, DELETE, EXECUTE, MSG_ADD, MSG_DELETE
                              delta_line, event_line, insert_stamp_markers,
                              instrument_address, message_add, message_delete,
                              message_level, message_level_end, message_order, message_pass,
-                             message_reduce, message_reject)
+                             message_reduce, message_reject, message_stamp, pack_beats,
+                             pass_stamp_item, MSG_EMPTY)
 
 CASES = os.path.join(os.path.dirname(HERE), "tests", "cases")
 
@@ -289,6 +290,7 @@ def hand_interleaving(offset):
         return value + offset
 
     items = [
+        pass_stamp_item(0, start),
         (STREAM_DELTA, stamp(11), message_add(0, stamp(11), BID, 9, 7, 90, 9)),
         (STREAM_IMAGE, start, message_pass(0, MSG_PASS_START, start)),
         (STREAM_IMAGE, stamp(11), message_level(0, stamp(11), BID, 5, 3, 5)),
@@ -330,7 +332,8 @@ def test_joiner_hand_interleaving(offset):
     results = [send(publisher, kind, side, handle, price, quantity, order_id)
                for kind, side, handle, price, quantity, order_id in truth]
 
-    deltas = [message for stream, _, message in items if stream == STREAM_DELTA]
+    deltas = [message for stream, _, message in items
+              if stream == STREAM_DELTA and message >> 124 != MSG_STAMP]
     assert deltas == [message for _, _, message in results]
 
     joiner = Joiner(0)
@@ -344,6 +347,7 @@ def test_joiner_hand_interleaving(offset):
 
 def test_joiner_keeps_deltas_sent_ahead_of_pass_start():
     items = [(STREAM_DELTA, 10, message_add(0, 10, BID, 2, 9, 5, 9)),
+             pass_stamp_item(0, 10),
              (STREAM_DELTA, 11, message_add(0, 11, BID, 2, 8, 6, 8)),
              (STREAM_IMAGE, 10, message_pass(0, MSG_PASS_START, 10)),
              (STREAM_IMAGE, 10, message_level(0, 10, BID, 2, 1, 2)),
@@ -358,9 +362,15 @@ def test_joiner_keeps_deltas_sent_ahead_of_pass_start():
 
     # Drop the delta that the egress sent ahead of the PASS_START beat
     joiner = Joiner(0)
-    for message in insert_stamp_markers(0, items[:1] + items[2:]):
+    for message in insert_stamp_markers(0, items[:2] + items[3:]):
         joiner.feed(message)
     assert joiner.book() == expected[:1]
+
+
+def step(walker, deltas, images):
+    """One walker read, with its pass STAMP put into the delta stream."""
+    for item in walker.step():
+        (deltas if item[0] == STREAM_DELTA else images).append(item)
 
 
 def walk_and_join(seed, late_end=False, events=400, levels=4):
@@ -386,14 +396,16 @@ def walk_and_join(seed, late_end=False, events=400, levels=4):
             deltas.append((STREAM_DELTA, stamp, message))
             applied += 1
         else:
-            images.extend(walker.step())
+            step(walker, deltas, images)
     while not images or images[-1][2] >> 124 != MSG_PASS_END:
-        images.extend(walker.step())
+        step(walker, deltas, images)
 
-    # Let image messages fall behind deltas by random amounts
+    # Let image messages fall behind deltas by random amounts, but never a PASS_START behind its pass STAMP
     merged = []
     while deltas or images:
-        if images and (not deltas or rng.random() < 0.4):
+        waiting = bool(images) and images[0][2] >> 124 == MSG_PASS_START and any(
+            message >> 124 == MSG_STAMP and stamp == images[0][1] for _, stamp, message in deltas)
+        if images and not waiting and (not deltas or rng.random() < 0.4):
             merged.append(images.pop(0))
         else:
             merged.append(deltas.pop(0))
@@ -436,6 +448,64 @@ def test_joiner_same_handle_twice_in_one_image():
     for message in insert_stamp_markers(0, items):
         joiner.feed(message)
     assert joiner.book() == shard.book() == [(0, BID, 3, 0, 2, 20, 2, 3), (0, BID, 3, 1, 1, 30, 7, 3)]
+
+
+def quiet_shard(pass_stamps=True):
+    """Book of shard 0 built by events, then only walker passes, which a joiner hears from then on."""
+    rng = random.Random(7)
+    publisher = Publisher()
+    shard = publisher.shards[0]
+    walker = Walker(shard)
+    items = []
+    for handle in range(24):
+        message = send(publisher, ADD, rng.randrange(2), handle, rng.randrange(6), rng.randint(1, 9), handle)[2]
+        items.append((STREAM_DELTA, shard.last_stamp, message))
+        if handle % 3 == 0:
+            items += walker.step()
+    publisher.next_stamp += 1000
+    heard = len(items)
+    for _ in range(200):
+        items += walker.step()
+    if not pass_stamps:
+        items = [item for item in items if item[2] >> 124 != MSG_STAMP]
+    messages = insert_stamp_markers(0, items)
+    joiner = Joiner(0)
+    for message in messages[len(insert_stamp_markers(0, items[:heard])):]:
+        joiner.feed(message)
+    return joiner, shard
+
+
+def test_joiner_of_a_quiet_shard_starts_from_a_pass_stamp():
+    joiner, shard = quiet_shard()
+    assert len(shard.book()) == 24
+    assert joiner.book() == shard.book()
+
+    # Without pass STAMPs the joiner hears no delta-stream STAMP and starts no pass
+    joiner, shard = quiet_shard(pass_stamps=False)
+    assert joiner.passes == [] and joiner.book() is None
+
+
+# STAMP placement in beats
+
+def test_stamp_shares_the_beat_of_its_message():
+    one = message_add(0, 255, BID, 1, 1, 1, 1)
+    two = message_add(0, 256, BID, 1, 2, 1, 2)
+    three = message_add(0, 257, BID, 1, 3, 1, 3)
+    marker = message_stamp(0, STREAM_DELTA, 256)
+    assert pack_beats([one, marker, two]) == [(one, MSG_EMPTY), (marker, two)]
+    assert pack_beats([one, marker, two, three]) == [(one, MSG_EMPTY), (marker, two), (three, MSG_EMPTY)]
+    assert pack_beats([one, two]) == [(one, two)]
+    assert pack_beats([one, two], offered={1}) == [(one, MSG_EMPTY), (two, MSG_EMPTY)]
+
+    # The image stream alike
+    level = message_level(0, 255, BID, 1, 2, 1)
+    order = message_order(0, 256, 1, 1, 1)
+    image_marker = message_stamp(0, STREAM_IMAGE, 256)
+    assert pack_beats([level, image_marker, order]) == [(level, MSG_EMPTY), (image_marker, order)]
+
+    # A pass STAMP stands alone and closes an open beat ahead of it
+    pass_stamp = message_stamp(0, STREAM_DELTA, 255)
+    assert pack_beats([one, pass_stamp, three]) == [(one, MSG_EMPTY), (pass_stamp, MSG_EMPTY), (three, MSG_EMPTY)]
 
 
 # Failing checks
