@@ -15,6 +15,12 @@ const
   LATER_COPY_WINS: true;
   DELTAS_FIRST: true;
   PASS_STAMP: true;
+  JOIN_AT_PASS_START: false;
+  HOLD_ENDS_WITH_EVENT: true;
+  STAMP_SHARES_BEAT: true;
+
+  -- Image beats that may leave ahead of one held delta
+  HOLD_BEATS: 2;
 
 type
   handle_t: scalarset(HANDLES);
@@ -30,6 +36,7 @@ type
   delta_index_t: 0..DELTA_DEPTH-1;
   delta_count_t: 0..DELTA_DEPTH;
   kept_index_t: 0..EVENTS-1;
+  hold_count_t: 0..HOLD_BEATS;
   kept_count_t: 0..EVENTS;
 
   queue_t: record
@@ -53,10 +60,14 @@ type
 
   -- A STAMP message is carried as the marker flag of the message it precedes
   -- in its beat, with the full stamp in stamp_full.  The truth field is the
-  -- stamp the shard meant and is read only by the assertions.
+  -- stamp the shard meant and is read only by the assertions.  A joined
+  -- message is message 1 of the beat of the message queued ahead of it, and a
+  -- split message had its STAMP put at the end of the beat ahead.
   message_t: record
     kind: kind_t;
     marker: boolean;
+    joined: boolean;
+    split: boolean;
     stamp_low: low_t;
     stamp_full: stamp_t;
     truth: stamp_t;
@@ -67,7 +78,7 @@ type
 
   walker_phase_t: enum { W_IDLE, W_HEADER, W_ORDERS, W_END, W_FINISH, W_DONE };
 
-  joiner_phase_t: enum { J_WAIT, J_KEEP, J_PASS, J_AFTER };
+  joiner_phase_t: enum { J_OFF, J_WAIT, J_KEEP, J_PASS, J_AFTER };
   level_state_t: enum { L_UNSEEN, L_IMAGING, L_DONE, L_SKIPPED };
 
   delta_t: record
@@ -111,6 +122,14 @@ var
   image_count: image_count_t;
   delta_queue: array[delta_index_t] of message_t;
   delta_count: delta_count_t;
+
+  -- an event on its way through the shard, one that has been since the last
+  -- delta beat left, the source of the last beat and the image beats that
+  -- have passed the queued delta
+  event_coming: boolean;
+  waited: boolean;
+  last_delta_beat: boolean;
+  held_beats: hold_count_t;
 
   -- joiner
   joiner_phase: joiner_phase_t;
@@ -189,9 +208,28 @@ begin
   undefine m;
   m.kind := kind;
   m.marker := false;
+  m.joined := false;
+  m.split := false;
   m.stamp_low := stamp % LOW_SPAN;
   m.truth := stamp;
   return m;
+end;
+
+-- Beats: a message joins a lone beat at the tail of its queue.  A STAMP and
+-- its message share a beat of their own, and a STAMP with no message (the pass
+-- STAMP) stands alone.  Under the beat-filling rule alone, a STAMP would end
+-- the open beat ahead and its message would start the next one.
+
+procedure place(var d: message_t; last: message_t);
+begin
+  if d.kind = STAMP | last.joined | last.marker | last.kind = STAMP then
+    return;
+  end;
+  if !d.marker then
+    d.joined := true;
+  elsif !STAMP_SHARES_BEAT then
+    d.split := true;
+  end;
 end;
 
 -- Shard publishing
@@ -201,6 +239,9 @@ var d: message_t;
 begin
   d := m;
   mark(d, delta_started, delta_upper);
+  if delta_count > 0 then
+    place(d, delta_queue[delta_count - 1]);
+  end;
   assert delta_count < DELTA_DEPTH "delta queue overflow";
   delta_queue[delta_count] := d;
   delta_count := delta_count + 1;
@@ -210,10 +251,15 @@ procedure publish_image(m: message_t);
 var d: message_t;
 begin
   d := m;
+  d.joined := false;
+  d.split := false;
   if d.kind = PASS_START | d.kind = PASS_END then
     d.marker := false;
   else
     mark(d, image_started, image_upper);
+  end;
+  if image_count > 0 then
+    place(d, image_queue[image_count - 1]);
   end;
   assert image_count < IMAGE_DEPTH "image queue overflow";
   image_queue[image_count] := d;
@@ -325,6 +371,9 @@ var d: delta_t;
 var l: level_t;
 var s: stamp_t;
 begin
+  if joiner_phase = J_OFF then
+    return;
+  end;
   if m.marker then
     joiner_delta_upper := m.stamp_full / LOW_SPAN;
     if joiner_phase = J_WAIT then
@@ -334,7 +383,7 @@ begin
   if joiner_phase = J_WAIT | m.kind = STAMP then
     return;
   end;
-  if !PASS_STAMP & joiner_phase = J_KEEP then
+  if JOIN_AT_PASS_START & joiner_phase = J_KEEP then
     return;
   end;
   s := extend(joiner_delta_upper, m);
@@ -382,7 +431,10 @@ var s: stamp_t;
 var l: level_t;
 var h: handle_t;
 begin
-  if m.kind = PASS_START & !PASS_STAMP then
+  if joiner_phase = J_OFF then
+    return;
+  end;
+  if m.kind = PASS_START & JOIN_AT_PASS_START then
     -- Without the pass STAMP the joiner can only start here and borrow the
     -- image stream's upper bits for the deltas.
     if joiner_phase = J_PASS | joiner_phase = J_AFTER then
@@ -527,7 +579,12 @@ begin
   undefine delta_queue;
   delta_count := 0;
 
-  joiner_phase := J_WAIT;
+  event_coming := false;
+  waited := false;
+  last_delta_beat := false;
+  held_beats := 0;
+
+  joiner_phase := J_OFF;
   undefine joiner_delta_upper;
   undefine joiner_image_upper;
   undefine joiner_level;
@@ -553,13 +610,25 @@ end;
 
 -- Events
 
+-- An event reaches the shard some time before it applies
+rule "event arrives"
+  !event_coming & applied < EVENTS
+==>
+begin
+  event_coming := true;
+  if !HOLD_ENDS_WITH_EVENT then
+    waited := true;
+  end;
+end;
+
 ruleset h: handle_t; l: level_t do
   rule "add"
-    applied < EVENTS & delta_count < DELTA_DEPTH & !book.order[h].live
+    event_coming & delta_count < DELTA_DEPTH & !book.order[h].live
   ==>
   var m: message_t;
   begin
     applied := applied + 1;
+    event_coming := false;
     append(book.queue[l], h);
     book.order[h].live := true;
     book.order[h].level := l;
@@ -574,11 +643,12 @@ end;
 
 ruleset h: handle_t do
   rule "reduce by one"
-    applied < EVENTS & delta_count < DELTA_DEPTH & book.order[h].live
+    event_coming & delta_count < DELTA_DEPTH & book.order[h].live
   ==>
   var m: message_t;
   begin
     applied := applied + 1;
+    event_coming := false;
     m := stamped(REDUCE, applied);
     m.level := book.order[h].level;
     m.handle := h;
@@ -592,11 +662,12 @@ ruleset h: handle_t do
   end;
 
   rule "delete"
-    applied < EVENTS & delta_count < DELTA_DEPTH & book.order[h].live
+    event_coming & delta_count < DELTA_DEPTH & book.order[h].live
   ==>
   var m: message_t;
   begin
     applied := applied + 1;
+    event_coming := false;
     m := stamped(DELETE, applied);
     m.level := book.order[h].level;
     m.handle := h;
@@ -606,10 +677,11 @@ ruleset h: handle_t do
 end;
 
 rule "reject"
-  applied < EVENTS & delta_count < DELTA_DEPTH
+  event_coming & delta_count < DELTA_DEPTH
 ==>
 begin
   applied := applied + 1;
+  event_coming := false;
   publish_delta(stamped(REJECT, applied));
 end;
 
@@ -634,8 +706,8 @@ begin
   if PASS_STAMP then
     m.kind := STAMP;
     m.marker := true;
-    delta_started := true;
-    delta_upper := applied / LOW_SPAN;
+    m.joined := false;
+    m.split := false;
     assert delta_count < DELTA_DEPTH "delta queue overflow";
     delta_queue[delta_count] := m;
     delta_count := delta_count + 1;
@@ -719,37 +791,104 @@ end;
 
 -- Egress
 
-rule "send delta"
+rule "send delta beat"
   delta_count > 0
 ==>
+var n: delta_count_t;
 begin
-  joiner_delta(delta_queue[0]);
-  for i: delta_index_t do
-    if i + 1 < delta_count then
-      delta_queue[i] := delta_queue[i + 1];
+  assert !delta_queue[0].split "egress: STAMP in another beat than its message";
+  n := 1;
+  if delta_count > 1 then
+    if delta_queue[1].joined then
+      n := 2;
     end;
   end;
-  delta_count := delta_count - 1;
-  undefine delta_queue[delta_count];
+  joiner_delta(delta_queue[0]);
+  if n = 2 then
+    joiner_delta(delta_queue[1]);
+  end;
+  for i: delta_index_t do
+    if i + n < delta_count then
+      delta_queue[i] := delta_queue[i + n];
+    end;
+  end;
+  delta_count := delta_count - n;
+  for i: delta_index_t do
+    if i >= delta_count then
+      undefine delta_queue[i];
+    end;
+  end;
+  last_delta_beat := true;
+  if !HOLD_ENDS_WITH_EVENT then
+    waited := event_coming;
+  end;
+  held_beats := 0;
 end;
 
--- Deltas first: an image message leaves only while no delta is queued.
-rule "send image"
-  image_count > 0 & (!DELTAS_FIRST | delta_count = 0)
-==>
+-- A lone delta beat that never left may let image beats ahead while the shard
+-- waits for the next delta to join it.  Before the review the hold lasted
+-- while any event had been on its way since the last delta beat left.
+function hold_allowed(): boolean;
 begin
-  joiner_image(image_queue[0]);
-  for i: image_index_t do
-    if i + 1 < image_count then
-      image_queue[i] := image_queue[i + 1];
+  if !last_delta_beat | delta_count != 1 | held_beats = HOLD_BEATS then
+    return false;
+  end;
+  if delta_queue[0].marker | delta_queue[0].kind = STAMP then
+    return false;
+  end;
+  if HOLD_ENDS_WITH_EVENT then
+    return event_coming;
+  end;
+  return event_coming | waited;
+end;
+
+-- Deltas first: an image beat leaves only while no delta is queued, or while
+-- the lone delta beat is held.
+rule "send image beat"
+  image_count > 0 & (!DELTAS_FIRST | delta_count = 0 | hold_allowed())
+==>
+var n: image_count_t;
+begin
+  if DELTAS_FIRST & delta_count > 0 then
+    assert event_coming "egress: image beat ahead of a delta with no event on its way";
+    held_beats := held_beats + 1;
+  end;
+  assert !image_queue[0].split "egress: STAMP in another beat than its message";
+  n := 1;
+  if image_count > 1 then
+    if image_queue[1].joined then
+      n := 2;
     end;
   end;
-  image_count := image_count - 1;
-  undefine image_queue[image_count];
+  joiner_image(image_queue[0]);
+  if n = 2 then
+    joiner_image(image_queue[1]);
+  end;
+  for i: image_index_t do
+    if i + n < image_count then
+      image_queue[i] := image_queue[i + n];
+    end;
+  end;
+  image_count := image_count - n;
+  for i: image_index_t do
+    if i >= image_count then
+      undefine image_queue[i];
+    end;
+  end;
+  last_delta_beat := false;
+end;
+
+-- A joiner starts to listen before any event, or when its shard is quiet
+-- after the last event, in both cases before the pass starts.
+rule "joiner starts to listen"
+  joiner_phase = J_OFF & walker_phase = W_IDLE & !event_coming & (applied = 0 | applied = EVENTS)
+==>
+begin
+  joiner_phase := J_WAIT;
 end;
 
 rule "finished"
-  applied = EVENTS & walker_phase = W_DONE & image_count = 0 & delta_count = 0
+  applied = EVENTS & !event_coming & walker_phase = W_DONE & image_count = 0 & delta_count = 0
 ==>
 begin
 end;

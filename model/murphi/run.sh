@@ -93,9 +93,15 @@ check messages_end_asof "$(variant "$messages" END_AT_CURSOR_NULL false)" \
 check messages_copy "$(variant "$messages" LATER_COPY_WINS false)" \
   "joiner: ORDER for a handle it holds"
 check messages_pass_stamp "$(variant "$messages" PASS_STAMP false)" \
+  "joiner: PASS_START before any delta STAMP"
+check messages_join_at_pass "$(variant "$messages" JOIN_AT_PASS_START true)" \
   "joiner: stamp extension wrong|joiner book equals"
 check messages_order "$(variant "$messages" DELTAS_FIRST false)" \
   "joiner: PASS_START before any delta STAMP"
+check messages_hold "$(variant "$messages" HOLD_ENDS_WITH_EVENT false)" \
+  "egress: image beat ahead of a delta with no event on its way"
+check messages_stamp_beat "$(variant "$messages" STAMP_SHARES_BEAT false)" \
+  "egress: STAMP in another beat than its message"
 check pipeline_forward "$(variant "$pipeline" FORWARD_ISSUING false)" \
   "level read misses an earlier write"
 check pipeline_walker_forward "$(variant "$pipeline" WALKER_FORWARD false)" \
