@@ -192,9 +192,39 @@ Each shard applies one event every three cycles and publishes one
 delta-stream message per event, so 0.33 messages a cycle. Its egress slot
 carries one beat of two messages every four cycles, 0.5 messages a cycle, of
 which deltas take two thirds at the full event rate and images the rest. A
-beat therefore carries two deltas whenever deltas queue. At the full rate a
-``STAMP`` marker is needed about once every 128 stamps, well under 1% of the
-slot.
+beat therefore carries two deltas whenever deltas queue.
+
+The stamps are global. At the full ingest rate of one event a cycle they
+advance by one a cycle, so each stream of every shard needs a ``STAMP`` every
+128 cycles, one message in 64 of the slot. A ``STAMP`` shares a beat with its
+message and can close an open beat ahead of it with ``EMPTY``, which at most
+doubles its cost. The pass ``STAMP`` stands alone in a beat once a pass, which
+costs 4/P of the slot for a pass of P cycles (0.4% for 1,000 cycles).
+
+.. list-table:: Slot budget of one shard at the full event rate
+   :header-rows: 1
+
+   * - Item
+     - Messages a cycle
+     - Share of the slot
+   * - Deltas, one event every three cycles
+     - 0.333
+     - 66.7%
+   * - Delta-stream ``STAMP``, one every 128 cycles
+     - 0.008
+     - 1.6%
+   * - Image-stream ``STAMP``, one every 128 cycles
+     - 0.008
+     - 1.6%
+   * - ``EMPTY`` ahead of a ``STAMP``, at most one each
+     - up to 0.016
+     - up to 3.1%
+   * - Pass ``STAMP`` and its ``EMPTY``, a pass of 1,000 cycles
+     - 0.002
+     - 0.4%
+   * - Left to images
+     - 0.133 to 0.149
+     - 26.6 to 29.7%
 
 The level tables see two accesses per event (read at R1, write at W), which
 leaves one cycle in three to the walker. The order banks see at most six
