@@ -209,7 +209,82 @@ would show it.
      - The applier holds the next event until the buffers can take its
        writes
      - ``backpressure`` (same-bank runs)
+   * - A joiner that listens while its shard is quiet has no delta ``STAMP``
+       at the ``PASS_START``
+     - A pass ``STAMP`` in the delta stream with every ``PASS_START``
+     - ``quiet_stamp``
+   * - An image beat passes the last delta of a burst under the older hold
+       rule
+     - The hold ends when the waiting event's delta arrives
+     - ``held_delta``; delta-wait bound of every run
+   * - A ``STAMP`` ends an open beat and its message starts the next one
+     - A ``STAMP`` and its message share a beat of their own
+     - ``stamp_placement``; beat checks of every run
 
-The message model lets an image leave only while the delta queue is empty. The
-design's hold under load lets an image beat pass one lone delta; that case
-rests on the testbench's image-hold check and has not been model-checked.
+The message model now holds beats and lets an image beat pass one lone delta
+beat while another event is on its way, as the design's hold under load does.
+
+Third review
+------------
+
+The architecture changed after the two reviews: banks on handle[1:0], images
+never aborted, with the cursor rule and an as-of stamp in every message,
+``STAMP`` messages per stream, recorded offers in the egress stage, a lone delta
+held behind an image beat under load, and a level map of levels that may hold
+orders. The third review worked cases through the requirements, the plan and
+the interface specification of the changed architecture. Each case was then
+run as a test on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 2
+     - The last delta of a burst, alone in its queue and never offered, is
+       held behind a ready image beat because an event has waited since the
+       last delta beat was taken. A gap request is accepted, the replay takes
+       the shard's slots from the image, and the delta waits for the whole
+       answer, 500 to 2,000 cycles.
+     - serious
+     - None needed in the design, which already ends the hold when the
+       waiting event's delta enters the queue. The specification wrongly
+       allowed the longer hold. It now holds only while another event is on
+       its way, and for at most 8 cycles. A copy of the design with the older
+       rule fails ``held_delta`` (a delta 491 cycles past its bound).
+     - ``held_delta``; delta-wait bound of every run; message model
+   * - 4
+     - A shard halts with resting orders. Its passes go on, but it sends no
+       delta, so no delta-stream ``STAMP``. A joiner that starts during the
+       halt cannot start from any pass until trading resumes, and then needs
+       one more pass.
+     - serious
+     - A pass ``STAMP`` in the delta stream with every ``PASS_START``,
+       carrying the pass's as-of stamp. A pass starts only with no delta
+       waiting at the applier and waits up to seven cycles of events for a
+       quiet cycle, so that the ``STAMP`` beat never delays a delta without
+       contention (3 flops).
+     - ``quiet_stamp``; pass ``STAMP`` checks of every run; message model
+   * - 5
+     - A never-offered beat [D1] of stamp 255 meets D2 of stamp 256, which
+       needs a ``STAMP``. The beat-filling rule gives [D1, ``STAMP``] and [D2,
+       ``EMPTY``], the ``STAMP`` rule [D1, ``EMPTY``] and [``STAMP``, D2]; the
+       image stream alike.
+     - moderate
+     - None needed in the design, which follows the second form. The
+       specification now states that a ``STAMP`` and its message always share
+       a beat of their own, closing an open beat ahead of them with ``EMPTY``.
+     - ``stamp_placement``; beat checks of every run; message model;
+       reference model
+
+Two lesser points came from the same review. The plan put the ``STAMP``
+markers at well under 1% of a shard's slot; at one event a cycle at the
+ingest they take 1.6% per stream and 3.1% for both, and the plan's slot
+budget now counts them with the pass ``STAMP``. After a core reset in
+mid-traffic a subscriber with a built book saw only falling stamps; the
+interface specification now says what it sees and that it must start again
+as a late joiner.
