@@ -482,12 +482,21 @@ Stamp extension
 Each shard has two streams, deltas and images, and in each the stamps never
 fall. A ``STAMP`` message stands, in the same beat, directly ahead of any
 stream message whose stamp[63:7] differs from that of the previous stamped
-message of the same stream and shard, and ahead of the first one after reset,
-and nowhere else.
+message of the same stream and shard, and ahead of the first one after reset.
 ``PASS_START`` and ``PASS_END`` carry the full stamp and set the image
-stream's upper bits, so no ``STAMP`` is needed ahead of them. A joiner
-therefore extends the seven low bits of each message with the upper bits
-of the last ``STAMP`` or pass marker of that stream and shard.
+stream's upper bits, so no ``STAMP`` is needed ahead of them.
+
+The delta stream also carries a pass ``STAMP`` with every ``PASS_START``. Its
+stamp is the ``PASS_START``'s as-of stamp P, which is the stamp of the last
+delta to enter the delta stream before it (0 when no event has been applied
+since reset). It follows every delta with a stamp at or below P, goes ahead of
+every later one, and leaves the egress before its ``PASS_START``. The next pass
+``STAMP`` comes only after that ``PASS_START`` has left. A pass ``STAMP`` is
+not a stamped message for the rule above, so the first delta after reset still
+has a ``STAMP`` of its own. ``STAMP`` messages stand nowhere else.
+
+A joiner extends the seven low bits of each message with the upper bits of
+the last ``STAMP`` or pass marker of that stream and shard.
 
 Beats
 -----
@@ -498,15 +507,42 @@ or an idle marker. A message joins the last beat of its queue when that beat
 holds one message and has never been offered; otherwise it starts a new beat.
 A lone message has ``EMPTY`` beside it.
 
+A ``STAMP`` and the message that it stands ahead of always share a beat, as
+message 0 and message 1, and they never join another beat. If the last beat of
+the queue then holds one message and has never been offered, it is closed with
+``EMPTY`` beside that message. With a never-offered beat [D1] of stamp 255 in
+the delta queue, a delta D2 of stamp 256 therefore gives the beats [D1,
+``EMPTY``] and [``STAMP``, D2], and the image stream behaves the same way. A
+pass ``STAMP`` stands alone in its beat with ``EMPTY`` beside it, closes an open
+beat ahead of it in the same way, and no message joins its beat.
+
 The shard offers the head of its delta queue first, with one exception that
-keeps images flowing under load. When the shard's last taken beat was a delta
-beat, another event is waiting to be applied (or has waited since that beat was
-taken), the delta head holds one message, has never been offered and is the
-only beat in the delta queue, and an image beat is ready, the image beat is
-offered instead. The delta head can then take a second delta before its
-turn. At the full event rate delta beats so carry two deltas and leave about a
-third of the slot to images. Without contention no event is waiting, and a
-delta is offered at once.
+keeps images flowing under load. The delta head is held back, and an image beat
+offered in its place, only while all of these hold:
+
+* the shard's last taken beat was a delta beat;
+* the delta head holds one message, has never been offered and is the only
+  beat in the delta queue;
+* an image beat is ready;
+* another event has reached the shard (it waits in the event queue or is
+  being applied) and its delta has not yet entered the delta queue.
+
+The hold ends when that delta enters the queue, where it joins the head or,
+behind a ``STAMP``, starts a beat of its own. A hold lasts at most 8 cycles,
+because the waiting event applies within the 6 cycles that the bank rule
+allows an event and its delta enters the queue 2 cycles later. A delta whose
+event is the last one to reach the shard is never held, so a replay never
+keeps it waiting: it goes ahead of the replay in its shard's slot. At the full
+event rate delta beats carry two deltas and leave about a third of the slot to
+images. Without contention no event is waiting, and a delta is offered at
+once.
+
+At the egress port the hold is seen as follows. A delta whose event was
+accepted while no other delta of its shard was in flight leaves within 22
+cycles of the ingest transfer (the 14 cycles under `Latency and throughput`_
+and the 8 of the hold). Each slot of its shard that goes to the setup cycles
+of a gap request, to the overwrite rule or to a pass ``STAMP`` beat in between
+adds 4 cycles, and a low ``egress_ready`` adds its own cycles.
 
 Egress frame
 ~~~~~~~~~~~~
@@ -566,7 +602,11 @@ when the level was empty at some as-of stamp from that of its ``PASS_START``
 to that of its ``PASS_END``. A level that the walker finds empty just before
 an add joins it is imaged by the next pass, if it still holds the order.
 After a core reset every bit is clear, and a pass over an empty book is a
-``PASS_START`` followed by a ``PASS_END``.
+``PASS_START`` followed by a ``PASS_END``. A pass starts only when no delta
+waits to enter the delta queue and the previous ``PASS_START`` has left the
+egress. It then waits for a cycle in which no event is on its way through the
+shard, but for no more than seven cycles in a row of events, so that its pass
+``STAMP`` does not delay a delta of a shard without contention.
 Clearing ``WALKER_ENABLE`` lets the current level image finish with its
 ``LEVEL_END``, and no further image message is sent; setting it again starts a
 new pass.
@@ -584,11 +624,14 @@ Rebuilding a book
 
 A joiner extends the stamps of the delta stream from that stream's own
 ``STAMP`` messages. It therefore first waits for a delta-stream ``STAMP`` of
-the shard and keeps every delta from then on. It then starts at the first
-``PASS_START`` whose as-of stamp P is at or above that ``STAMP``'s stamp, drops
-kept deltas with stamps at or below P, and keeps the rest, including deltas
-that the egress sent ahead of the ``PASS_START`` beat. At ``PASS_END`` it builds
-each level as follows.
+the shard and keeps every delta from then on. Every ``PASS_START`` has its pass
+``STAMP`` ahead of it, so a joiner that starts to listen before a
+``PASS_START`` can start with that pass, also on a shard that applies no
+events. It starts at the first ``PASS_START`` whose as-of stamp P is at or
+above the stamp of its first delta-stream ``STAMP``, drops kept deltas with
+stamps at or below P, and keeps the rest, including deltas that the egress
+sent ahead of the ``PASS_START`` beat. At ``PASS_END`` it builds each level as
+follows.
 
 * A level imaged in the pass starts as the image's orders in order. Each kept
   delta of that level with a stamp above the ``LEVEL`` as-of stamp is then
@@ -610,6 +653,27 @@ deleted and its handle added again at the tail before the walker reached the
 tail). The price of a level is ``BAND_BASE`` plus the level. After
 ``PASS_END``, with every later delta applied, the joiner's book equals the
 shard's.
+
+After a core reset
+~~~~~~~~~~~~~~~~~~
+
+A core reset empties every book and restarts the stamps at 1 and the beat
+numbers at 0. At the egress port you see ``egress_valid`` low for the reset,
+then idle beats, and then streams whose stamps start again from the bottom.
+Each shard's delta stream begins with a ``STAMP`` below the last stamp that
+you hold for it (the pass ``STAMP`` of stamp 0, or the ``STAMP`` ahead of the
+first delta), and its image stream with a ``PASS_START`` of as-of stamp 0 or
+just above. The stamps of a stream otherwise never fall, so a ``STAMP`` or
+pass marker below the last stamp of its stream, or a drop of ``egress_valid``,
+marks a core reset.
+
+After a core reset you must discard the book and the kept deltas of every
+shard and start again as a late joiner from the next delta-stream ``STAMP``.
+Orders that rested before the reset are gone, and an event for one of them is
+rejected as an unknown handle. Count beat numbers again from 0 at the first
+numbered beat after ``egress_valid`` rises: a gap request names beats by these
+numbers, and beats published before the reset are no longer held, so asking
+for them gives ``REPLAY_MISS``.
 
 Register ring
 -------------

@@ -41,18 +41,19 @@ and 98.3% of branches, and mutants are caught 26 of 30 and 18 of 20 at the
 shard level and 28 of 30 and 19 of 20 at the top. Coverage runs in CI from
 here on.
 
-Changes after the freeze
-------------------------
+Changes from the third review
+-----------------------------
 
-Each change below answers a case of the third design review and a testbench
-run that failed on the frozen RTL.
+The third design review reopened the RTL for changes that a failing test
+showed. Each change below names its review case and the run that failed on
+the frozen design.
 
 .. list-table::
    :header-rows: 1
 
    * - Change
      - Case and failing test
-     - Shard cells
+     - Record
    * - A ``BAND_BASE`` write is refused while the book holds an order or an
        add is under way (an 11-bit order count in the applier), a taken
        write holds R1 for two cycles, and the add's price check is removed
@@ -62,12 +63,18 @@ run that failed on the frozen RTL.
      - 4,057.2 to 4,055.5 um2 after synthesis, 4,598.0 to 4,597.1 um2 with
        scan flops (floorplan), 7,419 to 7,430 registers; 488 rows and the
        die unchanged
+   * - A pass ``STAMP`` in the delta stream with every ``PASS_START``; a pass
+       starts only with no delta waiting at the applier and the previous
+       ``PASS_START`` gone, and waits up to seven cycles of events for a quiet
+       cycle (``walker``, ``merge``, ``egress_stage``, 3 flops)
+     - Third review, case 4. A joiner restarted while its shard was quiet
+       found no delta-stream ``STAMP`` and could not start from any pass:
+       ``quiet_stamp`` failed with "late joiner of shard 3, restarted at cycle
+       832: no book after 2 PASS_END, no delta-stream STAMP received"
+     - 3 flops
 
-Synthesis reports the worst setup slack at -13.7 ps after the change, against
-+8.9 ps before, on the ring node's 32-bit event counters, which the change does
-not touch. With the applier's change alone the same report gives -31.3 ps on
-those counters, so the figure moves with the synthesis of unrelated logic.
-The new paths have more than 29 ps of slack, and synthesis's own estimate of
-the layout meets the clock with 1 ps to spare before and after. Layout and
-sign-off have not been run on the changed RTL.
-
+Synthesis reports the worst setup slack at -13.7 ps after the ``BAND_BASE``
+change, against +8.9 ps before, on the ring node's 32-bit event counters,
+which the change does not touch. With the applier's change alone the same
+report gives -31.3 ps on those counters, so the figure moves with the
+synthesis of unrelated logic. The new paths have more than 29 ps of slack.
