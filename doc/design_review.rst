@@ -265,9 +265,9 @@ run as a test on the design as it stood.
      - serious
      - A pass ``STAMP`` in the delta stream with every ``PASS_START``,
        carrying the pass's as-of stamp. A pass starts only with no delta
-       waiting at the applier and waits up to seven cycles of events for a
-       quiet cycle, so that the ``STAMP`` beat never delays a delta without
-       contention (3 flops).
+       waiting at the applier, and in a cycle with no event on its way unless
+       events have been on their way for seven cycles in a row, so that the
+       ``STAMP`` beat never delays a delta without contention (3 flops).
      - ``quiet_stamp``; pass ``STAMP`` checks of every run; message model
    * - 5
      - A never-offered beat [D1] of stamp 255 meets D2 of stamp 256, which

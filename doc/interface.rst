@@ -597,10 +597,10 @@ the bit of a level that it finds empty. A pass visits only the levels whose bit
 is set, so a pass over a sparse book is short. After a core reset every bit is
 clear, and a pass over an empty book is a ``PASS_START`` followed by a
 ``PASS_END``. A pass starts only when no delta waits to enter the delta queue
-and the previous ``PASS_START`` has left the egress. It then waits for a cycle
-in which no event is on its way through the shard, but for no more than seven
-cycles in a row of events, so that its pass ``STAMP`` does not delay a delta
-of a shard without contention.
+and the previous ``PASS_START`` has left the egress. It also waits for a cycle
+in which no event is on its way through the shard, unless events have been on
+their way for seven cycles in a row, so that its pass ``STAMP`` does not delay
+a delta of a shard without contention.
 Clearing ``WALKER_ENABLE`` lets the current level image finish with its
 ``LEVEL_END``, and no further image message is sent; setting it again starts a
 new pass.

@@ -56,8 +56,9 @@ the frozen design.
      - Record
    * - A pass ``STAMP`` in the delta stream with every ``PASS_START``; a pass
        starts only with no delta waiting at the applier and the previous
-       ``PASS_START`` gone, and waits up to seven cycles of events for a quiet
-       cycle (``walker``, ``merge``, ``egress_stage``, 3 flops)
+       ``PASS_START`` gone, and in a cycle with no event on its way unless
+       events have been on their way for seven cycles in a row (``walker``,
+       ``merge``, ``egress_stage``, 3 flops)
      - A joiner restarted while its shard was quiet found no delta-stream
        ``STAMP`` and could not start from any pass
      - design review, third review case 4; ``quiet_stamp`` failed with

@@ -54,9 +54,9 @@ module merge #(
     wire pass_insert = pass_due & pass_ready;
 
     // Wait for a cycle with no event on its way, so that the STAMP beat never delays a lone delta,
-    // but start the pass once events have been on their way for seven cycles in a row
+    // unless events have been on their way for seven cycles in a row
     always @(posedge clk) begin
-        if (reset | ~pass_due | pass_insert | delta_idle)
+        if (reset | delta_idle)
             pass_wait <= 3'd0;
         else if (pass_wait != 3'd7)
             pass_wait <= pass_wait + 3'd1;
