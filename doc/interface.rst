@@ -604,9 +604,9 @@ an add joins it is imaged by the next pass, if it still holds the order.
 After a core reset every bit is clear, and a pass over an empty book is a
 ``PASS_START`` followed by a ``PASS_END``. A pass starts only when no delta
 waits to enter the delta queue and the previous ``PASS_START`` has left the
-egress. It then waits for a cycle in which no event is on its way through the
-shard, but for no more than seven cycles in a row of events, so that its pass
-``STAMP`` does not delay a delta of a shard without contention.
+egress. It also waits for a cycle in which no event is on its way through the
+shard, unless events have been on their way for seven cycles in a row, so
+that its pass ``STAMP`` does not delay a delta of a shard without contention.
 Clearing ``WALKER_ENABLE`` lets the current level image finish with its
 ``LEVEL_END``, and no further image message is sent; setting it again starts a
 new pass.
