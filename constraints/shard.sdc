@@ -62,10 +62,13 @@ set_output_delay {*}$core_clock -max 250 $boundary_outputs
 set_output_delay {*}$core_clock -min 0 $boundary_outputs
 
 # Scan ports
+# The top's scan ports hold no minimum delay from the top registers' mean clock, which runs about 11 ps ahead of
+# the shard registers' mean, since the capture registers lead by 20 ps. A scan input may therefore reach the shard
+# before its registers' clock, and the shard takes up to 30 ps of that.
 if {$timing_mode eq "shift"} {
     # The tester's 3 ns at the top plus up to 500 ps of wire between the top's scan ports and the shard
     set_input_delay {*}$core_clock -max 3500 [get_ports {scan_in[*]}]
-    set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+    set_input_delay {*}$core_clock -min -30 [get_ports {scan_in[*]}]
     set_output_delay {*}$core_clock -max 3500 [get_ports {scan_out[*]}]
     set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 } else {
@@ -74,7 +77,7 @@ if {$timing_mode eq "shift"} {
     # through up to 450 ps of wire in the spine. That 650 ps lies outside the shard, with no minimum delay, as at
     # the top's scan ports, and the shard keeps the rest of the period.
     set_input_delay {*}$core_clock -max 650 [get_ports {scan_in[*]}]
-    set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+    set_input_delay {*}$core_clock -min -30 [get_ports {scan_in[*]}]
     set_output_delay {*}$core_clock -max 650 [get_ports {scan_out[*]}]
     set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 }

@@ -18,7 +18,7 @@ sdc = ["constraints/shard.sdc"]
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["shift"]
-input_ns = [0.0, 3.5]
+input_ns = [-0.03, 3.5]
 output_ns = [0.0, 3.5]
 
 # Scan ports in functional mode carry no captured data: the top's fifth of the period and the spine's wire lie
@@ -26,7 +26,7 @@ output_ns = [0.0, 3.5]
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [-0.03, 0.65]
 output_ns = [0.0, 0.65]
 
 # Boundary budgets against the shard's mean register clock, derived in constraints/shard.sdc
