@@ -138,7 +138,7 @@ export SHARD_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_
 # Publisher clock tree
 # The trunk climbs the spine in steps of at most 70 um and every chain repeats its wire each 40 um. A chain's
 # delay buffers are added one at a time until its group lies within the tolerance of its target, and its tap
-# driver is then sized among the trim cells. The boundary registers toward a shard are clocked 20 ps after that
+# driver is then sized among the trim cells. The boundary registers toward a shard are clocked 26 ps after that
 # shard's own registers and those from a shard 20 ps before them, and the gap-fill macros 10 ps ahead of the top's
 # registers. Clock wires on M5 to M7 get double spacing at the least width, since the width tables of these
 # layers allow no double width.
@@ -157,7 +157,11 @@ export PUBLISHER_CLOCK_MAX_SLEW := 50
 export PUBLISHER_CLOCK_TOLERANCE := 6
 export PUBLISHER_CLOCK_TUNE_ROUNDS := 8
 export PUBLISHER_CLOCK_LAYERS := M5-M7
-export PUBLISHER_BOUNDARY_OFFSET := 20
+# The launch registers toward a shard aim 26 ps late, so that with the tuning tolerance of 6 ps they still arrive
+# the 20 ps after the shard's registers that its input hold budget counts on. Aimed at 20 ps, a launch group came in
+# 3 ps early at SS and left 18.5 ps at FF, against the budget's 20 ps.
+export PUBLISHER_LAUNCH_OFFSET := 26
+export PUBLISHER_CAPTURE_OFFSET := 20
 export PUBLISHER_MACRO_LEAD := 10
 
 # Slew at the shard clock pins, at which the shard's insertion delay is read from its view

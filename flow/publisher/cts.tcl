@@ -91,7 +91,8 @@ dict for {role iterms} $ungated {
 }
 
 # Give each group its branch and its offset from the shard registers
-set offset $::env(PUBLISHER_BOUNDARY_OFFSET)
+set launch_offset $::env(PUBLISHER_LAUNCH_OFFSET)
+set capture_offset $::env(PUBLISHER_CAPTURE_OFFSET)
 foreach name [dict keys $groups] {
     set group [dict get $groups $name]
     if {![dict exists $group role]} continue
@@ -101,7 +102,7 @@ foreach name [dict keys $groups] {
         dict set groups $name offset 0.0
     } else {
         dict set groups $name branch $shard
-        dict set groups $name offset [expr {$role eq "launch" ? $offset : -$offset}]
+        dict set groups $name offset [expr {$role eq "launch" ? $launch_offset : -$capture_offset}]
     }
 }
 
