@@ -65,24 +65,29 @@ set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
 set ring_scan_input [get_ports {scan_in[4]}]
 set ring_scan_output [get_ports {scan_out[4]}]
 
+# Interface outputs on the core clock hold 20 ps past the mean of the top's own registers. The shards' registers,
+# which the flat timing of both levels counts into the mean too, arrive up to 20 ps later at FF, and the outputs
+# must hold against either mean. Scan outputs are driven from the shards' chain ends, whose own budget holds them.
+set core_output_hold -20
+
 if {$timing_mode eq "func"} {
     # Ingest interface
     set_input_delay {*}$core_clock -max 450 $ingest_inputs
     set_input_delay {*}$core_clock -min 0 $ingest_inputs
     set_output_delay {*}$core_clock -max 450 [get_ports ingest_ready]
-    set_output_delay {*}$core_clock -min 0 [get_ports ingest_ready]
+    set_output_delay {*}$core_clock -min $core_output_hold [get_ports ingest_ready]
 
     # Egress interface
     set_input_delay {*}$core_clock -max 400 [get_ports egress_ready]
     set_input_delay {*}$core_clock -min 0 [get_ports egress_ready]
     set_output_delay {*}$core_clock -max 400 $egress_outputs
-    set_output_delay {*}$core_clock -min 0 $egress_outputs
+    set_output_delay {*}$core_clock -min $core_output_hold $egress_outputs
 
     # Gap request interface
     set_input_delay {*}$core_clock -max 500 $gap_inputs
     set_input_delay {*}$core_clock -min 0 $gap_inputs
     set_output_delay {*}$core_clock -max 500 [get_ports gap_ready]
-    set_output_delay {*}$core_clock -min 0 [get_ports gap_ready]
+    set_output_delay {*}$core_clock -min $core_output_hold [get_ports gap_ready]
 
     # Register ring interface
     set_input_delay {*}$ring_clock -max 5000 $ring_inputs
@@ -107,7 +112,8 @@ if {$timing_mode eq "func"} {
     set_input_delay {*}$core_clock -max 3000 $core_inputs
     set_input_delay {*}$core_clock -min 0 $core_inputs
     set_output_delay {*}$core_clock -max 3000 $core_outputs
-    set_output_delay {*}$core_clock -min 0 $core_outputs
+    set_output_delay {*}$core_clock -min $core_output_hold $core_outputs
+    set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 
     # Tester budget on the ring clock, ring chain included
     set_input_delay {*}$ring_clock -max 3000 [concat $ring_inputs $ring_scan_input]
