@@ -196,6 +196,19 @@ specification.
        was empty at an as-of stamp within the pass.
      - ``dirty_race`` and the testbench's check of every pass's skipped
        levels; pipeline model (``CLEAR_DELAY``)
+   * - 2
+     - The last delta of a burst, alone in its queue and never offered, is
+       held behind a ready image beat because an event has waited since the
+       last delta beat was taken. A gap request is accepted, the replay takes
+       the shard's slots from the image, and the delta waits for the whole
+       answer, 500 to 2,000 cycles.
+     - serious
+     - None needed in the design, which already ends the hold when the
+       waiting event's delta enters the queue. The specification wrongly
+       allowed the longer hold. It now holds only while another event is on
+       its way, and for at most 8 cycles. A copy of the design with the older
+       rule fails ``held_delta`` (a delta 491 cycles past its bound).
+     - ``held_delta``; delta-wait bound of every run; message model
    * - 3
      - ``BAND_BASE`` 1000, handle 9 at price 1010 on bid level 10, then a
        write of 1004, which the specification allowed: the delete of handle
@@ -209,16 +222,56 @@ specification.
        longer fail, is removed.
      - ``band_base``: refused and taken writes from the case, and an add
        swept across a write on an empty book
+   * - 4
+     - A shard halts with resting orders. Its passes go on, but it sends no
+       delta, so no delta-stream ``STAMP``. A joiner that starts during the
+       halt cannot start from any pass until trading resumes, and then needs
+       one more pass.
+     - serious
+     - A pass ``STAMP`` in the delta stream with every ``PASS_START``,
+       carrying the pass's as-of stamp. A pass starts only with no delta
+       waiting at the applier, and in a cycle with no event on its way unless
+       events have been on their way for seven cycles in a row, so that the
+       ``STAMP`` beat never delays a delta without contention (3 flops).
+     - ``quiet_stamp``; pass ``STAMP`` checks of every run; message model
+   * - 5
+     - A never-offered beat [D1] of stamp 255 meets D2 of stamp 256, which
+       needs a ``STAMP``. The beat-filling rule gives [D1, ``STAMP``] and [D2,
+       ``EMPTY``], the ``STAMP`` rule [D1, ``EMPTY``] and [``STAMP``, D2]; the
+       image stream alike.
+     - moderate
+     - None needed in the design, which follows the second form. The
+       specification now states that a ``STAMP`` and its message always share
+       a beat of their own, closing an open beat ahead of them with ``EMPTY``.
+     - ``stamp_placement``; beat checks of every run; message model;
+       reference model
 
 Case 1 was checked at the cycle of the race. A probe on the walker's clear and
 the map's set, in a copy of the RTL that is not kept, showed that every pass
 of ``dirty_race`` that read the level between the delete and the add (51 when
-the run stands alone, 37 after ``busy_level``) had the add's writes become
+the run stood alone, 37 after ``busy_level``) had the add's writes become
 visible in the cycle after the walker's read, which is the narrowest window
 that the case describes. Its bit landed one cycle after the clear each time.
 A copy whose clear landed a cycle later and won over a set made the run fail
 at the first such pass, both in the check of skipped levels and in the late
-joiner.
+joiner. Both were run before the pass start of case 4 was changed. With it, a
+pass no longer starts while an event is on its way, so the delete could no
+longer land inside a pass, and the run found only 4 such passes. The case now
+ends a burst of events on another level with the delete and the add, so that
+the seven-cycle rule starts the pass inside the burst, and finds 34 such passes
+after ``busy_level`` (41 alone). The probe and the late-clear copy were not run
+again on the final design.
+
+Three lesser points came from the same review. The plan put the ``STAMP``
+markers at well under 1% of a shard's slot; at one event a cycle at the
+ingest they take 1.6% per stream and 3.1% for both, and the plan's slot
+budget now counts them with the pass ``STAMP``. After a core reset in
+mid-traffic a subscriber with a built book saw only falling stamps; the
+interface specification now says what it sees and that it must start again
+as a late joiner. The plan's skew split added up to 110 ps against the limit
+of 100 ps, with the boundary registers, which are planned 40 ps apart,
+counted as 20 ps. The split now adds up to 100 ps; the measured skew across
+both levels is well inside it.
 
 Protocol models
 ---------------
@@ -280,68 +333,3 @@ would show it.
 
 The message model now holds beats and lets an image beat pass one lone delta
 beat while another event is on its way, as the design's hold under load does.
-
-Third review
-------------
-
-The architecture changed after the two reviews: banks on handle[1:0], images
-never aborted, with the cursor rule and an as-of stamp in every message,
-``STAMP`` messages per stream, recorded offers in the egress stage, a lone delta
-held behind an image beat under load, and a level map of levels that may hold
-orders. The third review worked cases through the requirements, the plan and
-the interface specification of the changed architecture. Each case was then
-run as a test on the design as it stood.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 4 34 8 30 24
-
-   * - #
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
-   * - 2
-     - The last delta of a burst, alone in its queue and never offered, is
-       held behind a ready image beat because an event has waited since the
-       last delta beat was taken. A gap request is accepted, the replay takes
-       the shard's slots from the image, and the delta waits for the whole
-       answer, 500 to 2,000 cycles.
-     - serious
-     - None needed in the design, which already ends the hold when the
-       waiting event's delta enters the queue. The specification wrongly
-       allowed the longer hold. It now holds only while another event is on
-       its way, and for at most 8 cycles. A copy of the design with the older
-       rule fails ``held_delta`` (a delta 491 cycles past its bound).
-     - ``held_delta``; delta-wait bound of every run; message model
-   * - 4
-     - A shard halts with resting orders. Its passes go on, but it sends no
-       delta, so no delta-stream ``STAMP``. A joiner that starts during the
-       halt cannot start from any pass until trading resumes, and then needs
-       one more pass.
-     - serious
-     - A pass ``STAMP`` in the delta stream with every ``PASS_START``,
-       carrying the pass's as-of stamp. A pass starts only with no delta
-       waiting at the applier, and in a cycle with no event on its way unless
-       events have been on their way for seven cycles in a row, so that the
-       ``STAMP`` beat never delays a delta without contention (3 flops).
-     - ``quiet_stamp``; pass ``STAMP`` checks of every run; message model
-   * - 5
-     - A never-offered beat [D1] of stamp 255 meets D2 of stamp 256, which
-       needs a ``STAMP``. The beat-filling rule gives [D1, ``STAMP``] and [D2,
-       ``EMPTY``], the ``STAMP`` rule [D1, ``EMPTY``] and [``STAMP``, D2]; the
-       image stream alike.
-     - moderate
-     - None needed in the design, which follows the second form. The
-       specification now states that a ``STAMP`` and its message always share
-       a beat of their own, closing an open beat ahead of them with ``EMPTY``.
-     - ``stamp_placement``; beat checks of every run; message model;
-       reference model
-
-Two lesser points came from the same review. The plan put the ``STAMP``
-markers at well under 1% of a shard's slot; at one event a cycle at the
-ingest they take 1.6% per stream and 3.1% for both, and the plan's slot
-budget now counts them with the pass ``STAMP``. After a core reset in
-mid-traffic a subscriber with a built book saw only falling stamps; the
-interface specification now says what it sees and that it must start again
-as a late joiner.

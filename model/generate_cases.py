@@ -523,11 +523,22 @@ def case_dirty_race():
     handles = (12, 40)
 
     # Ask level 7 of shard 1 holds one order at a time. Each round deletes it and adds the other
-    # handle on the same level at once or one or two cycles later, each round a little later
-    # against the walker's pass, and then leaves time for two more passes.
+    # handle on the same level at once or one or two cycles later. A pass starts only in a cycle
+    # with no event on its way, or after seven cycles of events, so each round first keeps shard 1
+    # busy with a burst of adds and deletes on bid level 20, of a length that moves the delete
+    # against the pass that the burst forces to start.
     case.add(1, ASK, 7, handles[0], 10)
     for count in range(240):
-        case.remove(1, DELETE, handles[count % 2], gap=48 + count % 23)
+        burst = 4 + count % 9
+        for index in range(burst):
+            filler = 200 + index % 2
+            if index % 2 == 0:
+                case.add(1, BID, 20, filler, 5, gap=48 + count % 23 if index == 0 else 0)
+            else:
+                case.remove(1, DELETE, filler - 1, gap=0)
+        if burst % 2:
+            case.remove(1, DELETE, 200 + (burst - 1) % 2, gap=0)
+        case.remove(1, DELETE, handles[count % 2], gap=0)
         case.add(1, ASK, 7, handles[(count + 1) % 2], 10 + count % 90, gap=count % 3)
     return case
 
