@@ -294,16 +294,29 @@ the shard's internal insertion delay.
      - under 600 ps (specification)
    * - shard registers about their mean
      - 15 ps
-   * - each shard instance's mean against the others
-     - 5 ps
-   * - SRAM clock pins, leading the registers
-     - at most 20 ps
    * - top registers about the shards' mean
      - 15 ps
-   * - boundary registers, 20 ps late toward a shard and 20 ps early from it
-     - 40 ps
-   * - left for extraction
+   * - SRAM clock pins, leading the registers
+     - at most 20 ps
+
+The boundary registers set the spread of the whole tree, and every other
+group lies between them.
+
+.. list-table:: Skew across both levels, SS
+   :header-rows: 1
+
+   * - Item
+     - Plan
+   * - capture registers from a shard, ahead of its registers
+     - 20 ps
+   * - launch registers toward a shard, behind its registers
+     - 26 ps
+   * - tuning tolerance of a group, at both ends
+     - 12 ps
+   * - each shard instance's mean against the others
      - 5 ps
+   * - left for extraction
+     - 37 ps
    * - skew across both levels
      - 100 ps (specification), the sum of the rows above
 
@@ -319,16 +332,27 @@ Hold across the 256-bit boundaries is closed by clock arrival, not by
 buffers. Each shard's top-side boundary registers hang on the branch that
 feeds that shard's clock pin, after a delay matched to the shard's internal
 insertion delay, so a launch and capture pair shares all of the tree but its
-last levels. The top's launch registers toward a shard arrive about 20 ps late
-and its capture registers from a shard about 20 ps early, against the shard's
-port registers. Setup has about 0.9 ns to spare on these register-to-register
-paths, so the offset costs nothing there.
+last levels. The top's launch registers toward a shard are aimed 26 ps late
+and its capture registers from a shard 20 ps early, against the shard's
+registers. The shard's input hold budget counts on 20 ps of late launch, and
+the tree's tuning tolerance of 6 ps is added to it. Setup has about 0.9 ns to
+spare on these register-to-register paths, so the offset costs nothing there.
+
+The shard's own budgets at its scan ports differ from those at its data
+ports. In functional mode a chain end carries nothing that is captured, and it
+runs between a scan port of the top, which keeps 200 ps outside the top, and
+the end flop through up to 450 ps of spine wire, so 650 ps lie outside the
+shard. The top's scan ports hold no minimum from the top registers' mean,
+which runs about 11 ps ahead of the shard registers' mean, so the shard takes
+scan inputs up to 30 ps ahead of its clock in both modes.
 
 Port budgets count from the mean clock arrival at the registers, as the
 sign-off timing does. The insertion delay from the clock port therefore does
 not consume the top's input and output budgets. The integrator's clock
 arrives at the publisher's registers at their mean, and the budgets (450 ps
-ingest input, 400 ps egress output, 500 ps gap input) are met from there.
+ingest input, 400 ps egress output, 500 ps gap input) are met from there. The
+interface outputs hold 20 ps past that mean, since the mean of all registers
+of both levels, which flat timing uses, runs up to 20 ps later at FF.
 
 Floorplan
 ---------
