@@ -120,7 +120,9 @@ export SHARD_CLOCK_TRUNK_SPACING := M5 0.048 M6 0.064
 # routing only ends that miss on extracted wires are repaired.
 export SHARD_SETUP_MARGIN := 10
 export SHARD_HOLD_MARGIN := 2
-export SHARD_ECO_HOLD_MARGIN := 3
+# Sign-off read the shard's hold at FF 3.3 ps worse than the router (-0.2 ps on a scan input of the event queue
+# against +3.1 ps), so routed ends are repaired to 6 ps.
+export SHARD_ECO_HOLD_MARGIN := 6
 export SHARD_HOLD_BUFFER_PERCENT := 10
 
 # Shard routing
