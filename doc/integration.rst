@@ -72,9 +72,13 @@ so a chain inverts once per flop.
 Power
 -----
 
-Supplies are ``VDD`` and ``VSS`` on M9 and M8 straps, which the chip's bumps
-feed at a pitch of 50 um. The block takes 2% of the 3% static drop budget
-from the bumps to the shard pins; each shard takes 1% inside.
+Supplies are ``VDD`` and ``VSS`` on M9 and M8 straps, 2 um wide with one of
+each net every 8 um. The drop analysis feeds them from 154 bump sites, 77 of
+each rail on a checkerboard of 23.53 x 23.80 um, whose places are in
+``signoff/publisher.bumps.toml`` (derived in doc/plan.rst, Power plan). Place
+the chip's bumps there, or on a plan that puts a bump of each rail as near
+each shard's centre. The block takes 2% of the 3% static drop budget from the
+bumps to the shard pins; each shard takes 1% inside.
 
 Interfaces on the chip
 ----------------------
@@ -83,7 +87,9 @@ The ingest pins are on the west edge, and the egress and gap-request pins on
 the east edge between the two gap-fill macros. The register ring and the
 clock, reset and scan pins are at the south end of the spine. Every data port
 goes straight into or out of a register, with the budgets below counted from
-the mean clock arrival.
+the mean clock arrival. The outputs on ``clk`` change no earlier than 20 ps
+after that mean, so a capture register on the chip that is clocked up to
+20 ps late still holds.
 
 .. list-table::
    :header-rows: 1

@@ -1,9 +1,12 @@
 RTL freeze
 ==========
 
-The RTL is frozen at the commit that split the gap-fill window comparison.
-Later functional changes go through an ECO (a patch in eco/ applied to a copy,
-with a script on the routed database and a sign-off configuration of its own).
+The RTL was frozen at the commit that split the gap-fill window comparison.
+The third design review then reopened it for the changes listed at the end,
+each with its review case and the test that failed on the frozen design, and
+the layout was built again from the changed RTL before its sign-off. Other
+functional changes go through an ECO (a patch in eco/ applied to a copy, with
+a script on the routed database and a sign-off configuration of its own).
 
 The last changes before the freeze each came from a run, a review or a
 failing test:
