@@ -289,6 +289,7 @@ module publisher_tb;
     int latency_count = 0;
     longint interval_sum [4];
     int interval_pairs [4];
+    int loaded_passes [4];
     longint egress_interval_sum [4];
     int egress_interval_pairs [4];
     bit event_blocked_pair [0:MAX_EVENTS-1];
@@ -466,6 +467,7 @@ module publisher_tb;
         for (int s = 0; s < 4; s++) begin
             interval_sum[s] = 0;
             interval_pairs[s] = 0;
+            loaded_passes[s] = 0;
             egress_interval_sum[s] = 0;
             egress_interval_pairs[s] = 0;
             previous_delta_cycle[s] = 0;
@@ -1090,6 +1092,8 @@ module publisher_tb;
                     report_error($sformatf("shard %0d: PASS_END outside a pass or inside a level image", s));
                 image_in_pass[s] = 1'b0;
                 passes_seen[s]++;
+                if (previous_blocked && previous_ingest_shard == s && cycle - previous_ingest_cycle < 20)
+                    loaded_passes[s]++;
                 join_pass_end(s, stamp);
                 note_restart_pass_end(s);
             end
@@ -2199,8 +2203,11 @@ module publisher_tb;
                 continue;
             end
             interval = real'(interval_sum[s]) / real'(interval_pairs[s]);
-            $display("shard %0d: %0d event pairs taken while blocked, mean interval %0.3f cycles at the ingest, %0.3f between their deltas at the egress",
-                     s, interval_pairs[s], interval, real'(egress_interval_sum[s]) / real'(egress_interval_pairs[s] > 0 ? egress_interval_pairs[s] : 1));
+            $display("shard %0d: %0d event pairs taken while blocked, mean interval %0.3f cycles at the ingest, %0.3f between their deltas at the egress, %0d passes ended meanwhile",
+                     s, interval_pairs[s], interval, real'(egress_interval_sum[s]) / real'(egress_interval_pairs[s] > 0 ? egress_interval_pairs[s] : 1),
+                     loaded_passes[s]);
+            if (loaded_passes[s] == 0)
+                report_error($sformatf("shard %0d: no image pass ended while the shard was saturated", s));
             if (interval > slowest) begin
                 slowest = interval;
                 slowest_shard = s;
