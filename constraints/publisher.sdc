@@ -65,10 +65,11 @@ set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
 set ring_scan_input [get_ports {scan_in[4]}]
 set ring_scan_output [get_ports {scan_out[4]}]
 
-# Interface outputs on the core clock hold 20 ps past the mean of the top's own registers. The shards' registers,
-# which the flat timing of both levels counts into the mean too, arrive up to 20 ps later at FF, and the outputs
-# must hold against either mean. Scan outputs are driven from the shards' chain ends, whose own budget holds them.
-set core_output_hold -20
+# Interface outputs on the core clock hold 35 ps past the mean of the top's own registers. Flat timing of both
+# levels counts the shards' registers into the mean too, which moves it later, and read the egress outputs' hold
+# at FF up to 39 ps below the top's own timing. The outputs must hold against either mean. Scan outputs are
+# driven from the shards' chain ends, whose own budget holds them.
+set core_output_hold -35
 
 if {$timing_mode eq "func"} {
     # Ingest interface

@@ -50,13 +50,15 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
 # Boundary ports, all registered on both sides
-# The top's launch registers toward a shard are clocked about 20 ps late and its capture registers about
-# 20 ps early. Each side of the boundary takes a register (about 60 ps at SS) and the wire with its buffer
-# (up to 170 ps), so 250 ps is kept outside the shard in each direction. Hold counts only the 20 ps of
-# late launch at the inputs and takes no credit for the early capture at the outputs.
+# The top's launch registers toward a shard are clocked 20 to 32 ps late and its capture registers about 20 ps
+# early. Each side of the boundary takes a register (about 60 ps at SS) and the wire with its buffer (up to
+# 170 ps), so 250 ps is kept outside the shard toward the top. The inputs get 300 ps, since the late launch and
+# the hold padding that the top adds for FF take up to 100 ps at SS, and each input is registered at the port,
+# so the shard needs little of the period there. Hold counts only 20 ps of late launch at the inputs and takes
+# no credit for the early capture at the outputs.
 set boundary_inputs [get_ports {rst_n event_valid event_data[*] publish_taken ring_in_valid ring_in_data[*] shard_index[*]}]
 set boundary_outputs [get_ports {event_credit publish_valid publish_data[*] publish_delta ring_out_valid ring_out_data[*]}]
-set_input_delay {*}$core_clock -max 250 $boundary_inputs
+set_input_delay {*}$core_clock -max 300 $boundary_inputs
 set_input_delay {*}$core_clock -min 20 $boundary_inputs
 set_output_delay {*}$core_clock -max 250 $boundary_outputs
 set_output_delay {*}$core_clock -min 0 $boundary_outputs

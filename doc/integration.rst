@@ -87,9 +87,9 @@ The ingest pins are on the west edge, and the egress and gap-request pins on
 the east edge between the two gap-fill macros. The register ring and the
 clock, reset and scan pins are at the south end of the spine. Every data port
 goes straight into or out of a register, with the budgets below counted from
-the mean clock arrival. The outputs on ``clk`` change no earlier than 20 ps
+the mean clock arrival. The outputs on ``clk`` change no earlier than 35 ps
 after that mean, so a capture register on the chip that is clocked up to
-20 ps late still holds.
+35 ps late still holds.
 
 .. list-table::
    :header-rows: 1

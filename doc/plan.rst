@@ -351,8 +351,9 @@ sign-off timing does. The insertion delay from the clock port therefore does
 not consume the top's input and output budgets. The integrator's clock
 arrives at the publisher's registers at their mean, and the budgets (450 ps
 ingest input, 400 ps egress output, 500 ps gap input) are met from there. The
-interface outputs hold 20 ps past that mean, since the mean of all registers
-of both levels, which flat timing uses, runs up to 20 ps later at FF.
+interface outputs hold 35 ps past that mean, since flat timing of both
+levels, whose mean counts the shards' registers too, read their hold up to
+39 ps below the top's own timing at FF.
 
 Floorplan
 ---------

@@ -169,14 +169,17 @@ export PUBLISHER_MACRO_LEAD := 10
 # Slew at the shard clock pins, at which the shard's insertion delay is read from its view
 export PUBLISHER_SHARD_PIN_SLEW := 20
 
-# Publisher repair after the tree and after routing, hold buffers within 8% of the cell area
+# Publisher repair after the tree and after routing, hold buffers within 9.5% of the cell area
 # Slew repair on the extracted wires keeps 10% of each limit in hand. Hold repair on them aims 5 ps further than
 # at the tree, since sign-off read fast-corner hold on the repaired layout about 6 ps worse than the router did.
 export PUBLISHER_SETUP_MARGIN := 10
 export PUBLISHER_SLEW_MARGIN := 10
 export PUBLISHER_HOLD_MARGIN := 10
 export PUBLISHER_ECO_HOLD_MARGIN := 15
-export PUBLISHER_HOLD_BUFFER_PERCENT := 8
+export PUBLISHER_HOLD_BUFFER_PERCENT := 9.5
+# Hold repair keeps 40 ps of setup slack on the paths that it pads. Without it, three hold buffers on the gap-fill
+# request register's output left 110 ps of padding on a setup path, which missed by 27.9 ps once routed.
+export PUBLISHER_HOLD_SETUP_GUARD := 40
 
 # Publisher routing
 # Global routing goes on with overflow, so that detailed routing shows the faults that the channels leave.

@@ -51,7 +51,7 @@ foreach mode {func shift} {
         set_case_analysis 0 [get_ports scan_en]
         repair_timing -setup -setup_margin $::env(PUBLISHER_SETUP_MARGIN) -skip_pin_swap
     }
-    repair_hold_misses $::env(PUBLISHER_ECO_HOLD_MARGIN) \
+    repair_hold_misses $::env(PUBLISHER_ECO_HOLD_MARGIN) -setup_margin $::env(PUBLISHER_HOLD_SETUP_GUARD) \
         -max_buffer_percent $::env(PUBLISHER_HOLD_BUFFER_PERCENT)
 }
 set ::env(SIGNOFF_MODE) func
