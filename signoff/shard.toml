@@ -32,7 +32,7 @@ output_ns = [0.0, 0.65]
 # Boundary budgets against the shard's mean register clock, derived in constraints/shard.sdc
 [[timing.port]]
 name = ["rst_n", "event_valid", "event_data", "publish_taken", "ring_in_valid", "ring_in_data", "shard_index"]
-input_ns = [0.02, 0.25]
+input_ns = [0.02, 0.30]
 
 [[timing.port]]
 name = ["event_credit", "publish_valid", "publish_data", "publish_delta", "ring_out_valid", "ring_out_data"]
