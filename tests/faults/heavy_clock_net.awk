@@ -1,6 +1,6 @@
-# Multiply the capacitance of one net of a SPEF file by 50
+# Multiply the capacitance of one net of a SPEF file by 2000
 # The net is found by its name or by its index in the name map.
-BEGIN { factor = 50; target = "clk"; index_name = "" }
+BEGIN { factor = 2000; target = "clk"; index_name = "" }
 /^\*NAME_MAP/ { in_map = 1 }
 in_map && NF == 2 && $2 == target { index_name = $1 }
 /^\*D_NET / { in_map = 0; inside = ($2 == target || ($2 == index_name && index_name != "")); if (inside) { $3 = $3 * factor } }
