@@ -114,6 +114,22 @@ report lines, diagnosis and fix, is the file of the same name.
      - 0
      - 1,889 (inside the shards)
      - 3,668 (top)
+   * - publisher-05-power-grid
+     - grid trial on publisher-04's routed database, power and drop only
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+   * - signoff-02-closure
+     - both levels after the third review, whole sign-off and target checks
+     - +18.2 (top), +10.0 (flat)
+     - 0
+     - +10.9 (top), -1.2 (flat)
+     - 0
+     - 0
+     - 3,695 (top)
 
 The 18 um check lies outside the specification's 10 um channel limit and
 served only to exercise the later stages of the top's flow.

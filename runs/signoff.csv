@@ -1,16 +1,32 @@
 name,figure,value
-shard,bench_cycles,25138
+publisher,bench_cycles,25268
+publisher,bench_delta_latency_cycles,14
+publisher,bench_event_interval_cycles,3
+publisher,cell_area_um2,3694.72
+publisher,core_area_um2,101524
+publisher,die_area_um2,102919
+publisher,excepted_endpoints,360
+publisher,exceptions,8
+publisher,hold_slack_ns,0.01091
+publisher,max_delays_ns,1
+publisher,period_ns,1
+publisher,power_mw,110.729
+publisher,setup_slack_ns,0.01823
+publisher,synth_cells,16153
+publisher,timed_endpoints,25700
+publisher,wire_length_um,530335
+shard,bench_cycles,25268
 shard,bench_delta_latency_cycles,14
 shard,bench_event_interval_cycles,3
-shard,cell_area_um2,4984.38
+shard,cell_area_um2,5034.56
 shard,core_area_um2,16286.3
 shard,die_area_um2,16563.3
 shard,excepted_endpoints,0
 shard,exceptions,2
-shard,hold_slack_ns,0.00222
+shard,hold_slack_ns,0.004176
 shard,period_ns,1
-shard,power_mw,38.1291
-shard,setup_slack_ns,0.090237
-shard,synth_cells,24375
-shard,timed_endpoints,31704
-shard,wire_length_um,299114
+shard,power_mw,22.7644
+shard,setup_slack_ns,0.058533
+shard,synth_cells,24186
+shard,timed_endpoints,31760
+shard,wire_length_um,329196
