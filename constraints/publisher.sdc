@@ -65,11 +65,14 @@ set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
 set ring_scan_input [get_ports {scan_in[4]}]
 set ring_scan_output [get_ports {scan_out[4]}]
 
-# Interface outputs on the core clock hold 35 ps past the mean of the top's own registers. Flat timing of both
-# levels counts the shards' registers into the mean too, which moves it later, and read the egress outputs' hold
-# at FF up to 39 ps below the top's own timing. The outputs must hold against either mean. Scan outputs are
-# driven from the shards' chain ends, whose own budget holds them.
+# Interface outputs on the core clock hold 35 ps past the mean clock arrival. Flat timing of both levels counts
+# the shards' registers into the mean, which lies 47 ps later at FF than the mean of the top's own registers. The
+# router's repair therefore pads these outputs against a reference output_hold_guard later, which sign-off never
+# sets. Scan outputs are driven from the shards' chain ends, whose own budget holds them.
 set core_output_hold -35
+if {[info exists ::output_hold_guard]} {
+    set core_output_hold [expr {$core_output_hold - $::output_hold_guard}]
+}
 
 if {$timing_mode eq "func"} {
     # Ingest interface

@@ -36,9 +36,36 @@ Levels and partitions
        dirty map, merge, egress staging, ring node, table clear, six macros
      - 22,000 and six macros
 
-About 102,000 cells and 26 macros are placed in all. The sign-off limits for
-synthesis are 1.5 times twice the planned cells of each level (the
-specification's ``cells`` of 28,000 and 44,000).
+The plan counts 102,000 cells and 26 macros in all. The sign-off limit on
+the synthesized cells of each level is twice its planned cells (28,000 for
+the top and 44,000 for the shard). The measured sizes below come from the
+release run (runs/signoff-03-release.rst). Placed cells are counted after
+global placement and its repair, routed cells after the clock tree, hold
+repair and the ECO. Neither count includes tap and filler cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized
+     - Placed
+     - Routed
+   * - ``publisher``, own logic
+     - 16,153
+     - 21,711
+     - 26,376
+   * - ``shard``, each copy
+     - 24,186
+     - 26,427
+     - 28,308
+   * - In all, with four shards
+     - 112,897
+     - 127,419
+     - 139,608
+
+Synthesis gave 15% more cells than the plan at the top and 10% more in the
+shard. The port buffers, the clock tree and the repair of setup and hold add
+the rest, most of it hold buffers at the top (4,582 cells).
 
 Clocks, modes and corners
 -------------------------
