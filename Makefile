@@ -64,16 +64,17 @@ check-floorplan-fault: $(SHARD_DIR)/2_place.odb
 # Full sign-off of both levels from synthesis to GDS, then the project's own target checks, outside CI
 # Every step runs; the summary names the ones that failed.
 # SIGNOFF_RECORD=--record writes each level's figures to runs/signoff.csv, the shard's first, which the top's
-# power analysis reads.
+# power analysis reads. SIGNOFF_RELEASE=--release applies the release bars, under which nothing may be pending.
 SIGNOFF_STEPS := signoff-shard signoff-publisher targets
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 .PHONY: signoff signoff-shard signoff-publisher
 signoff-shard:
 	$(MAKE) finish-shard views-shard
-	$(SIGNOFF) run signoff/shard.toml $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/shard.toml $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 signoff-publisher:
 	$(MAKE) finish-publisher targets-bump-plan
-	$(SIGNOFF) run signoff/publisher.toml $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/publisher.toml $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 signoff:
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
