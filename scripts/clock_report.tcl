@@ -37,6 +37,7 @@ if {$macro_count != 26} {
 # Read the late arrival of the rising edge at each sink and corner
 set failures {}
 set rows {}
+set table {}
 foreach corner $corners {
     set arrivals {}
     foreach sink $sinks {
@@ -56,6 +57,7 @@ foreach corner $corners {
         set low [tcl::mathfunc::min {*}$times]
         set high [tcl::mathfunc::max {*}$times]
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        dict set table $group $corner [list [llength $times] $low $mean $high]
         lappend rows [format "%-3s %-48s %6d %8.1f %8.1f %8.1f %8.1f" [string toupper $corner] $group \
             [llength $times] $low $mean $high [expr {$high - $low}]]
     }
@@ -64,6 +66,9 @@ foreach corner $corners {
     lassign [lindex $sorted end] latest latest_pin
     set skew [expr {$latest - $earliest}]
     set figures($corner) [list $latest $skew]
+    set all_times [lmap entry $all { lindex $entry 0 }]
+    dict set table "all sinks" $corner [list [llength $all] $earliest \
+        [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}] $latest]
     lappend rows [format "%-3s %-48s %6d %8.1f %8s %8.1f %8.1f" [string toupper $corner] "all sinks" \
         [llength $all] $earliest "" $latest $skew]
     lappend rows "    earliest $earliest_pin, latest $latest_pin"
@@ -80,11 +85,39 @@ foreach corner $corners {
 # Write the flat report
 set out [open $report w]
 puts $out "Insertion delay of clk from the publisher's clock port, late arrival with the SDC's derates (ps)"
-puts $out "Mode $flat_mode, clock tree of $top_netlist over $shard_netlist"
+puts $out "Mode $flat_mode, clock tree of the $netlists"
 puts $out [format "\n%-3s %-48s %6s %8s %8s %8s %8s" Cor Group Sinks Earliest Mean Latest Spread]
 puts $out [join $rows "\n"]
 close $out
 puts "clock: wrote $report"
+
+# Write one row a group, with every corner's figures, for the hand-off
+set csv $report_dir/clock_report.csv
+set out [open $csv w]
+set header {kind name sinks}
+foreach corner $corners {
+    foreach figure {earliest mean latest} {
+        lappend header ${corner}_${figure}_ps
+    }
+}
+puts $out [join $header ,]
+dict for {group by_corner} $table {
+    if {$group eq "all sinks"} {
+        set row {all clk}
+    } elseif {[string match "macro *" $group]} {
+        set row [list macro [lindex $group 1]]
+    } else {
+        set row [list registers [lindex $group 0]]
+    }
+    lappend row [lindex [dict get $by_corner [lindex $corners 0]] 0]
+    foreach corner $corners {
+        lassign [dict get $by_corner $corner] count low mean high
+        lappend row [format %.1f $low] [format %.1f $mean] [format %.1f $high]
+    }
+    puts $out [join $row ,]
+}
+close $out
+puts "clock: wrote $csv"
 
 # Give the verdict on the slow corner's figures
 lassign $figures(ss) insertion skew

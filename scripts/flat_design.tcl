@@ -18,14 +18,32 @@ proc flat_input {name} {
 }
 
 set platform [flat_setting FLOW_HOME]/platforms/asap7
-set top_netlist [flat_input FLAT_TOP_NETLIST]
-set shard_netlist [flat_input FLAT_SHARD_NETLIST]
 set sdc [flat_input FLAT_SDC]
 set flat_mode [flat_setting FLAT_MODE]
 set corners [expr {[info exists ::env(FLAT_CORNERS)] ? $::env(FLAT_CORNERS) : {ss ff}}]
-foreach corner $corners {
-    set top_spef($corner) [flat_input FLAT_TOP_SPEF_[string toupper $corner]]
-    set shard_spef($corner) [flat_input FLAT_SHARD_SPEF_[string toupper $corner]]
+
+# Take either one flat netlist with its one SPEF, or the netlists of both levels with the SPEF of each level and
+# corner, or else a Tcl file that reads those SPEFs
+set flat_netlist [expr {[info exists ::env(FLAT_NETLIST)] ? [flat_input FLAT_NETLIST] : ""}]
+set parasitics_tcl [expr {[info exists ::env(FLAT_PARASITICS_TCL)] ? [flat_input FLAT_PARASITICS_TCL] : ""}]
+if {$flat_netlist ne ""} {
+    set flat_spef [flat_input FLAT_SPEF]
+    set netlists "flat netlist $flat_netlist"
+    set parasitics [lmap corner $corners { list $corner $flat_spef }]
+} else {
+    set top_netlist [flat_input FLAT_TOP_NETLIST]
+    set shard_netlist [flat_input FLAT_SHARD_NETLIST]
+    set netlists "top netlist $top_netlist, shard netlist $shard_netlist"
+    if {$parasitics_tcl eq ""} {
+        set parasitics {}
+        foreach corner $corners {
+            set top_spef($corner) [flat_input FLAT_TOP_SPEF_[string toupper $corner]]
+            set shard_spef($corner) [flat_input FLAT_SHARD_SPEF_[string toupper $corner]]
+            lappend parasitics [list $corner "$top_spef($corner), $shard_spef($corner) on each shard"]
+        }
+    } else {
+        set parasitics [lmap corner $corners { list $corner "as $parasitics_tcl reads them" }]
+    }
 }
 
 # Read the technology, the cells and the macros
@@ -56,23 +74,32 @@ foreach corner $corners {
     }
 }
 
-# Link the top over the shard's own netlist, keeping the hierarchy for the boundary pins
-read_verilog $top_netlist
-read_verilog $shard_netlist
-link_design publisher -hier
+# Link a flat netlist as it is, whose shard copies show only in the names of their instances
+if {$flat_netlist ne ""} {
+    read_verilog $flat_netlist
+    link_design publisher
+    set shard_instances {}
+    puts "flat: publisher from the flat netlist $flat_netlist"
+} else {
+    # Link the top over the shard's own netlist, keeping the hierarchy for the boundary pins
+    read_verilog $top_netlist
+    read_verilog $shard_netlist
+    link_design publisher -hier
 
-# Find the shard instances; the router uniquifies the copies of a module (shard, shard_u_shard1, ...)
-set shard_instances {}
-foreach cell [get_cells -filter "is_hierarchical == 1" *] {
-    if {[regexp {^shard(_.*)?$} [get_property $cell ref_name]]} {
-        lappend shard_instances [get_full_name $cell]
+    # Find the shard instances; the router uniquifies the copies of a module (shard, shard_u_shard1, ...)
+    set shard_instances {}
+    foreach cell [get_cells -filter "is_hierarchical == 1" *] {
+        if {[regexp {^shard(_.*)?$} [get_property $cell ref_name]]} {
+            lappend shard_instances [get_full_name $cell]
+        }
     }
+    set shard_instances [lsort $shard_instances]
+    if {[llength $shard_instances] != 4} {
+        error "flat: expected four shard instances, found [llength $shard_instances]"
+    }
+    puts "flat: publisher with [join $shard_instances {, }], [llength [get_cells -hierarchical *]] instances"
 }
-set shard_instances [lsort $shard_instances]
-if {[llength $shard_instances] != 4} {
-    error "flat: expected four shard instances, found [llength $shard_instances]"
-}
-puts "flat: publisher with [join $shard_instances {, }], [llength [get_cells -hierarchical *]] instances"
+puts "flat: [llength [get_cells -hierarchical -filter {is_hierarchical == 0} *]] leaf instances"
 
 # Read the constraints of the mode
 # Clocks are propagated once the tree is built; a placed database is timed with ideal clocks.
@@ -82,10 +109,20 @@ read_sdc $sdc
 puts "flat: constraints $sdc in mode $flat_mode, clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
 
 # Read the parasitics of each level and corner
-foreach corner $corners {
-    read_spef -corner $corner $top_spef($corner)
-    foreach instance $shard_instances {
-        read_spef -corner $corner -path $instance $shard_spef($corner)
+if {$flat_netlist ne ""} {
+    foreach corner $corners {
+        read_spef -corner $corner $flat_spef
     }
-    puts "flat: parasitics at [string toupper $corner] from $top_spef($corner) and $shard_spef($corner)"
+    puts "flat: parasitics at [join [string toupper $corners] {, }] from $flat_spef"
+} elseif {$parasitics_tcl ne ""} {
+    source $parasitics_tcl
+    puts "flat: parasitics at [join [string toupper $corners] {, }] as $parasitics_tcl reads them"
+} else {
+    foreach corner $corners {
+        read_spef -corner $corner $top_spef($corner)
+        foreach instance $shard_instances {
+            read_spef -corner $corner -path $instance $shard_spef($corner)
+        }
+        puts "flat: parasitics at [string toupper $corner] from $top_spef($corner) and $shard_spef($corner)"
+    }
 }

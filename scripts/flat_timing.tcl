@@ -95,10 +95,10 @@ foreach instance $shard_instances {
 
 # Write the report with the worst paths of each corner
 set out [open $report w]
-puts $out "Flat timing of publisher over [join $shard_instances {, }], mode $flat_mode"
-puts $out "Top netlist $top_netlist, shard netlist $shard_netlist"
-foreach corner $corners {
-    puts $out "Parasitics [string toupper $corner]: $top_spef($corner), $shard_spef($corner) on each shard"
+puts $out "Flat timing of publisher[expr {[llength $shard_instances] ? " over [join $shard_instances {, }]" : ""}], mode $flat_mode"
+puts $out [string totitle $netlists 0 0]
+foreach entry $parasitics {
+    puts $out "Parasitics [string toupper [lindex $entry 0]]: [lindex $entry 1]"
 }
 puts $out "\nMode   Cor Check   Worst slack     Total negative slack"
 puts $out [join $summary "\n"]
