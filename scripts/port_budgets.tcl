@@ -135,6 +135,8 @@ proc timed_inside {instance port direction} {
 set failures {}
 set worst {}
 set untimed {}
+set constant {}
+set groups {}
 foreach instance $shard_instances {
     foreach pin [get_pins $instance/*] {
         set port [string range [get_full_name $pin] [string length $instance/] end]
@@ -144,8 +146,26 @@ foreach instance $shard_instances {
         set direction [expr {[get_property $pin direction] eq "input" ? "input" : "output"}]
         foreach side {max min} {
             set budget [budget_of $budgets $port $direction $side]
+
+            # Collect the port in its group (event_data[*] and so on), whose row takes the worst port of each side
+            # The shard's side has the rest of the period for setup, and the hold uncertainty less the budget for hold.
+            set allowance [expr {$side eq "max" ? $period - $setup_uncertainty - $budget : $hold_uncertainty - $budget}]
+            set group [regsub {\[[0-9]+\]$} $port {[*]}]
+            set group_key [list $instance $group $direction $side]
+            if {![dict exists $groups $group_key]} {
+                dict set groups $group_key [dict create ports 0 budget $budget allowance $allowance top {} shard {}]
+            }
+            if {[dict get $groups $group_key budget] != $budget} {
+                error "budgets: the ports of $instance/$group have different $side $direction budgets"
+            }
             set property [expr {$direction eq "input" ? "arrival_$side" : "required_$side"}]
             set time [get_property $pin $property]
+
+            # Skip a port that a tie cell holds constant (shard_index), whose times are infinite
+            if {[string is double -strict $time] && abs($time) > 1e30} {
+                dict set constant $instance/$port 1
+                continue
+            }
             if {![string is double -strict $time]} {
                 if {![timed_inside $instance $port $direction]} {
                     dict set untimed $instance/$port 1
@@ -172,6 +192,32 @@ foreach instance $shard_instances {
                 lappend failures [format "%s/%s %s %s %.1f ps against a budget of %s ps" \
                     $instance $port $direction $side $rebuilt $budget]
             }
+
+            # Find the shard's own side of the path from the other end's time at the pin
+            # An input with no capture inside has no shard side.
+            set other [get_property $pin [expr {$direction eq "input" ? "required_$side" : "arrival_$side"}]]
+            set inside ""
+            if {[string is double -strict $other] && abs($other) < 1e30} {
+                if {$direction eq "output"} {
+                    set inside [expr {$other - $mean($instance)}]
+                } elseif {$side eq "max"} {
+                    set inside [expr {$period + $mean($instance) - $setup_uncertainty - $other}]
+                } else {
+                    set inside [expr {$mean($instance) + $hold_uncertainty - $other}]
+                }
+            }
+            set inside_margin [expr {$inside eq "" ? "" : ($side eq "max" ? $allowance - $inside : $inside - $allowance)}]
+
+            # Keep the worst port of each side for the group
+            set entry [dict get $groups $group_key]
+            dict incr entry ports
+            if {![llength [dict get $entry top]] || $margin < [lindex [dict get $entry top] 1]} {
+                dict set entry top [list $rebuilt $margin $port]
+            }
+            if {$inside ne "" && (![llength [dict get $entry shard]] || $inside_margin < [lindex [dict get $entry shard] 1])} {
+                dict set entry shard [list $inside $inside_margin $port]
+            }
+            dict set groups $group_key $entry
         }
     }
 }
@@ -193,13 +239,44 @@ puts $out "\nPorts without a load or driver inside the shard, so without a budge
 foreach name [dict keys $untimed] {
     puts $out "  $name"
 }
+puts $out "\nPorts held constant at the top: [dict size $constant]"
+foreach name [dict keys $constant] {
+    puts $out "  $name"
+}
 puts $out "\nPorts outside their budget: [llength $failures]"
 foreach failure $failures {
     puts $out "  $failure"
 }
 close $out
-puts "budgets: [dict size $untimed] ports without a load or driver inside their shard"
+puts "budgets: [dict size $untimed] ports without a load or driver inside their shard,\
+    [dict size $constant] held constant at the top"
 puts "budgets: wrote $report"
+
+# Write each port group's worst port of either side as a table, for the hand-off
+set table $report_dir/port_budgets_${flat_mode}_$corner.tsv
+set out [open $table w]
+puts $out [join {instance group direction check mode corner ports budget_ps top_ps top_margin_ps top_port \
+    shard_allowance_ps shard_ps shard_margin_ps shard_port mean_clock_ps} "\t"]
+dict for {key entry} $groups {
+    lassign $key instance group direction side
+    set row [list $instance $group $direction [dict get {max setup min hold} $side] $flat_mode $corner \
+        [dict get $entry ports] [dict get $entry budget]]
+    foreach part {top shard} {
+        if {$part eq "shard"} {
+            lappend row [format %.1f [dict get $entry allowance]]
+        }
+        if {[llength [dict get $entry $part]]} {
+            lassign [dict get $entry $part] time margin port
+            lappend row [format %.1f $time] [format %.1f $margin] $port
+        } else {
+            lappend row - - -
+        }
+    }
+    lappend row [format %.1f $mean($instance)]
+    puts $out [join $row "\t"]
+}
+close $out
+puts "budgets: wrote $table"
 
 # Give the verdict
 set least [tcl::mathfunc::min {*}[lmap entry [dict values $worst] { lindex $entry 0 }]]
