@@ -12,6 +12,9 @@ include tools/tools.mk
 # The project's own target checks
 -include scripts/targets.mk
 
+# Hand-off views of both levels
+-include scripts/handoff.mk
+
 SIGNOFF ?= signoff
 
 # Synthesis

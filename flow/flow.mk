@@ -122,23 +122,8 @@ $(PUBLISHER_DIR)/publisher_%.lib $(PUBLISHER_DIR)/publisher_%.spef: $(PUBLISHER_
 
 $(PUBLISHER_DIR)/publisher.lef: $(PUBLISHER_DIR)/publisher_slow.lib
 
-# Hand-off views of both levels, each file named after its level
-# ASAP7 has one set of extraction rules, so the shard's one SPEF serves every corner.
-HANDOFF_DIR := build/handoff
-HANDOFF_SHARD := $(SHARD_DIR)/final.gds $(SHARD_DIR)/final.v $(SHARD_DIR)/final.spef $(SHARD_LAYOUT_VIEWS) $(SHARD_SDC)
-HANDOFF_PUBLISHER := $(PUBLISHER_DIR)/final.gds $(PUBLISHER_DIR)/final.v $(PUBLISHER_LAYOUT_VIEWS) $(PUBLISHER_SDC)
-
-.PHONY: views-publisher handoff
+.PHONY: views-publisher
 views-publisher: $(PUBLISHER_LAYOUT_VIEWS)
-handoff: $(HANDOFF_SHARD) $(HANDOFF_PUBLISHER)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/shard $(HANDOFF_DIR)/publisher
-	for file in $(HANDOFF_SHARD); do \
-	    name=$$(basename $$file); cp $$file $(HANDOFF_DIR)/shard/$${name/final./shard.}; done
-	for file in $(HANDOFF_PUBLISHER); do \
-	    name=$$(basename $$file); cp $$file $(HANDOFF_DIR)/publisher/$${name/final./publisher.}; done
-	cd $(HANDOFF_DIR) && sha256sum shard/* publisher/* > manifest.sha256
-	echo "handoff: $$(wc -l < $(HANDOFF_DIR)/manifest.sha256) files in $(HANDOFF_DIR)"
 
 # Floorplan and scan check of each placed level
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --platform $(PLATFORM_DIR)
