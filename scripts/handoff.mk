@@ -177,7 +177,7 @@ handoff:
 	for file in $(HANDOFF_LAYOUTS); do \
 	    if [ ! -e $$file ]; then echo "handoff: $$file is missing; build the layouts with make signoff"; status=1; \
 	    elif ! $(MAKE) --no-print-directory -q $$file; then \
-	        echo "handoff: $$file is older than its sources; build the layouts again with make signoff"; status=1; fi; \
+	        echo "handoff: $$file is out of date against its sources or inputs; build the layouts again with make signoff"; status=1; fi; \
 	done; \
 	test $$status -eq 0
 	rm -f $(HANDOFF_DIR)/manifest.tsv
