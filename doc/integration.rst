@@ -3,48 +3,129 @@ Integration notes
 
 The publisher is delivered as one hardened block, ``publisher``, that
 contains four placed copies of the hardened ``shard``. The chip places two
-publishers. This note lists what you need to place, clock, power and connect
-the block. Port behaviour is defined in the interface specification,
+publishers. This note lists what you need to place, time, clock, power and
+connect the block. Port behaviour is defined in the interface specification,
 *Publisher interface*.
 
 Views
 -----
 
-``make handoff`` builds every view from the checkout and gathers them, with a
-manifest of their checksums, in ``build/handoff/shard/`` and
-``build/handoff/publisher/``; nothing built is committed.
+``make handoff`` gathers the views of both levels in ``build/handoff/`` from
+the routed layouts that ``make signoff`` builds. It starts no layout run. It
+stops with a message when a layout is missing or older than its scripts, and
+it builds the publisher's timing views and abstract when they are missing.
+The manifest ``manifest.tsv`` gives the SHA-256, size and a one-line
+description of every file, and it is written only after every check below
+has passed. Nothing built is committed.
 
 .. list-table::
    :header-rows: 1
+   :widths: 38 62
 
-   * - View
-     - Shard
-     - Publisher
-   * - Layout
-     - ``shard.gds``
-     - ``publisher.gds``, with the four shard copies merged
-   * - Abstract
-     - ``shard.lef``
-     - ``publisher.lef``
-   * - Timing
-     - ``shard_slow.lib``, ``shard_typical.lib``, ``shard_fast.lib``
-     - ``publisher_slow.lib``, ``publisher_typical.lib``,
-       ``publisher_fast.lib``
-   * - Netlist
-     - ``shard.v``
-     - ``publisher.v``, which instantiates ``shard``
-   * - Parasitics
-     - ``shard.spef`` (one rule set serves every corner)
-     - ``publisher_slow.spef``, ``publisher_typical.spef``,
-       ``publisher_fast.spef``
-   * - Constraints
-     - ``shard.sdc``
-     - ``publisher.sdc``
+   * - File in ``build/handoff/``
+     - What it is for
+   * - ``shard/shard.gds``, ``publisher/publisher.gds``
+     - Layouts. The publisher's GDS has the four shard layouts merged in, so
+       it stands alone at the chip's merge.
+   * - ``shard/shard.lef``, ``publisher/publisher.lef``
+     - Abstracts for placement and routing at the chip.
+   * - ``shard/shard_slow.lib``, ``_typical.lib``, ``_fast.lib`` and the same
+       for ``publisher``
+     - Timing views at SS, TT and FF, each written in a session that loads
+       only its own corner and from constraints without the driving cells.
+       Use the publisher's views when you time the chip with the block as a
+       macro.
+   * - ``shard/shard.v``, ``publisher/publisher.v``
+     - Routed netlists of each level. The publisher's netlist instantiates
+       ``shard`` four times (``u_shard0`` to ``u_shard3``).
+   * - ``flat/publisher_flat.v``
+     - The publisher with every shard copy flattened into it under its
+       instance path, such as
+       ``\u_shard2/u_event_queue.event_credit$_SDFF_PP0_`` (escaped names
+       with ``/`` as the hierarchy separator). Time the block on it when your
+       flow does not take the shard's views.
+   * - ``shard/shard.spef``, ``publisher/publisher.spef``
+     - Parasitics of each level. ASAP7 has one set of extraction rules, so
+       one SPEF of each level serves SS, TT and FF alike. The publisher's
+       SPEF treats each shard as a macro.
+   * - ``flat/publisher_flat.spef``
+     - Parasitics of the flat netlist, for every corner. Each net that
+       crosses a shard boundary is one net, the top's wire joined to the
+       shard's at the shard pin.
+   * - ``read_parasitics.tcl``
+     - Reads the publisher's SPEF and the shard's SPEF under each instance
+       path (``read_spef -path``) at every defined corner, for flat timing
+       of the hierarchical netlists linked with ``link_design -hier``.
+   * - ``shard/shard_MODE_CORNER.sdc``
+     - The shard's budgets: its sign-off constraints in ``func`` and
+       ``shift`` at ``slow``, ``typical`` and ``fast``, written out with
+       numbers (see Standalone constraints).
+   * - ``publisher/publisher_MODE_CORNER.sdc``
+     - The publisher's constraints, written out in the same way.
+   * - ``budgets/u_shard0.tsv`` to ``u_shard3.tsv``
+     - Port budgets of each shard instance against flat timing (see Port
+       budgets of the shard).
+   * - ``clock/insertion_delay.csv``
+     - Flat insertion delay of ``clk`` to each shard's registers, each macro
+       and the top's registers (see Clock).
 
-Each timing view is written in a session with only its own corner loaded and
-from constraints without the driving cells, so the clock port's driver is not
-counted into the arcs. The macros' timing views are typical only, so every
-figure on a path through an SRAM is an estimate.
+The SPEFs are the ones that flat timing, the port budgets and the insertion
+report read, extracted by OpenROAD from each level's routed DEF with the
+kit's rules. The router also writes a SPEF of the publisher at each corner,
+but flat timing on the router's SPEFs of both levels read setup 12.3 ps lower
+at SS in functional mode (-2.9 ps against +9.3 ps, SS loaded alone), so those
+files are not handed off.
+
+Every path through an SRAM is timed on the macros' typical-only view with a
+10% derate, so its figures are estimates.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` runs these checks, and a check that cannot run fails:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Passes when
+   * - Flat netlist
+     - Flat timing (``scripts/flat_timing.tcl``) of the flat netlist with its
+       SPEF gives the same leaf instance count, the same count of loaded
+       nets without parasitics (none) and the same worst and total negative
+       setup and hold slack at SS and FF in both modes as the hierarchical
+       netlists read through ``read_parasitics.tcl``, and the flat SPEF
+       reads without a warning.
+   * - Standalone constraints
+     - Each written SDC contains no ``source`` and no call of the sign-off
+       procedures, and read alone in a fresh session of the same corner it
+       gives the same worst and total negative setup and hold slack, and the
+       same setup and hold slack at every port, as the original did.
+   * - Manifest
+     - Every expected view is present and not empty, and no other file is
+       in the folder.
+
+``make handoff-faults`` shows that the first two checks fail on a flat
+netlist with one instance dropped and on an SDC with one output delay
+changed (``tests/faults/``). On the layouts of run signoff-02-closure,
+``make handoff`` took 3 minutes with 4 threads from an empty
+``build/handoff/``, the publisher's timing views included.
+
+Standalone constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+The committed constraints (``constraints/*.sdc``) count every port budget
+from the mean clock arrival at the level's registers, which they read through
+the sign-off command's Tcl. ``scripts/standalone_sdc.tcl`` reads one level's
+final layout at one corner, reads its constraints in one mode as sign-off
+does and writes them out with ``write_sdc``. Each port delay is then given
+against the register clock pin nearest that mean (``-reference_pin``), which
+your timer resolves at each corner as it does for the original. The first
+line of each file names the generator and its input, and the second gives the
+mean clock arrival of that session. Use the file of your corner. If your
+timer has no ``-reference_pin``, add the mean of the second line to each input
+and output delay of the file, since the mean is where the budgets start.
 
 Clock
 -----
@@ -56,6 +137,250 @@ publisher's registers receive ``clk`` at the same time as the registers that
 drive and capture its ports; the insertion delay inside the block (under
 600 ps at SS) is then absorbed by the chip's tree. ``ring_clk`` is
 asynchronous to ``clk`` and needs no balancing against it.
+
+The budgets assume these clock arrivals at the registers, as means over the
+registers midway between early and late arrival, counted from the clock port
+of the level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - SS
+     - FF
+     - From
+   * - The publisher's own registers, ``clk``
+     - 469.0 ps
+     - 278.3 ps
+     - publisher sign-off, run signoff-02-closure
+   * - The publisher's own registers, ``ring_clk``
+     - 68.0 ps
+     - 39.2 ps
+     - publisher sign-off, run signoff-02-closure
+   * - Each shard instance's registers, from the publisher's ``clk``
+     - 467.0 to 468.4 ps
+     - 282.3 to 283.5 ps
+     - flat port budgets, ``make handoff``
+   * - A shard's registers, from its own ``clk`` pin
+     - 219.5 ps
+     - 129.3 ps
+     - ``shard_func_slow.sdc``, ``shard_func_fast.sdc``
+
+Sign-off extracts each layout afresh, and the hand-off SPEF puts the mean of
+the publisher's registers 8.2 ps earlier at SS (460.8 ps in
+``publisher_func_slow.sdc``) and 8.6 ps earlier at FF.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+``clock/insertion_delay.csv`` has one row for the registers of each shard
+instance, one for each of the 26 macros, one for the top's registers and one
+for all sinks. It gives the earliest, mean and latest arrival of the rising
+edge of ``clk`` from the publisher's clock port, each the late arrival with
+the SDC's derates, at SS and FF in functional mode. Clock gates are left out.
+``scripts/clock_report.tcl`` writes it from flat timing of both levels. An
+excerpt from ``make handoff`` on the layouts of run signoff-02-closure:
+
+.. code-block:: text
+
+   Cor Group                                             Sinks Earliest     Mean   Latest   Spread
+   SS  top registers                                      5439    468.3    492.7    524.5     56.2
+   SS  macro u_gap_fill.g_macro[0].u_buffer.u_macro          1    478.5    478.5    478.5      0.0
+   SS  u_shard0 registers                                 7433    492.4    501.6    515.8     23.5
+   SS  macro u_shard0/u_level_bid.u_macro                    1    493.3    493.3    493.3      0.0
+   SS  macro u_shard0/u_node_bank2.u_macro                   1    505.1    505.1    505.1      0.0
+   SS  u_shard1 registers                                 7433    493.7    502.9    517.2     23.5
+   SS  u_shard2 registers                                 7433    492.4    501.7    515.9     23.5
+   SS  u_shard3 registers                                 7433    492.0    501.3    515.5     23.5
+   SS  all sinks                                         35197    468.3             524.5     56.2
+   FF  top registers                                      5439    274.2    287.4    313.8     39.7
+   FF  all sinks                                         35197    274.2             315.1     40.9
+
+Port budgets of the shard
+-------------------------
+
+Every boundary path between the top and a shard runs from a register through
+one wire, with its buffers, to a register. The clock plan of the
+specification (*Goldeneye-MDP publisher: specification*, Clock plan) sets
+where the two sides of each path are clocked, and the shard's constraints
+give the top's side of the path as the port delay, counted from the mean
+clock arrival at the shard's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func``, max / min
+     - ``shift``, max / min
+     - Derivation
+   * - Boundary inputs (``rst_n``, ``event_*``, ``publish_taken``,
+       ``ring_in_*``, ``shard_index``)
+     - 300 / 20 ps
+     - 300 / 20 ps
+     - The top's launch register (about 60 ps at SS), the wire with its
+       buffer (up to 170 ps), and the late launch and hold padding for FF
+       (up to 100 ps together). Hold counts 20 ps of the 26 ps late launch.
+   * - Boundary outputs (``event_credit``, ``publish_*``, ``ring_out_*``)
+     - 250 / 0 ps
+     - 250 / 0 ps
+     - The wire with its buffer and the top's capture register, which is
+       clocked about 20 ps early. Hold takes no credit for the early capture.
+   * - ``scan_in[*]``
+     - 650 / -30 ps
+     - 3500 / -30 ps
+     - 200 ps outside the top and up to 450 ps of spine wire in ``func``;
+       the tester's 3 ns and up to 500 ps of wire in ``shift``. The top's
+       scan ports count from the top registers' mean, about 11 ps ahead of
+       the shard's, so an input may arrive 30 ps ahead of the clock.
+   * - ``scan_out[*]``
+     - 650 / 0 ps
+     - 3500 / 0 ps
+     - As ``scan_in``.
+
+The shard keeps the rest of the cycle: the period less the 30 ps setup
+uncertainty and the budget for setup (670 ps behind an input, 720 ps ahead of
+an output in ``func``), and the 10 ps hold uncertainty less the budget for
+hold.
+
+``scripts/port_budgets.tcl`` rebuilds both sides of every port from flat
+timing of both levels, one mode and corner a session, and
+``scripts/budget_tables.py`` gathers them into one table per instance. For
+each port group (``event_data[*]`` and so on), mode, corner and check the
+table gives the budget, the time that the top's side takes (``top_ps``), the
+time that the shard's side takes (``shard_ps``) and the margin of each against
+its share, each from the worst port of the group. Times count from the
+instance's mean register clock (``mean_clock_ps``). For setup a side takes its
+latest delay and must stay within its share; for hold a side takes its
+earliest delay and must reach its share. The two margins of one port add up
+to its flat slack.
+
+The table below was generated by ``scripts/budget_tables.py`` from the
+layouts of run signoff-02-closure, whose sources are those of commit
+073b324, and ``make handoff`` writes it again for each new layout. Each cell
+gives the least margin of the top's side against the budget over both modes
+at SS and FF, setup then hold, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Direction
+     - Budget, setup / hold
+     - ``u_shard0``
+     - ``u_shard1``
+     - ``u_shard2``
+     - ``u_shard3``
+   * - ``event_valid``
+     - input
+     - 300 / 20
+     - 134.4 / 13.8
+     - 120.3 / 18.9
+     - 133.2 / 16.7
+     - 118.4 / 20.8
+   * - ``publish_taken``
+     - input
+     - 300 / 20
+     - 105.8 / 24.7
+     - 136.2 / 12.7
+     - 100.4 / 29.6
+     - 71.3 / 39.5
+   * - ``ring_in_valid``
+     - input
+     - 300 / 20
+     - 136.1 / 13.8
+     - 110.3 / 23.0
+     - 134.1 / 16.2
+     - 105.6 / 26.5
+   * - ``rst_n``
+     - input
+     - 300 / 20
+     - 125.7 / 17.1
+     - 119.4 / 19.2
+     - 120.2 / 21.7
+     - 98.1 / 28.7
+   * - ``event_data[*]``
+     - input
+     - 300 / 20
+     - 59.4 / 10.7
+     - 74.6 / 4.8
+     - 58.9 / 9.8
+     - 74.9 / 5.5
+   * - ``ring_in_data[*]``
+     - input
+     - 300 / 20
+     - 132.5 / 13.7
+     - 98.6 / 12.2
+     - 127.8 / 15.9
+     - 132.8 / 14.4
+   * - ``scan_in[*]``
+     - input
+     - 650 / -30, shift 3500 / -30
+     - 341.9 / 41.9
+     - 148.8 / 109.7
+     - 365.2 / 34.8
+     - 151.4 / 109.3
+   * - ``shard_index[*]``
+     - input
+     - 300 / 20
+     - constant
+     - constant
+     - constant
+     - constant
+   * - ``event_credit``
+     - output
+     - 250 / 0
+     - 168.8 / 31.0
+     - 162.9 / 33.5
+     - 169.5 / 29.3
+     - 168.8 / 29.7
+   * - ``publish_delta``
+     - output
+     - 250 / 0
+     - 177.4 / 31.5
+     - 171.4 / 33.3
+     - 181.0 / 28.3
+     - 179.2 / 29.7
+   * - ``publish_valid``
+     - output
+     - 250 / 0
+     - 179.3 / 30.9
+     - 173.1 / 32.6
+     - 182.2 / 28.2
+     - 181.2 / 28.7
+   * - ``ring_out_valid``
+     - output
+     - 250 / 0
+     - 164.5 / 30.2
+     - 162.0 / 30.4
+     - 168.9 / 26.4
+     - 177.7 / 26.4
+   * - ``publish_data[*]``
+     - output
+     - 250 / 0
+     - 194.9 / 14.2
+     - 188.8 / 16.4
+     - 198.8 / 10.5
+     - 197.6 / 11.5
+   * - ``ring_out_data[*]``
+     - output
+     - 250 / 0
+     - 195.9 / 17.2
+     - 190.6 / 16.0
+     - 200.7 / 12.1
+     - 198.4 / 14.5
+   * - ``scan_out[*]``
+     - output
+     - 650 / 0, shift 3500 / 0
+     - 318.7 / 40.1
+     - 181.8 / 105.8
+     - 313.9 / 19.6
+     - 208.7 / 88.2
+
+``shard_index`` is tied at the top, so it carries no timed signal. Ports
+without a load or a driver inside the shard (196 in each mode, such as
+``event_data[191:160]``) have no budget and are left out of their group. The
+least margin is 4.8 ps, on the hold of ``event_data[47]`` of ``u_shard1`` at
+FF.
 
 Reset and scan
 --------------
@@ -74,11 +399,37 @@ Power
 
 Supplies are ``VDD`` and ``VSS`` on M9 and M8 straps, 2 um wide with one of
 each net every 8 um. The drop analysis feeds them from 154 bump sites, 77 of
-each rail on a checkerboard of 23.53 x 23.80 um, whose places are in
-``signoff/publisher.bumps.toml`` (derived in doc/plan.rst, Power plan). Place
-the chip's bumps there, or on a plan that puts a bump of each rail as near
-each shard's centre. The block takes 2% of the 3% static drop budget from the
+each rail on a checkerboard of 23.53 x 23.80 um. ``scripts/bump_plan.py``
+derives the sites and their feed points from the routed DEF (``make
+bump-plan``) into ``signoff/publisher.bumps.toml``, four feed points under
+each 16 um pad, and the target checks fail when the committed plan differs
+from the routed grid's (derived in the specification, Power plan). Place the
+chip's bumps there, or on a plan that puts a bump of each rail as near each
+shard's centre. The block takes 2% of the 3% static drop budget from the
 bumps to the shard pins; each shard takes 1% inside.
+
+The chip's grid must deliver the block's current at its bumps. The figures
+below come from the publisher's sign-off power and drop analysis of run
+signoff-02-closure, with the workload's activity at TT and the SRAM power of
+the specification, so they are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power of one publisher, four shards included
+     - 110.7 mW (each shard 22.8 mW)
+   * - Supply
+     - 0.70 V
+   * - Mean current of each rail, ``VDD`` in and ``VSS`` out
+     - 158 mA
+   * - Mean current of one bump, 77 a rail
+     - 2.1 mA
+   * - Largest current in one segment of the block's grid
+     - 1.94 mA (``VDD``), 1.87 mA (``VSS``)
+   * - Worst static drop inside the block
+     - 0.54% (``VDD``), 0.60% (``VSS``), of the block's 2%
 
 Interfaces on the chip
 ----------------------
