@@ -45,13 +45,16 @@ model:
 	sh model/murphi/run.sh
 
 # Testbench on the RTL at both levels, with mutants and, since the RTL freeze, coverage
+# BENCH_CORES limits the cores of each sign-off run, so that both levels can run side by side.
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+BENCH_CORES ?=
+BENCH_OPTIONS = $(if $(BENCH_CORES),-j $(BENCH_CORES)) --only $(BENCH_CHECKS)
 .PHONY: bench bench-publisher bench-shard
 bench: bench-publisher bench-shard
 bench-publisher:
-	$(SIGNOFF) run signoff/publisher.toml --only $(BENCH_CHECKS) --out build/signoff/bench-publisher
+	$(SIGNOFF) run signoff/publisher.toml $(BENCH_OPTIONS) --out build/signoff/bench-publisher
 bench-shard:
-	$(SIGNOFF) run signoff/shard.toml --only $(BENCH_CHECKS) --out build/signoff/bench-shard
+	$(SIGNOFF) run signoff/shard.toml $(BENCH_OPTIONS) --out build/signoff/bench-shard
 
 # The floorplan check must fail on a placed shard with one order bank turned away from its strip
 .PHONY: check-floorplan-fault
@@ -94,17 +97,36 @@ bump-plan: $(PUBLISHER_DIR)/final.def
 	    --out signoff/publisher.bumps.toml
 
 # Continuous integration: every step runs, and the summary counts the failures
-CI_STEPS := model-test bench-publisher bench-shard place-shard check-floorplan-shard check-floorplan-fault \
+# The two testbench runs take most of the time, so they run side by side in the background while the layout
+# steps run in turn; their logs are printed once they end.
+CI_DIR := build/ci
+CI_BACKGROUND_STEPS := bench-publisher bench-shard
+CI_BENCH_CORES ?= 5
+CI_STEPS := model-test place-shard check-floorplan-shard check-floorplan-fault \
     equiv-place early-shard views-shard early-publisher
 .PHONY: ci equiv-place
 equiv-place: $(SHARD_DIR)/2_place.odb
 	$(MAKE) equiv-shard EQUIV_NETLIST=$(SHARD_DIR)/2_place.v
 ci:
+	mkdir -p $(CI_DIR); \
+	for step in $(CI_BACKGROUND_STEPS); do \
+	    ( start=$$SECONDS; status=0; \
+	      $(MAKE) --no-print-directory $$step BENCH_CORES=$(CI_BENCH_CORES) > $(CI_DIR)/$$step.log 2>&1 || status=$$?; \
+	      echo "$$status $$((SECONDS - start))" > $(CI_DIR)/$$step.status ) & \
+	done; \
 	passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
-	    echo "ci: $$step"; \
+	    echo "ci: $$step"; start=$$SECONDS; \
 	    if $(MAKE) --no-print-directory $$step EARLY_SHARD=$(SHARD_DIR)/2_place.def; then \
 	        passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	    echo "ci: $$step took $$((SECONDS - start)) s"; \
+	done; \
+	wait; \
+	for step in $(CI_BACKGROUND_STEPS); do \
+	    echo "ci: $$step"; cat $(CI_DIR)/$$step.log || true; \
+	    read status took < $(CI_DIR)/$$step.status || status=1; \
+	    echo "ci: $$step took $${took:-?} s"; \
+	    if [ "$$status" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
 	echo "ci: failed:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
