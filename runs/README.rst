@@ -130,6 +130,14 @@ report lines, diagnosis and fix, is the file of the same name.
      - 0
      - 0
      - 3,695 (top)
+   * - publisher-06-output-hold
+     - top ECO, core outputs padded, whole top sign-off and target checks
+     - +13.9 (top), +6.0 (flat)
+     - 0
+     - +10.8 (top), +5.1 (flat)
+     - 0
+     - 0
+     - 3,749 (top)
 
 The 18 um check lies outside the specification's 10 um channel limit and
 served only to exercise the later stages of the top's flow.
