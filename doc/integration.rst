@@ -440,7 +440,9 @@ clock, reset and scan pins are at the south end of the spine. Every data port
 goes straight into or out of a register, with the budgets below counted from
 the mean clock arrival. The outputs on ``clk`` change no earlier than 35 ps
 after that mean, so a capture register on the chip that is clocked up to
-35 ps late still holds.
+35 ps late still holds. This holds whether you take the mean of the top's
+own registers or that of the registers of both levels, which lies about
+47 ps later at FF. The top's ECO buffers these outputs for the later one.
 
 .. list-table::
    :header-rows: 1
