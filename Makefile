@@ -70,17 +70,27 @@ check-floorplan-fault: $(SHARD_DIR)/2_place.odb
 # Full sign-off of both levels from synthesis to GDS, then the project's own target checks, outside CI
 # Every step runs; the summary names the ones that failed.
 # SIGNOFF_RECORD=--record writes each level's figures to runs/signoff.csv, the shard's first, which the top's
-# power analysis reads. SIGNOFF_RELEASE=--release applies the release bars, under which nothing may be pending.
+# power analysis reads.
 SIGNOFF_STEPS := signoff-shard signoff-publisher targets
 SIGNOFF_RECORD ?=
-SIGNOFF_RELEASE ?=
-.PHONY: signoff signoff-shard signoff-publisher
+.PHONY: signoff signoff-shard signoff-publisher release
 signoff-shard:
 	$(MAKE) finish-shard views-shard
-	$(SIGNOFF) run signoff/shard.toml $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
+	$(SIGNOFF) run signoff/shard.toml $(SIGNOFF_RECORD)
 signoff-publisher:
 	$(MAKE) finish-publisher targets-bump-plan
-	$(SIGNOFF) run signoff/publisher.toml $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
+	$(SIGNOFF) run signoff/publisher.toml $(SIGNOFF_RECORD)
+
+# Release bars of both levels, after make signoff SIGNOFF_RECORD=--record
+# Each level runs in a folder of its own, so that the top still finds the shard's recorded run.
+release:
+	failed=""; \
+	for level in shard publisher; do \
+	    echo "release: $$level"; \
+	    $(SIGNOFF) run signoff/$$level.toml --release --out build/signoff/$$level-release || failed="$$failed $$level"; \
+	done; \
+	echo "release: failed:$${failed:- none}"; \
+	test -z "$$failed"
 signoff:
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
