@@ -138,6 +138,15 @@ report lines, diagnosis and fix, is the file of the same name.
      - 0
      - 0
      - 3,749 (top)
+   * - release-1.0
+     - both levels, clean checkout, whole sign-off, target checks, hand-off
+       and release bars
+     - +13.9 (top), +6.0 (flat)
+     - 0
+     - +10.8 (top), +5.1 (flat)
+     - 0
+     - 0
+     - 3,749 (top)
 
 The 18 um check lies outside the specification's 10 um channel limit and
 served only to exercise the later stages of the top's flow.
