@@ -82,6 +82,14 @@ Under the release bars nothing may be pending, so signoff/pending is empty.
 The lock check ran in this clone, which had the locked limits beside it, and
 passed at both levels.
 
+The faults of the project's own checks ran afterwards in the project's
+checkout, on layouts equal to the release run's: ``make targets-faults``
+ended with "every check failed on its fault" (flat timing, clock report, port
+budgets, shares, scan shift, bump plan and four-state), and ``make
+handoff-faults`` with the same line (flat netlist with one instance dropped:
+11 differences; shard constraints with one output delay changed:
+1 difference).
+
 What was not run
 ----------------
 
