@@ -50,6 +50,19 @@ bench-publisher:
 bench-shard:
 	$(SIGNOFF) run signoff/shard.toml --only $(BENCH_CHECKS) --out build/signoff/bench-shard
 
+# Proofs that the mutants no port can see change nothing at the ports, outside CI (about two minutes).
+# The faults weaken each proof and must fail with a trace.
+.PHONY: mutant-proofs mutant-proofs-faults mutant-bench
+mutant-proofs:
+	sh tests/proofs/run_proofs.sh
+mutant-proofs-faults:
+	sh tests/proofs/run_proofs.sh --faults
+
+# Testbench runs on the design and on the mutants that only move timing, about a minute each
+MUTANTS_TIMING ?= dirty_bit_ask86 drain_oldest_bank0 pending_set2_bank0 delta_pack_ready image_pack_reset
+mutant-bench:
+	sh tests/mutants/run_bench.sh --jobs 4 design $(MUTANTS_TIMING)
+
 # The floorplan check must fail on a placed shard with one order bank turned away from its strip
 .PHONY: check-floorplan-fault
 check-floorplan-fault: $(SHARD_DIR)/2_place.odb
