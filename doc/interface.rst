@@ -654,6 +654,76 @@ tail). The price of a level is ``BAND_BASE`` plus the level. After
 ``PASS_END``, with every later delta applied, the joiner's book equals the
 shard's.
 
+Pass time
+~~~~~~~~~
+
+A late joiner waits for the next ``PASS_START`` and then for that pass to end.
+On a shard that applies no events, with ``egress_ready`` high and no gap
+request under way, the time of a pass follows from the walker and the egress
+frame:
+
+* The shard has one slot every 4 cycles, and a pass over a book of N orders in
+  L levels sends 2L + N image messages after its ``PASS_START``.
+* The walker forms an ``ORDER`` every 3 cycles and a ``LEVEL_END`` 2 cycles
+  after the last ``ORDER``. It needs 6 cycles from a ``PASS_START`` or a
+  ``LEVEL_END`` to the next ``LEVEL`` (the select, two steps of the level-map
+  search, the level read and its decode). Each level therefore gains back the
+  2 cycles by which its ``LEVEL`` falls behind one message a slot.
+* The level map is searched in groups of sixteen levels (index 16k to
+  16k + 15, bid levels 0 to 255 first, then ask). A search that starts just
+  past an imaged level finds that level's group first, and when the group
+  holds no later level it needs one more group step and bit step, 2 cycles.
+* One slot aligns the first ``LEVEL`` with the frame.
+
+The ``PASS_END`` leaves the egress port at most
+
+.. code-block:: text
+
+   T = 4 (2L + N) + 2G + 4 cycles
+
+after the ``PASS_START``, where G counts the imaged levels that are not the
+last of their group and after which the pass images no other level of that
+group. On a quiet shard the next ``PASS_START`` follows a ``PASS_END`` by 12
+cycles (three slots: the image queue empties, and the pass ``STAMP`` beat and
+the ``PASS_START`` beat each take a slot). A joiner that starts to listen at
+any time therefore holds a whole image of the book after at most 2T + 12
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Book
+     - L
+     - N
+     - G
+     - T (cycles)
+     - 2T + 12 (cycles)
+   * - Empty
+     - 0
+     - 0
+     - 0
+     - 4
+     - 20
+   * - 10 levels of 10 orders, each level in a group of its own
+     - 10
+     - 100
+     - 10
+     - 504
+     - 1,020
+   * - Every level of both sides, 1,024 orders
+     - 512
+     - 1,024
+     - 0
+     - 8,196
+     - 16,404
+
+The bound holds once the shard has completed a pass that started after its
+last event. Until then the level map can still mark levels that were emptied
+since the previous pass, and the walker visits each of them for about 6 cycles
+without a message. While events arrive, delta beats take the shard's slots
+first and images get the rest (about a third of the slots at the full event
+rate), so no bound is given under load.
+
 After a core reset
 ~~~~~~~~~~~~~~~~~~
 

@@ -22,6 +22,8 @@ module publisher_tb;
     localparam int EVENT_CYCLES_MAX = 6;
     localparam int CHAIN_OUTSTANDING = 2;
     localparam int SETUP_TRANSFERS = 8;
+    localparam int SLOT_CYCLES = 4;
+    localparam int GROUP_SEARCH_CYCLES = 2;
 
     // Minimum reset length in ns
     localparam real RESET_NS = 60.0;
@@ -288,6 +290,20 @@ module publisher_tb;
     bit image_forbidden [4];
     bit expect_pass_start [4];
     bit last_taken_delta [4];
+
+    // Pass time on a shard that applies no events
+    bit quiet_pass_valid [4];
+    logic [63:0] quiet_pass_asof [4];
+    bit pass_timed [4];
+    longint pass_start_cycle [4];
+    int pass_start_accepted [4];
+    int pass_levels [4];
+    int pass_orders [4];
+    int pass_group_searches [4];
+    int pass_last_key [4];
+    int pass_time_checks = 0;
+    longint pass_time_slack_min = 1000000;
+    longint pass_time_longest = 0;
     int hold_checks = 0;
     longint hold_lead_min = 1000000;
 
@@ -500,6 +516,8 @@ module publisher_tb;
             end
             pass_records[s].delete();
             pass_open[s] = 1'b0;
+            quiet_pass_valid[s] = 1'b0;
+            pass_timed[s] = 1'b0;
         end
         reset_register_model();
     endfunction
@@ -1225,6 +1243,7 @@ module publisher_tb;
                 pass_open[s] = checking;
                 pass_current[s].start_asof = stamp;
                 pass_current[s].imaged = '0;
+                start_pass_time(s, stamp);
             end
             MSG_PASS_END: begin
                 if (!image_in_pass[s] || image_in_level[s])
@@ -1234,6 +1253,7 @@ module publisher_tb;
                 if (previous_blocked && previous_ingest_shard == s && cycle - previous_ingest_cycle < 20)
                     loaded_passes[s]++;
                 join_pass_end(s, stamp);
+                check_pass_time(s, stamp);
                 if (pass_open[s] && checking) begin
                     pass_current[s].end_asof = stamp;
                     pass_records[s].push_back(pass_current[s]);
@@ -1255,6 +1275,7 @@ module publisher_tb;
                 image_price[s] = message[63:32];
                 image_orders[s].delete();
                 pass_current[s].imaged[key] = 1'b1;
+                note_pass_level(s, key);
                 if (checking && message[63:32] != base_at(s, stamp) + 32'(key % 256))
                     report_error($sformatf("shard %0d: LEVEL of %s at as-of stamp %0d has price %0d, but BAND_BASE %0d plus the level is %0d",
                                            s, side_level(key), stamp, message[63:32], base_at(s, stamp), base_at(s, stamp) + 32'(key % 256)));
@@ -1265,6 +1286,7 @@ module publisher_tb;
                 if (message[114:106] != 0)
                     report_error($sformatf("shard %0d: ORDER %h has bits set in reserved fields", s, message));
                 image_seen[s]++;
+                pass_orders[s]++;
                 order.handle = message[105:96];
                 order.quantity = message[95:64];
                 order.order_id = message[63:0];
@@ -1290,6 +1312,56 @@ module publisher_tb;
             end
             default: ;
         endcase
+    endfunction
+
+    // Time a pass of a shard that has applied no event since the start of its last complete pass, so
+    // that the level map holds exactly the levels with orders. With no event, no gap request and no
+    // backpressure, the pass must end within one slot per image message, the cycles of the searches
+    // that leave a group of sixteen levels without a find, and one slot of alignment.
+    function automatic void start_pass_time(input int s, input logic [63:0] asof);
+        pass_timed[s] = checking && quiet_pass_valid[s] && quiet_pass_asof[s] == asof
+            && accepted_for_shard[s] == expected_next[s] && contention_cycle < cycle;
+        pass_start_cycle[s] = cycle;
+        pass_start_accepted[s] = accepted_for_shard[s];
+        pass_levels[s] = 0;
+        pass_orders[s] = 0;
+        pass_group_searches[s] = 0;
+        pass_last_key[s] = -1;
+    endfunction
+
+    // A search from just past a level finds the level's own group first; it costs a second group step
+    // when no later level of that group is set
+    function automatic void note_pass_level(input int s, input int key);
+        if (pass_last_key[s] >= 0 && pass_last_key[s] % 16 != 15 && key / 16 != pass_last_key[s] / 16)
+            pass_group_searches[s]++;
+        pass_last_key[s] = key;
+        pass_levels[s]++;
+    endfunction
+
+    function automatic void check_pass_time(input int s, input logic [63:0] asof);
+        bit quiet;
+        longint bound;
+        longint slack;
+        if (pass_last_key[s] >= 0 && pass_last_key[s] % 16 != 15)
+            pass_group_searches[s]++;
+        quiet = asof == pass_current[s].start_asof && accepted_for_shard[s] == pass_start_accepted[s]
+            && accepted_for_shard[s] == expected_next[s];
+        if (pass_timed[s] && quiet && contention_cycle < pass_start_cycle[s]) begin
+            bound = SLOT_CYCLES * (2 * pass_levels[s] + pass_orders[s]) + GROUP_SEARCH_CYCLES * pass_group_searches[s]
+                + SLOT_CYCLES;
+            slack = bound - (cycle - pass_start_cycle[s]);
+            pass_time_checks++;
+            if (slack < pass_time_slack_min)
+                pass_time_slack_min = slack;
+            if (cycle - pass_start_cycle[s] > pass_time_longest)
+                pass_time_longest = cycle - pass_start_cycle[s];
+            if (slack < 0)
+                report_error($sformatf("shard %0d: pass of %0d levels and %0d orders with %0d group searches ended %0d cycles after its PASS_START, %0d past its bound of %0d",
+                                       s, pass_levels[s], pass_orders[s], pass_group_searches[s], cycle - pass_start_cycle[s], -slack, bound));
+        end
+        quiet_pass_valid[s] = checking && quiet;
+        quiet_pass_asof[s] = asof;
+        pass_timed[s] = 1'b0;
     endfunction
 
     // Position of the first expected delta of a shard with a stamp above the given one
@@ -2267,6 +2339,9 @@ module publisher_tb;
                      hold_checks, hold_lead_min);
         if (held_checks > 0)
             $display("delta wait: %0d deltas judged against the bound on the hold, the least slack %0d cycles", held_checks, held_slack_min);
+        if (pass_time_checks > 0)
+            $display("pass time: %0d passes of quiet shards judged against their bound, the longest %0d cycles, the least slack %0d cycles",
+                     pass_time_checks, pass_time_longest, pass_time_slack_min);
     endtask
 
     task automatic check_counters();
