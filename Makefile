@@ -59,9 +59,10 @@ mutant-proofs-faults:
 	sh tests/proofs/run_proofs.sh --faults
 
 # Testbench runs on the design and on the mutants that only move timing, about a minute each
+MUTANT_JOBS ?= 4
 MUTANTS_TIMING ?= dirty_bit_ask86 drain_oldest_bank0 pending_set2_bank0 delta_pack_ready image_pack_reset
 mutant-bench:
-	sh tests/mutants/run_bench.sh --jobs 4 design $(MUTANTS_TIMING)
+	sh tests/mutants/run_bench.sh --jobs $(MUTANT_JOBS) design $(MUTANTS_TIMING)
 
 # The floorplan check must fail on a placed shard with one order bank turned away from its strip
 .PHONY: check-floorplan-fault

@@ -47,13 +47,22 @@ for name in "$@"; do
         -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" tb/models/*.v $sources tb/publisher_tb.sv > "$work/build.log" 2>&1 \
         || { echo "$name: build failed, see $work/build.log"; exit 1; }
 
-    # Run every entry, as the sign-off bench check does
+    # Run every entry, as the sign-off bench check does, several at a time
+    number=0
+    while read -r plusargs; do
+        number=$((number + 1))
+        "$work/obj/bench" $plusargs +period_ns=1 > "$work/log/run$number.log" 2>&1 &
+        if [ $((number % jobs)) -eq 0 ]; then
+            wait
+        fi
+    done < build/mutants/plusargs.txt
+    wait
+
     caught=""
     number=0
     while read -r plusargs; do
         number=$((number + 1))
         log=$work/log/run$number.log
-        "$work/obj/bench" $plusargs +period_ns=1 > "$log" 2>&1 || true
         if grep -q '^BENCH PASS' "$log" && ! grep -q 'BENCH FAIL' "$log"; then
             echo "$name: $plusargs passes"
         else
