@@ -68,5 +68,11 @@ Known limitations
   that it is needed.
 * The hand-off SPEFs come from OpenROAD's extraction. The router's own SPEFs
   read flat setup about 12 ps lower at SS, and are not handed off.
-* Mutants that survive the testbench are listed in tb/README.rst with the
-  reason for each.
+* Of the ten mutants that survived the sign-off mutant check, the five that
+  no port can see are proved equivalent to the design (``make
+  mutant-proofs``). Of the five that only move timing, the pass time of a
+  quiet shard (*Publisher interface*) catches one, and four survive, each
+  with its reason in tb/README.rst.
+* The pass-time check in the testbench, the mutant proofs and the mutant
+  bench runs were added after the release run, so its sign-off ran the
+  testbench without the pass-time check. The testbench with it runs in CI.
