@@ -130,6 +130,14 @@ report lines, diagnosis and fix, is the file of the same name.
      - 0
      - 0
      - 3,695 (top)
+   * - mutants-01-survivors
+     - RTL, testbench and mutant checks, mutant proofs
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
 
 The 18 um check lies outside the specification's 10 um channel limit and
 served only to exercise the later stages of the top's flow.

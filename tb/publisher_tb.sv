@@ -304,6 +304,7 @@ module publisher_tb;
     int pass_time_checks = 0;
     longint pass_time_slack_min = 1000000;
     longint pass_time_longest = 0;
+
     int hold_checks = 0;
     longint hold_lead_min = 1000000;
 
