@@ -666,9 +666,10 @@ frame:
   L levels sends 2L + N image messages after its ``PASS_START``.
 * The walker forms an ``ORDER`` every 3 cycles and a ``LEVEL_END`` 2 cycles
   after the last ``ORDER``. It needs 6 cycles from a ``PASS_START`` or a
-  ``LEVEL_END`` to the next ``LEVEL`` (the select, two steps of the level-map
-  search, the level read and its decode). Each level therefore gains back the
-  2 cycles by which its ``LEVEL`` falls behind one message a slot.
+  ``LEVEL_END`` to the next ``LEVEL`` (the select, the level-map search in two
+  steps and its answer, the level read and its decode). Each level therefore
+  gains back the 2 cycles by which its ``LEVEL`` falls behind one message a
+  slot.
 * The level map is searched in groups of sixteen levels (index 16k to
   16k + 15, bid levels 0 to 255 first, then ask). A search that starts just
   past an imaged level finds that level's group first, and when the group
