@@ -51,9 +51,16 @@ if {![info exists ::env(SDC_TIMING_VIEW)] || !$::env(SDC_TIMING_VIEW)} {
 set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the top's own registers
+# Flat timing of both levels would count the shards' registers into the mean too. It names the register that
+# stands for the top's own mean in top_reference_pins, so that both analyses count the budgets from one reference.
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set ring_clock [at_mean_arrival ring_clk]
+if {[info exists ::top_reference_pins]} {
+    set core_clock [list -clock clk -reference_pin [get_pins [dict get $::top_reference_pins clk]]]
+    set ring_clock [list -clock ring_clk -reference_pin [get_pins [dict get $::top_reference_pins ring_clk]]]
+} else {
+    set core_clock [at_mean_arrival clk]
+    set ring_clock [at_mean_arrival ring_clk]
+}
 
 set ingest_inputs [get_ports {ingest_valid ingest_data[*]}]
 set egress_outputs [get_ports {egress_valid egress_data[*] egress_replay}]
@@ -65,14 +72,9 @@ set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
 set ring_scan_input [get_ports {scan_in[4]}]
 set ring_scan_output [get_ports {scan_out[4]}]
 
-# Interface outputs on the core clock hold 35 ps past the mean clock arrival. Flat timing of both levels counts
-# the shards' registers into the mean, which lies 47 ps later at FF than the mean of the top's own registers. The
-# router's repair therefore pads these outputs against a reference output_hold_guard later, which sign-off never
-# sets. Scan outputs are driven from the shards' chain ends, whose own budget holds them.
+# Interface outputs on the core clock hold 35 ps past the mean clock arrival. Scan outputs are driven from the
+# shards' chain ends, whose own budget holds them.
 set core_output_hold -35
-if {[info exists ::output_hold_guard]} {
-    set core_output_hold [expr {$core_output_hold - $::output_hold_guard}]
-}
 
 if {$timing_mode eq "func"} {
     # Ingest interface

@@ -109,20 +109,83 @@ read_sdc $sdc
 puts "flat: constraints $sdc in mode $flat_mode, clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
 
 # Read the parasitics of each level and corner
-if {$flat_netlist ne ""} {
-    foreach corner $corners {
-        read_spef -corner $corner $flat_spef
-    }
-    puts "flat: parasitics at [join [string toupper $corners] {, }] from $flat_spef"
-} elseif {$parasitics_tcl ne ""} {
-    source $parasitics_tcl
-    puts "flat: parasitics at [join [string toupper $corners] {, }] as $parasitics_tcl reads them"
-} else {
-    foreach corner $corners {
-        read_spef -corner $corner $top_spef($corner)
-        foreach instance $shard_instances {
-            read_spef -corner $corner -path $instance $shard_spef($corner)
+proc read_flat_parasitics {} {
+    global flat_netlist flat_spef corners parasitics_tcl top_spef shard_spef shard_instances
+    if {$flat_netlist ne ""} {
+        foreach corner $corners {
+            read_spef -corner $corner $flat_spef
         }
-        puts "flat: parasitics at [string toupper $corner] from $top_spef($corner) and $shard_spef($corner)"
+        puts "flat: parasitics at [join [string toupper $corners] {, }] from $flat_spef"
+    } elseif {$parasitics_tcl ne ""} {
+        uplevel #0 [list source $parasitics_tcl]
+        puts "flat: parasitics at [join [string toupper $corners] {, }] as $parasitics_tcl reads them"
+    } else {
+        foreach corner $corners {
+            read_spef -corner $corner $top_spef($corner)
+            foreach instance $shard_instances {
+                read_spef -corner $corner -path $instance $shard_spef($corner)
+            }
+            puts "flat: parasitics at [string toupper $corner] from $top_spef($corner) and $shard_spef($corner)"
+        }
     }
+}
+read_flat_parasitics
+
+# Name the register that stands for the mean clock arrival at the top's own registers
+# The port budgets count from the top's registers alone, as in the top's own analysis, where the shards are
+# views. The register is the one whose arrival, midway between early and late, lies nearest that mean at every
+# corner loaded. Registers that drive a clock (clock gates) and macros are no sinks of the tree.
+proc top_reference_pin {clock shard_pattern} {
+    set head "([get_name [get_clocks $clock]] ^) r "
+    set arrivals {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[regexp $shard_pattern $name]} continue
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} continue
+        set drives_clock 0
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $output]} {
+                set drives_clock 1
+            }
+        }
+        if {$drives_clock} continue
+        foreach corner $::corners {
+            with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+            set at [string first $head $text]
+            if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+                error "flat: unparsed arrival of $name at $corner: [string range $text 0 200]"
+            }
+            dict set arrivals $corner $name [expr {($early + $late) / 2.0}]
+        }
+    }
+    if {![dict size $arrivals]} {
+        error "flat: no register of the top on $clock"
+    }
+    set gaps {}
+    dict for {corner pins} $arrivals {
+        set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+        puts [format "flat: %s at %s, mean arrival %.1f ps over %d registers of the top" $clock [string toupper $corner] \
+            $mean [dict size $pins]]
+        dict for {name time} $pins {
+            dict lappend gaps $name [expr {abs($time - $mean)}]
+        }
+    }
+    set ranked [lmap {name list} $gaps { list [tcl::mathfunc::max {*}$list] $name }]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap name
+    puts [format "flat: %s reference %s, %.1f ps from the mean" $clock $name $gap]
+    return $name
+}
+
+# Read the constraints again with the top's reference, and the parasitics after them
+# A port load set after the parasitics is timed wrongly until they are read again.
+if {$::clock_tree_built} {
+    set shard_pattern {^u_shard[0-9]+/}
+    set ::top_reference_pins [dict create]
+    foreach clock {clk ring_clk} {
+        dict set ::top_reference_pins $clock [top_reference_pin $clock $shard_pattern]
+    }
+    read_sdc $sdc
+    read_flat_parasitics
+    puts "flat: constraints read again with the top's reference registers"
 }
