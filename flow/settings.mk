@@ -177,15 +177,13 @@ export PUBLISHER_SLEW_MARGIN := 10
 export PUBLISHER_HOLD_MARGIN := 10
 export PUBLISHER_ECO_HOLD_MARGIN := 15
 export PUBLISHER_HOLD_BUFFER_PERCENT := 9.5
+# Hold repair at the top may use the delay cells, which the weak sizes' bar keeps from every other repair. At FF, with
+# a slew of 10 ps into 1.44 fF, HB4xp67 gives 42 ps in 0.102 um2 and BUFx2 14 ps in 0.073 um2, so the same padding
+# takes about half the area.
+export PUBLISHER_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Hold repair keeps 40 ps of setup slack on the paths that it pads. Without it, three hold buffers on the gap-fill
 # request register's output left 110 ps of padding on a setup path, which missed by 27.9 ps once routed.
 export PUBLISHER_HOLD_SETUP_GUARD := 40
-# The repair on extracted wires pads the core clock's interface outputs 40 ps further, so that with its own margin
-# they hold against the mean of both levels' registers, which flat timing read 47 ps later at FF. One buffer gives
-# about 10 ps there.
-export PUBLISHER_OUTPUT_HOLD_GUARD := 40
-export PUBLISHER_OUTPUT_HOLD_CELL := BUFx2_ASAP7_75t_R
-export PUBLISHER_OUTPUT_HOLD_BUFFERS := 4
 
 # Publisher routing
 # Global routing goes on with overflow, so that detailed routing shows the faults that the channels leave.

@@ -362,10 +362,13 @@ read_constraints $::env(SDC)
 estimate_parasitics -placement
 
 # Repair setup, then hold within the hold buffer budget, and legalize
+# Hold repair alone may use the delay cells, which the weak sizes' bar keeps from every other repair.
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $results/3_cts_hold_before.rpt
 repair_timing -setup -skip_pin_swap -setup_margin $::env(PUBLISHER_SETUP_MARGIN)
+unset_dont_use [get_lib_cells $::env(PUBLISHER_HOLD_CELLS)]
 repair_timing -hold -skip_pin_swap -hold_margin $::env(PUBLISHER_HOLD_MARGIN) \
     -max_buffer_percent $::env(PUBLISHER_HOLD_BUFFER_PERCENT)
+set_dont_use [get_lib_cells $::env(PUBLISHER_HOLD_CELLS)]
 detailed_placement
 
 # Tune the chains again to the resized registers, and repair the hold checks that this leaves short
@@ -373,8 +376,10 @@ detailed_placement
 hold_clock_network [list $clock_net $ring_clock_net] 0
 tune_chains
 puts "clock: [hold_clock_network [list $clock_net $ring_clock_net]] clock cells held again"
+unset_dont_use [get_lib_cells $::env(PUBLISHER_HOLD_CELLS)]
 repair_hold_misses $::env(PUBLISHER_HOLD_MARGIN) -skip_pin_swap \
     -max_buffer_percent $::env(PUBLISHER_HOLD_BUFFER_PERCENT)
+set_dont_use [get_lib_cells $::env(PUBLISHER_HOLD_CELLS)]
 detailed_placement
 check_placement -verbose
 check_supplies
@@ -391,6 +396,14 @@ report_worst_slack -min -digits 1 >> $results/3_cts_timing.rpt
 report_tns -digits 1 >> $results/3_cts_timing.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $results/3_cts_timing.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $results/3_cts_timing.rpt
+
+# Record each group's branch and offset, from which the clock report of each corner finds its target
+set channel [open $results/3_cts_groups.tsv w]
+puts $channel "group\tbranch\toffset_ps"
+dict for {name group} $groups {
+    puts $channel "$name\t[dict get $group branch]\t[dict get $group offset]"
+}
+close $channel
 
 # Save the tree
 write_db $results/3_cts.odb

@@ -51,38 +51,17 @@ foreach mode {func shift} {
         set_case_analysis 0 [get_ports scan_en]
         repair_timing -setup -setup_margin $::env(PUBLISHER_SETUP_MARGIN) -skip_pin_swap
     }
+    # Hold repair alone may use the delay cells, which the weak sizes' bar keeps from every other repair, and only in
+    # functional mode. Hold repair also sizes cells where setup allows it, and in shift mode, with its 10 ns period,
+    # it put delay cells in place of port and repair buffers on paths that have 60 ps to spare in functional mode.
+    if {$mode eq "func"} {
+        unset_dont_use [get_lib_cells $::env(PUBLISHER_HOLD_CELLS)]
+    }
     repair_hold_misses $::env(PUBLISHER_ECO_HOLD_MARGIN) -setup_margin $::env(PUBLISHER_HOLD_SETUP_GUARD) \
         -max_buffer_percent $::env(PUBLISHER_HOLD_BUFFER_PERCENT)
+    set_dont_use [get_lib_cells $::env(PUBLISHER_HOLD_CELLS)]
 }
 
-# Pad the core clock's interface outputs against the later reference of flat timing
-# Hold repair would spend the buffer budget elsewhere first, so each short output gets buffers of its own in front
-# of its port, named as hold buffers, until it holds by the repair's margin past the guarded reference.
-set ::env(SIGNOFF_MODE) func
-set ::output_hold_guard $::env(PUBLISHER_OUTPUT_HOLD_GUARD)
-read_constraints $::env(SDC)
-extract_for_timing $rules
-set margin $::env(PUBLISHER_ECO_HOLD_MARGIN)
-set padded {}
-foreach port [get_ports -filter "direction == output" {ingest_ready egress_* gap_ready}] {
-    set name [get_full_name $port]
-    for {set count 0} {[get_property $port slack_min] < $margin} {incr count} {
-        if {$count == $::env(PUBLISHER_OUTPUT_HOLD_BUFFERS)} {
-            error "eco: $name holds by [format %.1f [get_property $port slack_min]] ps after $count buffers"
-        }
-        insert_buffer -buffer_cell $::env(PUBLISHER_OUTPUT_HOLD_CELL) -net [get_nets -of_objects $port] \
-            -buffer_name hold_output -net_name hold_output
-    }
-    if {$count} {
-        lappend padded [format "%s: %d buffers, hold slack %.1f ps" $name $count [get_property $port slack_min]]
-    }
-}
-puts "eco: [llength $padded] core outputs padded against the guarded reference"
-foreach line $padded {
-    puts "eco:   $line"
-}
-unset ::output_hold_guard
-read_constraints $::env(SDC)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
