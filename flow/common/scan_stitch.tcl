@@ -96,11 +96,37 @@ proc serpentine {flops start_x pass_height} {
     return $order
 }
 
+# Order flops as serpentines, one group after another
+# group_of gives a flop's group as {planned clock offset, name}; groups run from the latest offset to the earliest,
+# and each serpentine starts where the last one ended. Without groups the flops make one serpentine.
+proc serpentine_by_group {flops start_x pass_height group_of} {
+    if {![dict size $group_of]} {
+        return [serpentine $flops $start_x $pass_height]
+    }
+    set members {}
+    foreach flop $flops {
+        if {![dict exists $group_of $flop]} {
+            error "scan: [$flop getName] has no clock group"
+        }
+        dict lappend members [dict get $group_of $flop] $flop
+    }
+    set keys [lsort -real -decreasing -index 0 [lsort -index 1 [dict keys $members]]]
+    set order {}
+    foreach key $keys {
+        set part [serpentine [dict get $members $key] $start_x $pass_height]
+        lappend order {*}$part
+        set box [[lindex $part end] getBBox]
+        set start_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    return $order
+}
+
 # Stitch the scan flops of each clock into chains of equal length
 # chains: list of {clock port, first scan port index, chain count}; async_inputs: ports that feed synchronizers.
 # A chain holds flops of one clock only, falling-edge flops first, and never ends on the first stage of a
 # synchronizer, which is a flop whose data comes from another clock's flop or from an asynchronous input.
-proc stitch_scan_chains {chains async_inputs pass_height {in_port scan_in} {out_port scan_out}} {
+# group_of, where given, orders each chain's flops by clock group (see serpentine_by_group).
+proc stitch_scan_chains {chains async_inputs pass_height {in_port scan_in} {out_port scan_out} {group_of {}}} {
     set block [ord::get_db_block]
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -170,7 +196,8 @@ proc stitch_scan_chains {chains async_inputs pass_height {in_port scan_in} {out_
                 }
             }
             set step [expr {$pass_height * $units}]
-            set order [concat [serpentine $falling $start_x $step] [serpentine $rising $start_x $step]]
+            set order [concat [serpentine_by_group $falling $start_x $step $group_of] \
+                [serpentine_by_group $rising $start_x $step $group_of]]
 
             # Move a synchronizer's first stage off the end of the chain
             set at [expr {[llength $order] - 1}]

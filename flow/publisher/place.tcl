@@ -88,8 +88,14 @@ global_placement -timing_driven -density $density
 set gap $::env(PUBLISHER_CLOCK_PIN_GAP)
 set spine_x [expr {($spine_left + $spine_right) / 2}]
 set boundary {}
+set role_of {}
 foreach shard $shards {
     set edge [boundary_registers $shard clk]
+    foreach role {launch capture} {
+        foreach register [dict get $edge $role] {
+            dict set role_of $register [list [$shard getName] $role]
+        }
+    }
     foreach register [concat [dict get $edge launch] [dict get $edge capture]] {
         lassign [pin_centre [dict get $edge pins $register]] x y
         set x [expr {[to_units $x] < $spine_x ? $x + $gap : $x - $gap}]
@@ -110,9 +116,33 @@ foreach inst [$block getInsts] {
         [to_units [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
-# Stitch the core chains and the ring clock chain by location and place the rest again around them
+# Give each scan flop the clock group that the tree will build for it, with the group's planned offset
+# A shift path runs from one flop's output straight into the next flop's scan input, so a step to a group that the
+# tree clocks later needs hold padding of about that step. Each chain therefore takes the launch registers toward
+# the shards first, then the core groups, then the capture registers from the shards; a clock gate's registers
+# form one group, and the ungated registers one group for each role and shard.
+set offset_of [dict create launch $::env(PUBLISHER_LAUNCH_OFFSET) capture [expr {-$::env(PUBLISHER_CAPTURE_OFFSET)}] \
+    core 0]
+set group_of {}
+foreach inst [$block getInsts] {
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+    set role [expr {[dict exists $role_of $inst] ? [dict get $role_of $inst] : {core core}}]
+    set driver ""
+    set clock_net [[$inst findITerm CLK] getNet]
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set driver [[$iterm getInst] getName]
+        }
+    }
+    set name [expr {$driver ne "" ? "gate $driver" : "registers $role"}]
+    dict set group_of $inst [list [dict get $offset_of [lindex $role 1]] $name]
+}
+puts "place: [llength [lsort -unique [dict values $group_of]]] clock groups among [dict size $group_of] scan flops"
+
+# Stitch the core chains and the ring clock chain by clock group and location, and place the rest again around them
 set chains $::env(PUBLISHER_SCAN_CHAINS)
-stitch_scan_chains [list [list clk 0 $chains] [list ring_clk $chains 1]] {rst_n ring_rst_n} 3.0
+stitch_scan_chains [list [list clk 0 $chains] [list ring_clk $chains 1]] {rst_n ring_rst_n} 3.0 scan_in scan_out \
+    $group_of
 global_placement -incremental -timing_driven -density $density
 foreach register $boundary {
     $register setPlacementStatus PLACED
