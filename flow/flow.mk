@@ -122,6 +122,16 @@ $(PUBLISHER_DIR)/publisher_%.lib $(PUBLISHER_DIR)/publisher_%.spef: $(PUBLISHER_
 
 $(PUBLISHER_DIR)/publisher.lef: $(PUBLISHER_DIR)/publisher_slow.lib
 
+# Clock arrival of each tree group against its target at the slow and the fast corner, one corner a session
+$(PUBLISHER_DIR)/clock_groups_%.rpt: $(PUBLISHER_DIR)/final.odb $(SHARD_DIR)/shard_%.lib flow/publisher/clock_groups.tcl
+	VIEW_CORNER=$* MACRO_LIBS="$(PUBLISHER_MACRO_LIBS) $(SHARD_DIR)/shard_$*.lib" \
+	    $(PNR) -threads $(LAYOUT_THREADS) -exit flow/publisher/clock_groups.tcl > $(PUBLISHER_DIR)/clock_groups_$*.log 2>&1 \
+	    || { tail -n 20 $(PUBLISHER_DIR)/clock_groups_$*.log; exit 1; }
+	tail -n 1 $(PUBLISHER_DIR)/clock_groups_$*.log
+
+.PHONY: clock-groups-publisher
+clock-groups-publisher: $(PUBLISHER_DIR)/clock_groups_slow.rpt $(PUBLISHER_DIR)/clock_groups_fast.rpt
+
 .PHONY: views-publisher
 views-publisher: $(PUBLISHER_LAYOUT_VIEWS)
 
