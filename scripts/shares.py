@@ -108,6 +108,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--hold-pattern", required=True, help="regular expression on instance or cell names")
     parser.add_argument("--hold-limit", type=float, required=True, help="percent of cell area, exclusive")
+    parser.add_argument("--top-hold-target", type=float, help="the release's bound on the top's share, percent, inclusive")
     parser.add_argument("--slvt-limit", type=float, required=True, help="percent of cells, inclusive")
     parser.add_argument("--utilization", type=float, required=True, help="least shard utilization, percent")
     parser.add_argument("--halo", type=float, required=True, help="macro halo of the shard in um")
@@ -136,7 +137,10 @@ def main():
 
         # Hold buffers of each level
         hold_share(report, "shard", shard_cells, pattern)
-        hold_share(report, "top", top_cells, pattern)
+        top_share = hold_share(report, "top", top_cells, pattern)
+        if args.top_hold_target is not None:
+            report.figure("top hold buffers, release target", f"{top_share:.2f}% of cell area",
+                          f"at most {args.top_hold_target:g}%", top_share <= args.top_hold_target)
 
         # SLVT cells of each level and of the whole publisher, four shards and the top
         shard_slvt, shard_total = slvt_count(shard_cells)

@@ -7,6 +7,8 @@ TARGETS_THREADS ?= 4
 TARGET_SKEW_PS := 100
 TARGET_INSERTION_PS := 600
 TARGET_HOLD_SHARE_PCT := 10
+# Release 1.1's own bound on the top's hold buffers, which the specification does not set
+TARGET_TOP_HOLD_PCT ?= 5.0
 TARGET_SLVT_PCT := 32
 TARGET_UTILIZATION_PCT := 56
 TARGET_CHANNEL_UM := 10
@@ -104,7 +106,7 @@ targets-budgets: $(FLAT_SPEFS)
 targets-shares:
 	$(PYTHON) scripts/shares.py --shard-def $(TARGET_SHARD_DEF) --top-def $(TARGET_TOP_DEF) \
 	    --shard-lef $(TARGET_SHARD_LEF) --platform $(PLATFORM_DIR) --hold-pattern '$(TARGET_HOLD_PATTERN)' \
-	    --hold-limit $(TARGET_HOLD_SHARE_PCT) --slvt-limit $(TARGET_SLVT_PCT) \
+	    --hold-limit $(TARGET_HOLD_SHARE_PCT) --top-hold-target $(TARGET_TOP_HOLD_PCT) --slvt-limit $(TARGET_SLVT_PCT) \
 	    --utilization $(TARGET_UTILIZATION_PCT) --halo $(SHARD_MACRO_HALO) --channel-limit $(TARGET_CHANNEL_UM)
 
 # Scan shift through every chain of each level's netlist
@@ -183,6 +185,9 @@ targets-faults: $(FLAT_SPEFS)
 	$(call expect_fault,port budgets,targets-budgets TARGET_BUDGET_SDC=$(FAULTS_DIR)/tight_budget.sdc \
 	    TARGETS_DIR=$(FAULTS_DIR)/budgets,port_budgets,input max .* against a budget of 5 ps)
 	$(call expect_fault,shares,targets-shares TARGET_TOP_DEF=$(FAULTS_DIR)/wide_channel.def,shares,top channels between shards: .*FAIL)
+	awk -f tests/faults/renamed_buffers.awk $(TARGET_TOP_DEF) > $(FAULTS_DIR)/renamed_buffers.def
+	$(call expect_fault,top hold target,targets-shares TARGET_TOP_DEF=$(FAULTS_DIR)/renamed_buffers.def,top_hold_target,\
+	    top hold buffers, release target: .*FAIL)
 	$(call expect_fault,scan shift,targets-scan-shard TARGET_SHARD_NETLIST=$(FAULTS_DIR)/scan_enable_low.v \
 	    TARGETS_DIR=$(FAULTS_DIR)/scan,scan_shift,chain [0-9]+ FAIL)
 	sed -f tests/faults/moved_bump.sed $(TARGET_BUMPS) > $(FAULTS_DIR)/moved_bump.toml
