@@ -173,6 +173,10 @@ export PUBLISHER_SHARD_PIN_SLEW := 20
 # Slew repair on the extracted wires keeps 10% of each limit in hand. Hold repair on them aims 5 ps further than
 # at the tree, since sign-off read fast-corner hold on the repaired layout about 6 ps worse than the router did.
 export PUBLISHER_SETUP_MARGIN := 10
+# Setup repair on the extracted wires aims further, since routing its new buffers and sized cells again took up to
+# 25 ps from the long paths from the slot selection through the east channel to the egress registers (+10.0 ps
+# after the repair, -14.9 ps on the routed wires).
+export PUBLISHER_ECO_SETUP_MARGIN := 35
 export PUBLISHER_SLEW_MARGIN := 10
 export PUBLISHER_HOLD_MARGIN := 10
 export PUBLISHER_ECO_HOLD_MARGIN := 15

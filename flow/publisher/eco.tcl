@@ -49,7 +49,7 @@ foreach mode {func shift} {
         unset_case_analysis [get_ports scan_en]
         repair_design -slew_margin $::env(PUBLISHER_SLEW_MARGIN)
         set_case_analysis 0 [get_ports scan_en]
-        repair_timing -setup -setup_margin $::env(PUBLISHER_SETUP_MARGIN) -skip_pin_swap
+        repair_timing -setup -setup_margin $::env(PUBLISHER_ECO_SETUP_MARGIN) -skip_pin_swap
     }
     # Hold repair alone may use the delay cells, which the weak sizes' bar keeps from every other repair, and only in
     # functional mode. Hold repair also sizes cells where setup allows it, and in shift mode, with its 10 ns period,
