@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Count a level's hold buffers by the register or port at the end of each chain.
 
-Reads the routed Verilog netlist and the cell LEFs. A hold buffer is an instance whose name matches the pattern.
+Reads the routed Verilog netlist and the cell LEFs. A hold buffer is an instance whose name or cell matches the
+pattern.
 Each one is followed forward through further hold buffers to the first other load: a register's data or scan
 input, an output port, a block's or macro's pin, or a combinational gate. The end is named by its register or
 port with the bit index taken off, and the ends are put into the classes given by --class NAME=REGEX (the first
@@ -97,7 +98,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--module", required=True)
     parser.add_argument("--platform", required=True, help="the kit's platform folder, for the cell LEFs")
-    parser.add_argument("--pattern", default="^hold", help="regular expression on instance names")
+    parser.add_argument("--pattern", default="^hold", help="regular expression on instance or cell names")
     parser.add_argument("--class", dest="classes", action="append", default=[], metavar="NAME=REGEX")
     parser.add_argument("--csv", help="write one row per end name here")
     args = parser.parse_args()
@@ -117,11 +118,11 @@ def main():
         for pin, net in pins.items():
             if pin not in OUTPUT_PINS or not cell[0].isupper() or cell not in areas:
                 loads[net].append((name, pin))
-    holds = {name for name in instances if pattern.search(name.lstrip("\\"))}
+    holds = {name for name, (cell, _) in instances.items() if pattern.search(name.lstrip("\\")) or pattern.search(cell)}
     if not holds:
         fail(f"no instance matches {args.pattern}")
 
-    ends = defaultdict(lambda: [0, 0.0])
+    ends = defaultdict(lambda: [0, 0.0, 0])
     kinds = {}
     total_area = 0.0
     for cell_name, (cell, pins) in instances.items():
@@ -168,10 +169,12 @@ def main():
         key = base_name(end) if kind != "logic" else end
         ends[key][0] += 1
         ends[key][1] += areas[cell]
+        if pins_by_kind[hold_start] == "scan input":
+            ends[key][2] += 1
         kinds[key] = kind
 
     grouped = defaultdict(lambda: [0, 0.0, set()])
-    for key, (count, area) in ends.items():
+    for key, (count, area, _) in ends.items():
         label = None
         for name, expression in classes:
             if expression.search(key):
@@ -209,9 +212,9 @@ def main():
     if args.csv:
         with open(args.csv, "w", newline="") as handle:
             writer = csv.writer(handle)
-            writer.writerow(["end", "kind", "hold_buffers", "area_um2"])
-            for key, (number, size) in sorted(ends.items(), key=lambda item: -item[1][0]):
-                writer.writerow([key, kinds[key], number, f"{size:.3f}"])
+            writer.writerow(["end", "kind", "hold_buffers", "on_scan_inputs", "area_um2"])
+            for key, (number, size, scan) in sorted(ends.items(), key=lambda item: -item[1][0]):
+                writer.writerow([key, kinds[key], number, scan, f"{size:.3f}"])
 
 
 if __name__ == "__main__":

@@ -33,8 +33,9 @@ TARGET_SHARD_SPEF_FF ?= $(TARGET_SPEF_DIR)/shard.spef
 TARGET_TOP_SPEF_SS ?= $(TARGET_SPEF_DIR)/publisher.spef
 TARGET_TOP_SPEF_FF ?= $(TARGET_SPEF_DIR)/publisher.spef
 
-# Hold buffers as the router names them
-TARGET_HOLD_PATTERN ?= ^hold
+# Hold buffers as the router names them, and every delay cell, which only hold repair uses
+# Hold repair also resizes port and repair buffers to delay cells where setup allows it; these keep their names.
+TARGET_HOLD_PATTERN ?= ^hold|^HB[0-9]
 
 # Extract the parasitics of each level
 # The layouts are named by wildcard, so that these checks never start a layout run; a missing one fails here.
