@@ -129,6 +129,19 @@ $(PUBLISHER_DIR)/clock_groups_%.rpt: $(PUBLISHER_DIR)/final.odb $(SHARD_DIR)/sha
 	    || { tail -n 20 $(PUBLISHER_DIR)/clock_groups_$*.log; exit 1; }
 	tail -n 1 $(PUBLISHER_DIR)/clock_groups_$*.log
 
+# Hold shortfall between clock groups on the routed layout before the repair on extracted wires, at FF
+# GROUP_HOLD_MARGIN sets the shortfall's margin, the repair's margin by default.
+$(PUBLISHER_DIR)/group_hold_4_route_%_fast.rpt: $(PUBLISHER_DIR)/4_route.odb $(SHARD_DIR)/shard_fast.lib \
+        flow/publisher/group_hold.tcl
+	VIEW_CORNER=fast GROUP_HOLD_MODE=$* GROUP_HOLD_STAGE=4_route \
+	    MACRO_LIBS="$(PUBLISHER_MACRO_LIBS) $(SHARD_DIR)/shard_fast.lib" \
+	    $(PNR) -threads $(LAYOUT_THREADS) -exit flow/publisher/group_hold.tcl > $(PUBLISHER_DIR)/group_hold_$*.log 2>&1 \
+	    || { tail -n 20 $(PUBLISHER_DIR)/group_hold_$*.log; exit 1; }
+	tail -n 1 $(PUBLISHER_DIR)/group_hold_$*.log
+
+.PHONY: group-hold-publisher
+group-hold-publisher: $(PUBLISHER_DIR)/group_hold_4_route_func_fast.rpt $(PUBLISHER_DIR)/group_hold_4_route_shift_fast.rpt
+
 .PHONY: clock-groups-publisher
 clock-groups-publisher: $(PUBLISHER_DIR)/clock_groups_slow.rpt $(PUBLISHER_DIR)/clock_groups_fast.rpt
 
