@@ -438,11 +438,13 @@ The ingest pins are on the west edge, and the egress and gap-request pins on
 the east edge between the two gap-fill macros. The register ring and the
 clock, reset and scan pins are at the south end of the spine. Every data port
 goes straight into or out of a register, with the budgets below counted from
-the mean clock arrival. The outputs on ``clk`` change no earlier than 35 ps
-after that mean, so a capture register on the chip that is clocked up to
-35 ps late still holds. This holds whether you take the mean of the top's
-own registers or that of the registers of both levels, which lies about
-47 ps later at FF. The top's ECO buffers these outputs for the later one.
+the mean clock arrival at the publisher level's own registers, not the
+shards' (*Publisher interface*, Port timing). In a timing run that loads both
+levels, take the top register nearest that mean as the reference pin, as the
+standalone constraints and ``scripts/flat_design.tcl`` do; the shards'
+registers lie about 13 ps later at FF and 6 ps later at SS. The outputs on
+``clk`` change no earlier than 35 ps after that mean, so a capture register on
+the chip that is clocked up to 35 ps late still holds.
 
 .. list-table::
    :header-rows: 1

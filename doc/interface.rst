@@ -92,6 +92,21 @@ in the top. After ``ring_rst_n`` rises (with the core out of reset),
 the first cycle after a reset ends is accepted once the ready rises and never
 earlier.
 
+Port timing
+~~~~~~~~~~~
+
+Every budget of a port on ``clk`` counts from one reference: the mean arrival
+of ``clk`` at the publisher level's own registers, midway between early and
+late arrival, not at the shards' registers and not at the clock pin. An
+analysis that loads both levels uses the top register nearest that mean. The
+ingest inputs arrive up to 450 ps after the reference, ``egress_ready``
+up to 400 ps and the gap requests up to 500 ps, and every input holds from
+0 ps. The outputs leave the outside 450 ps (``ingest_ready``), 400 ps
+(egress) and 500 ps (``gap_ready``) of the cycle, so they are valid 550, 600
+and 500 ps after the reference, and they change no earlier than 35 ps after
+it. The ring ports count from the mean arrival of ``ring_clk`` at the top's
+registers, with 5 ns each way.
+
 Top-level ports
 ---------------
 

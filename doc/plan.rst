@@ -36,12 +36,18 @@ Levels and partitions
        dirty map, merge, egress staging, ring node, table clear, six macros
      - 22,000 and six macros
 
-The plan counts 102,000 cells and 26 macros in all. The sign-off limit on
-the synthesized cells of each level is twice its planned cells (28,000 for
-the top and 44,000 for the shard). The measured sizes below come from the
-release run (runs/signoff-03-release.rst). Placed cells are counted after
-global placement and its repair, routed cells after the clock tree, hold
-repair and the ECO. Neither count includes tap and filler cells.
+The plan at RTL freeze counted 102,000 cells and 26 macros in all, 14,000 at
+the top and 22,000 in each shard, and the sign-off limit on the synthesized
+cells of each level is twice that (28,000 for the top and 44,000 for the
+shard). The measured sizes below replace it as the planned size: about
+113,000 cells after synthesis, 127,000 placed and 138,000 routed, with the
+26 macros. They come from the release runs (runs/release-1.0.rst and
+runs/release-1.1.rst); synthesis and placement counts are from release 1.0,
+and release 1.1 changed only the order of the top's scan chains before
+routing. Placed
+cells are counted after global placement and its repair, routed cells after
+the clock tree, hold repair and the ECO. Neither count includes tap and
+filler cells.
 
 .. list-table::
    :header-rows: 1
@@ -49,23 +55,31 @@ repair and the ECO. Neither count includes tap and filler cells.
    * - Level
      - Synthesized
      - Placed
-     - Routed
+     - Routed, 1.0
+     - Routed, 1.1
    * - ``publisher``, own logic
      - 16,153
      - 21,711
      - 26,376
+     - 24,576
    * - ``shard``, each copy
      - 24,186
      - 26,427
+     - 28,308
      - 28,308
    * - In all, with four shards
      - 112,897
      - 127,419
      - 139,608
+     - 137,808
 
-Synthesis gave 15% more cells than the plan at the top and 10% more in the
-shard. The port buffers, the clock tree and the repair of setup and hold add
-the rest, most of it hold buffers at the top (4,582 cells).
+The difference from the first plan lies in three places. Synthesis gave 15%
+more cells than planned at the top and 10% more in the shard (10,900 cells in
+all). Placement adds port buffers, scan-enable and slew buffers (14,500 in
+all, 5,600 of them at the top). Routing adds the clock trees and the repair of
+setup and hold: in release 1.0 the top grew by 4,700 cells, 4,582 of them
+hold buffers; in release 1.1 the top's hold buffers are 1,373 and it routes at
+24,576 cells.
 
 Clocks, modes and corners
 -------------------------
@@ -378,9 +392,23 @@ sign-off timing does. The insertion delay from the clock port therefore does
 not consume the top's input and output budgets. The integrator's clock
 arrives at the publisher's registers at their mean, and the budgets (450 ps
 ingest input, 400 ps egress output, 500 ps gap input) are met from there. The
-interface outputs hold 35 ps past that mean, since flat timing of both
-levels, whose mean counts the shards' registers too, read their hold up to
-39 ps below the top's own timing at FF.
+mean is that of the publisher level's own registers, in the top's timing and
+in flat timing of both levels alike, where the top register nearest it stands
+for it. The interface outputs hold 35 ps past that mean. Release 1.0 let flat
+timing count the shards' registers into its mean as well, which put its
+reference 58 ps after the egress launch at FF, and padded the outputs against
+that; release 1.1 uses the one reference (runs/publisher-07-hold-causes.rst).
+
+The tree is tuned on the shard's slow view. At FF the shard's own tree shrinks
+less than the top's chains (220.0 ps at SS, 134.8 ps at FF), so the top's
+core groups arrive 10 to 20 ps before the shards' registers and the launch
+groups only 2 to 7 ps after them. The shard's input budgets still hold at FF,
+since the launch register's clock-to-output covers the 20 ps of hold that
+they ask.
+
+The top's scan chains run through the clock groups in order of their planned
+arrival, launch groups first and capture groups last, so that no shift path
+steps to a later group; each group is a serpentine of its own.
 
 Floorplan
 ---------
