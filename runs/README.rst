@@ -155,6 +155,15 @@ report lines, diagnosis and fix, is the file of the same name.
      - –
      - –
      - –
+   * - publisher-07-hold-causes
+     - top rebuilt with one budget reference, delay cells for hold and scan
+       chains by clock group; whole top sign-off and target checks
+     - +48.6 (top), +55.6 (flat)
+     - 0
+     - +10.9 (top), +5.1 (flat)
+     - 1 track at global route, 0 routed
+     - 0
+     - 3,605 (top)
 
 The 18 um check lies outside the specification's 10 um channel limit and
 served only to exercise the later stages of the top's flow.
