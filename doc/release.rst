@@ -1,10 +1,78 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 is the publisher as signed off from a clean checkout in run
-release-1.0 (runs/release-1.0.rst): both levels give SIGNOFF PASS, every
-target check passes, and ``make handoff`` builds every view from the same
-checkout.
+Release 1.1
+-----------
+
+Release 1.1 is the publisher as signed off from a clean checkout of commit
+4302b9a in run release-1.1 (runs/release-1.1.rst): both levels give SIGNOFF
+PASS, every target check passes, ``make handoff`` builds every view from the
+same checkout and both levels pass the release bars. The RTL, the testbench,
+its models and cases and the shard's layout are those of release 1.0.
+
+Release 1.1 recovers the top's hold buffers at their causes, from 4,582 cells
+(9.63% of its cell area) to 1,373 (2.86%), against release 1.1's own bound of
+5.0% and the specification's limit of under 10%
+(runs/publisher-07-hold-causes.rst):
+
+* One reference for the port budgets. Every budget on ``clk`` counts from the
+  mean clock arrival at the publisher level's own registers, in the top's
+  timing and in flat timing of both levels alike (*Publisher interface*, Port
+  timing). Release 1.0's flat timing counted the shards' registers into its
+  reference, and the top padded its core outputs against that with 746
+  buffers; these are gone.
+* Scan chains by clock group. The top's core chains take their flops group by
+  group, latest clock first, so that no shift path steps to a group that the
+  tree clocks later. Scan inputs took 1,524 hold buffers in release 1.0 and
+  take 111.
+* Delay cells for hold repair. Hold repair at the top may use ``HB1xp67`` to
+  ``HB4xp67`` in functional mode, about twice a buffer's delay for the area.
+  Every delay cell counts as a hold buffer, also where hold repair resized a
+  port buffer to one.
+* Setup repair on the extracted wires aims 35 ps ahead, since routing its
+  changes took up to 25 ps from the paths through the east channel.
+
+The boundary groups' clock offsets (launch 26 ps late, capture 20 ps early)
+stay, and the port registers keep the core's clock: a step of any of these
+groups costs the top more padding than it saves, or moves it into the shard
+(the step table in runs/publisher-07-hold-causes.rst). A whole run with the
+egress launch registers 10 ps late gave 1,633 hold buffers against 1,373.
+
+.. list-table:: Release 1.0 against 1.1
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - Top hold buffers
+     - 4,582 cells, 9.63%
+     - 1,373 cells, 2.86%
+   * - Top cell area, routed cells
+     - 3,749.1 um2, 26,376
+     - 3,605.1 um2, 24,576
+   * - Power, TT, workload
+     - 110.86 mW
+     - 110.57 mW
+   * - Top sign-off setup, hold
+     - +13.9 ps, +10.8 ps
+     - +48.6 ps, +10.9 ps
+   * - Shard sign-off setup, hold
+     - +58.5 ps, +4.2 ps
+     - +58.5 ps, +4.2 ps
+   * - Flat setup (SS) and hold (FF), func
+     - +6.0 ps, +5.1 ps
+     - +55.6 ps, +5.1 ps
+
+runs/release-1.1.rst gives these and the rest from the release run itself.
+
+Rebuilding release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 is commit 39fb4d5. Check it out into a folder of its own (``git
+worktree add ../publisher-1.0 39fb4d5``), link its ``build`` to an empty
+folder, and run ``make signoff SIGNOFF_RECORD=--record``, ``make handoff`` and
+``make release`` there, as runs/release-1.0.rst describes. Its runs/signoff.csv
+holds release 1.0's figures, so its record check compares against them.
 
 Contents
 --------
@@ -40,6 +108,11 @@ Contents
        them, the standalone constraints, the shard's port budgets per
        instance and the flat insertion-delay report (doc/integration.rst,
        Views).
+   * - Reports of the top's clock and hold
+     - ``make clock-groups-publisher`` (each clock group against its target
+       at SS and FF), ``make group-hold-publisher`` (hold lacking between
+       groups, and after a step of each group's clock) and
+       ``scripts/hold_buffers.py`` (hold buffers by the end of their chain).
    * - Documents
      - The specification (doc/plan.rst), the interface (doc/interface.rst),
        the design reviews (doc/design_review.rst), the integration notes
@@ -54,25 +127,42 @@ Known limitations
   These figures are estimates.
 * The sign-off's DRC runs the kit's deck on a sample of the die's windows
   (37 of 182 in the shard, 213 of 1,064 at the top) and does not judge the
-  rules that stock ASAP7 blocks break too (10 in the shard, 13 at the top). ASAP7 has no LVS deck, so LVS traces metal and vias to
-  the cells' pins and extracts no device.
+  rules that stock ASAP7 blocks break too (10 in the shard, 13 at the top).
+  ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and
+  extracts no device.
 * The shard's port budgets for the scan ports in functional mode (650 ps)
   and for its inputs (300 ps) were derived from the layout's wires and flat
   timing. They are wider than the 250 ps that the clock plan first gave each
   side (doc/integration.rst, Port budgets of the shard).
-* Hold buffers take 9.63% of the top's cell area, against a limit of 10%, so
-  a later change that needs more hold repair at the top has little room.
-* The core clock's interface outputs are buffered for a reference 40 ps
-  later than the top's own mean clock arrival (runs/publisher-06-output-hold.rst).
-  The top's sign-off does not see this guard, so only flat timing shows
-  that it is needed.
+* The top's clock tree is tuned on the shard's slow view only. At FF the core
+  groups arrive 10 to 20 ps and the launch groups toward the shards 17 to
+  24 ps ahead of their targets, so the launch registers run only 2 to 7 ps
+  after the shards' registers there. The shard's port budgets and flat hold
+  still pass at FF (flat hold into the shards at least 34.1 ps). The tree
+  was not tuned at both corners: a run with SLVT clock cells, whose delay
+  shrinks from SS to FF about as the shard's tree does, cut the largest error
+  at FF from 23.8 to 15.7 ps but took the top's hold buffers to 1,523
+  (runs/publisher-07-hold-causes.rst).
+* The egress outputs take the largest share of the top's hold buffers (303
+  cells, 27.3 um2), since they hold 35 ps past the mean and the egress
+  registers' inputs leave no room for a later clock.
 * The hand-off SPEFs come from OpenROAD's extraction. The router's own SPEFs
-  read flat setup about 12 ps lower at SS, and are not handed off.
+  read flat setup about 12 ps lower at SS in release 1.0, and are not handed
+  off.
 * Of the ten mutants that survived the sign-off mutant check, the five that
   no port can see are proved equivalent to the design (``make
   mutant-proofs``). Of the five that only move timing, the pass time of a
   quiet shard (*Publisher interface*) catches one, and four survive, each
   with its reason in tb/README.rst.
-* The pass-time check in the testbench, the mutant proofs and the mutant
-  bench runs were added after the release run, so its sign-off ran the
-  testbench without the pass-time check. The testbench with it runs in CI.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 39fb4d5, signed off from a clean checkout in run
+release-1.0 (runs/release-1.0.rst). It padded the top's core outputs against a
+reference 40 ps later than the top's mean clock arrival and closed with 9.63%
+of the top's cell area in hold buffers. Its release run's testbench ran
+without the pass-time check, which came after it; release 1.1's sign-off runs
+the testbench with it. The mutant proofs and the mutant bench
+(runs/mutants-01-survivors.rst) also came after release 1.0; they were not run
+again for release 1.1, whose RTL and testbench are unchanged.

@@ -193,15 +193,17 @@ groups toward the shards (26 ps after them), ``registers_17`` to
 ``registers_23`` the capture groups (20 ps before them).
 
 - Launch groups: an earlier step saves the top at most 48 ps of padding a
-  group, and a later one costs up to 1,321 ps. On the shards' side, flat
-  timing of release 1.0 at FF gave the registers behind the shards' inputs a
-  least hold slack of 5.1 ps (10.2 ps at the tenth percentile), with the
-  launch registers only 2 to 7 ps after the shards' registers at FF. An
-  earlier launch would have to be paid inside the shard, at four copies. The
-  launch offset stays at 26 ps.
-- Capture groups: a step either way changes nothing at the top at FF, since
-  the paths that they launch have over 45 ps of hold slack; they give the
-  shards' outputs 20 ps of hold. The capture offset stays at 20 ps.
+  group, and a later one costs up to 1,321 ps. Flat timing of this run at FF
+  reads the paths into the shards with 34.1 to 39.3 ps of hold slack and
+  those out of them with 42.0 to 54.4 ps, with the launch registers only 2 to
+  7 ps after the shards' registers at FF. An earlier launch would save the top
+  almost nothing, and the shard's input budget counts on it. The launch
+  offset stays at 26 ps.
+- Capture groups: a step of up to 20 ps either way changes nothing at the
+  top at FF, since no path into or out of them, their scan chains aside,
+  comes within 20 ps of the margin (their data inputs hold by 45.5 ps at
+  least). They give the shards' outputs 20 ps of hold. The capture offset
+  stays at 20 ps.
 - In release 1.0 the launch registers took 254 hold buffers and the
   ``u_tdma`` registers behind the capture registers 365; 38 and 236 of these
   padded scan inputs. This run has 37 and 19.
@@ -274,7 +276,17 @@ shards' registers, not 26 ps, yet the shard's input budgets hold at FF
 launch register's clock-to-output covers the 20 ps of hold that the budget
 asks, and the step table above shows that a later launch costs the top
 padding. Tuning at both corners would need the delay chains to shrink as the
-shard's tree does; this stays open.
+shard's tree does.
+
+One run tried that: every clock buffer, delay cell and trim cell of the top's
+tree in SLVT, whose delay shrinks 1.65 times from SS to FF against 1.73 times
+for LVT (``BUFx4`` into 2.88 fF), close to the shard tree's 1.63. The largest
+error at FF fell from 23.8 to 15.7 ps, the launch groups came to 6 to 13 ps
+short of their targets at FF, and flat hold into the shards rose to 48.4 to
+50.9 ps at FF, while out of them it fell to 26.8 to 29.7 ps. But hold buffers
+rose from 1,373 to 1,523 (3.25%): the launch registers took 116 against 37,
+and the ingest capture group, now on the mean at FF, 450 against 293. The top's
+SLVT share rose from 3.9% to 5.2%. Not taken; the drift at FF stays open.
 
 Setup repair on the extracted wires
 -----------------------------------
@@ -334,8 +346,9 @@ ahead at the top" on release 1.0's shard, signed off whole without
 The top's sign-off passed every check but ``record``, which failed on the
 figures that changed against release 1.0's record: cell area (3,605.1 against
 3,749.1 um2) and setup slack (+48.6 against +13.9 ps). The release run records
-the new figures. The worst flat hold, +5.1 ps, lies inside each shard's event
-queue behind its inputs, as in release 1.0.
+the new figures. The worst flat hold, +5.1 ps, lies inside each
+shard, on a shift path into a scan input of its event queue, as in release
+1.0.
 
 The tree was not tuned at both corners (see above), and the egress outputs
 still take the largest share of the top's hold buffers (303 cells,
