@@ -188,7 +188,7 @@ targets-faults: $(FLAT_SPEFS)
 	$(call expect_fault,shares,targets-shares TARGET_TOP_DEF=$(FAULTS_DIR)/wide_channel.def,shares,top channels between shards: .*FAIL)
 	awk -f tests/faults/renamed_buffers.awk $(TARGET_TOP_DEF) > $(FAULTS_DIR)/renamed_buffers.def
 	$(call expect_fault,top hold target,targets-shares TARGET_TOP_DEF=$(FAULTS_DIR)/renamed_buffers.def,top_hold_target,\
-	    top hold buffers, release target: .*FAIL)
+	    top hold buffers. release target: .*FAIL)
 	$(call expect_fault,scan shift,targets-scan-shard TARGET_SHARD_NETLIST=$(FAULTS_DIR)/scan_enable_low.v \
 	    TARGETS_DIR=$(FAULTS_DIR)/scan,scan_shift,chain [0-9]+ FAIL)
 	sed -f tests/faults/moved_bump.sed $(TARGET_BUMPS) > $(FAULTS_DIR)/moved_bump.toml
