@@ -3,8 +3,9 @@
 
 Reads the routed Verilog netlist and the cell LEFs. A hold buffer is an instance whose name or cell matches the
 pattern.
-Each one is followed forward through further hold buffers to the first other load: a register's data or scan
-input, an output port, a block's or macro's pin, or a combinational gate. The end is named by its register or
+Each one is followed forward through further hold buffers, and through buffers and inverters that are a net's only
+load, to the first other load: a register's data or scan input, an output port, a block's or macro's pin, or a
+combinational gate. The end is named by its register or
 port with the bit index taken off, and the ends are put into the classes given by --class NAME=REGEX (the first
 class whose expression matches the end's name); the rest fall into 'other registers', 'other ports' and
 'combinational logic'. Prints a reStructuredText table and, with --csv, writes one row per end name.
@@ -23,6 +24,7 @@ CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)\s*\)")
 NET = re.compile(r"\\\S+\s|[^,{}\s]+")
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
 PHYSICAL = re.compile(r"^(DECAP|FILL|TAPCELL)")
+PASSING = re.compile(r"^(BUF|INV)x")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC|ICG)")
 
 
@@ -150,6 +152,11 @@ def main():
             chained = [name for name, pin in others if name in holds]
             if chained and len(others) == 1:
                 hold = chained[0]
+                net = instances[hold][1]["Y"]
+                continue
+            # A port's or a repair's buffer or inverter that is the only load passes the chain on
+            if len(others) == 1 and PASSING.match(instances[others[0][0]][0]):
+                hold = others[0][0]
                 net = instances[hold][1]["Y"]
                 continue
             if not others:
