@@ -2,19 +2,19 @@ name,figure,value
 publisher,bench_cycles,25268
 publisher,bench_delta_latency_cycles,14
 publisher,bench_event_interval_cycles,3
-publisher,cell_area_um2,3749.1
+publisher,cell_area_um2,3605.09
 publisher,core_area_um2,101524
 publisher,die_area_um2,102919
 publisher,excepted_endpoints,360
 publisher,exceptions,8
-publisher,hold_slack_ns,0.010757
+publisher,hold_slack_ns,0.010862
 publisher,max_delays_ns,1
 publisher,period_ns,1
-publisher,power_mw,110.864
-publisher,setup_slack_ns,0.013889
+publisher,power_mw,110.571
+publisher,setup_slack_ns,0.048583
 publisher,synth_cells,16153
 publisher,timed_endpoints,25700
-publisher,wire_length_um,534873
+publisher,wire_length_um,531133
 shard,bench_cycles,25268
 shard,bench_delta_latency_cycles,14
 shard,bench_event_interval_cycles,3
