@@ -108,8 +108,8 @@ Checks of the views
 
 ``make handoff-faults`` shows that the first two checks fail on a flat
 netlist with one instance dropped and on an SDC with one output delay
-changed (``tests/faults/``). In run release-1.0, ``make handoff`` took
-3 minutes with 4 threads from an empty ``build/handoff/``, the publisher's
+changed (``tests/faults/``). In run release-1.1, ``make handoff`` took
+2 minutes 54 seconds from an empty ``build/handoff/``, the publisher's
 timing views included.
 
 Standalone constraints
@@ -150,25 +150,29 @@ of the level:
      - FF
      - From
    * - The publisher's own registers, ``clk``
-     - 469.1 ps
-     - 278.3 ps
-     - publisher sign-off, run release-1.0
+     - 459.7 ps
+     - 268.6 ps
+     - ``publisher_func_slow.sdc``, ``publisher_func_fast.sdc``, run release-1.1
    * - The publisher's own registers, ``ring_clk``
-     - 68.0 ps
-     - 39.2 ps
-     - publisher sign-off, run release-1.0
+     - 67.6 ps
+     - 38.2 ps
+     - ``publisher_func_slow.sdc``, ``publisher_func_fast.sdc``, run release-1.1
    * - Each shard instance's registers, from the publisher's ``clk``
-     - 467.0 to 468.4 ps
-     - 282.2 to 283.4 ps
-     - flat port budgets, ``make handoff``
+     - 463.9 to 464.5 ps
+     - 280.1 to 280.6 ps
+     - flat port budgets, ``make handoff``, run release-1.1
    * - A shard's registers, from its own ``clk`` pin
      - 219.5 ps
      - 129.3 ps
      - ``shard_func_slow.sdc``, ``shard_func_fast.sdc``
 
-Sign-off extracts each layout afresh, and the hand-off SPEF puts the mean of
-the publisher's registers 8.2 ps earlier at SS (460.9 ps in
-``publisher_func_slow.sdc``) and 8.6 ps earlier at FF.
+The first row is the reference of every port budget on ``clk``. Flat timing
+of both levels takes the same mean and reads 459.7 ps at SS and 268.6 ps at
+FF with the hand-off SPEF, with ``u_ingest.skid_data[95]`` as the register
+nearest it. The top's own sign-off extracts the layout afresh and takes its
+own nearest register (``u_tdma.skid_data[23]`` in run release-1.1) by the same
+rule. The shards' registers lie 4 to 5 ps after the top's at SS and 12 ps
+after them at FF, since the tree is tuned at SS (runs/publisher-07-hold-causes.rst).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -179,22 +183,22 @@ for all sinks. It gives the earliest, mean and latest arrival of the rising
 edge of ``clk`` from the publisher's clock port, each the late arrival with
 the SDC's derates, at SS and FF in functional mode. Clock gates are left out.
 ``scripts/clock_report.tcl`` writes it from flat timing of both levels. An
-excerpt from ``make handoff`` in run release-1.0:
+excerpt from ``make handoff`` in run release-1.1:
 
 .. code-block:: text
 
    Cor Group                                             Sinks Earliest     Mean   Latest   Spread
-   SS  top registers                                      5439    468.2    492.8    523.9     55.7
-   SS  macro u_gap_fill.g_macro[0].u_buffer.u_macro          1    478.4    478.4    478.4      0.0
-   SS  u_shard0 registers                                 7433    492.3    501.5    515.8     23.5
-   SS  macro u_shard0/u_level_bid.u_macro                    1    493.2    493.2    493.2      0.0
-   SS  macro u_shard0/u_node_bank2.u_macro                   1    505.0    505.0    505.0      0.0
-   SS  u_shard1 registers                                 7433    493.6    502.9    517.1     23.5
-   SS  u_shard2 registers                                 7433    492.3    501.6    515.8     23.5
-   SS  u_shard3 registers                                 7433    491.9    501.2    515.4     23.5
-   SS  all sinks                                         35197    468.2             523.9     55.7
-   FF  top registers                                      5439    274.0    287.5    313.8     39.7
-   FF  all sinks                                         35197    274.0             315.0     41.0
+   SS  top registers                                      5439    465.3    491.6    523.3     57.9
+   SS  macro u_gap_fill.g_macro[0].u_buffer.u_macro          1    480.0    480.0    480.0      0.0
+   SS  u_shard0 registers                                 7433    488.9    498.2    512.4     23.5
+   SS  macro u_shard0/u_level_bid.u_macro                    1    489.9    489.9    489.9      0.0
+   SS  macro u_shard0/u_node_bank2.u_macro                   1    501.7    501.7    501.7      0.0
+   SS  u_shard1 registers                                 7433    489.6    498.8    513.0     23.5
+   SS  u_shard2 registers                                 7433    488.7    497.9    512.2     23.5
+   SS  u_shard3 registers                                 7433    489.3    498.6    512.8     23.5
+   SS  all sinks                                         35197    465.3             523.3     57.9
+   FF  top registers                                      5439    277.2    286.4    308.9     31.7
+   FF  all sinks                                         35197    277.2             312.1     34.9
 
 Port budgets of the shard
 -------------------------
@@ -255,7 +259,7 @@ earliest delay and must reach its share. The two margins of one port add up
 to its flat slack.
 
 The table below was generated by ``scripts/budget_tables.py`` in
-``make handoff`` on the layouts of run release-1.0 (commit 39fb4d5), and
+``make handoff`` on the layouts of run release-1.1 (commit 4302b9a), and
 ``make handoff`` writes it again for each new layout. Each cell
 gives the least margin of the top's side against the budget over both modes
 at SS and FF, setup then hold, in ps.
@@ -273,52 +277,52 @@ at SS and FF, setup then hold, in ps.
    * - ``event_valid``
      - input
      - 300 / 20
-     - 134.4 / 13.8
-     - 120.3 / 18.9
-     - 133.2 / 16.7
-     - 118.4 / 20.8
+     - 131.1 / 14.2
+     - 126.8 / 17.7
+     - 122.8 / 19.2
+     - 120.2 / 15.7
    * - ``publish_taken``
      - input
      - 300 / 20
-     - 105.8 / 24.7
-     - 136.2 / 12.7
-     - 100.4 / 29.6
-     - 71.3 / 39.5
+     - 103.1 / 25.4
+     - 90.0 / 32.1
+     - 114.9 / 22.1
+     - 96.8 / 24.8
    * - ``ring_in_valid``
      - input
      - 300 / 20
-     - 136.1 / 13.8
-     - 110.3 / 23.0
-     - 134.1 / 16.2
-     - 105.7 / 26.5
+     - 139.4 / 11.7
+     - 68.5 / 39.3
+     - 139.8 / 12.2
+     - 84.2 / 30.7
    * - ``rst_n``
      - input
      - 300 / 20
-     - 125.7 / 17.1
-     - 119.4 / 19.2
-     - 120.2 / 21.7
-     - 98.1 / 28.7
+     - 127.1 / 16.1
+     - 120.2 / 20.2
+     - 127.0 / 17.3
+     - 114.3 / 17.9
    * - ``event_data[*]``
      - input
      - 300 / 20
-     - 59.4 / 10.7
-     - 74.6 / 4.7
-     - 59.4 / 9.6
-     - 75.1 / 5.5
+     - 59.6 / 7.7
+     - 71.7 / 6.1
+     - 87.2 / 9.9
+     - 70.5 / 7.6
    * - ``ring_in_data[*]``
      - input
      - 300 / 20
-     - 132.5 / 13.7
-     - 98.7 / 12.2
-     - 127.8 / 15.9
-     - 132.8 / 14.4
+     - 87.0 / 12.1
+     - 135.9 / 13.0
+     - 93.4 / 11.5
+     - 130.7 / 10.1
    * - ``scan_in[*]``
      - input
      - 650 / -30, shift 3500 / -30
-     - 341.9 / 41.9
-     - 148.8 / 109.7
-     - 365.2 / 34.8
-     - 151.4 / 110.2
+     - 348.4 / 24.6
+     - 155.6 / 97.6
+     - 388.3 / 15.0
+     - 134.9 / 81.4
    * - ``shard_index[*]``
      - input
      - 300 / 20
@@ -329,57 +333,57 @@ at SS and FF, setup then hold, in ps.
    * - ``event_credit``
      - output
      - 250 / 0
-     - 168.8 / 31.0
-     - 163.0 / 33.5
-     - 169.6 / 29.3
-     - 169.1 / 29.6
+     - 168.2 / 31.2
+     - 164.4 / 31.6
+     - 166.1 / 29.9
+     - 160.0 / 34.5
    * - ``publish_delta``
      - output
      - 250 / 0
-     - 177.4 / 31.5
-     - 171.4 / 33.3
-     - 181.0 / 28.3
-     - 179.2 / 29.7
+     - 156.8 / 39.0
+     - 149.7 / 41.2
+     - 153.1 / 39.3
+     - 147.3 / 44.1
    * - ``publish_valid``
      - output
      - 250 / 0
-     - 179.3 / 30.9
-     - 173.1 / 32.6
-     - 182.2 / 28.2
-     - 181.2 / 28.7
+     - 158.3 / 38.3
+     - 152.4 / 40.2
+     - 155.4 / 38.6
+     - 148.5 / 43.8
    * - ``ring_out_valid``
      - output
      - 250 / 0
-     - 164.5 / 30.2
-     - 162.0 / 30.4
-     - 168.9 / 26.4
-     - 177.7 / 26.4
+     - 143.6 / 38.2
+     - 140.1 / 39.3
+     - 141.7 / 37.9
+     - 89.1 / 64.5
    * - ``publish_data[*]``
      - output
      - 250 / 0
-     - 194.9 / 14.2
-     - 188.8 / 16.4
-     - 198.8 / 10.4
-     - 197.6 / 11.5
+     - 166.4 / 23.1
+     - 159.3 / 27.1
+     - 163.7 / 11.7
+     - 157.9 / 15.8
    * - ``ring_out_data[*]``
      - output
      - 250 / 0
-     - 195.9 / 17.2
-     - 190.7 / 16.0
-     - 200.7 / 12.1
-     - 198.4 / 14.5
+     - 125.3 / 36.8
+     - 166.1 / 28.3
+     - 144.8 / 36.4
+     - 113.5 / 43.0
    * - ``scan_out[*]``
      - output
      - 650 / 0, shift 3500 / 0
-     - 318.7 / 40.1
-     - 181.8 / 106.0
-     - 313.9 / 19.6
-     - 208.4 / 89.0
+     - 339.1 / 41.6
+     - 124.1 / 104.8
+     - 341.2 / 39.2
+     - 104.7 / 123.6
 
 ``shard_index`` is tied at the top, so it carries no timed signal. Ports
 without a load or a driver inside the shard (196 in each mode, such as
 ``event_data[191:160]``) have no budget and are left out of their group. The
-least margin is 4.7 ps, on the hold of ``event_data[47]`` of ``u_shard1`` at
+least margin is 6.1 ps, on the hold of ``event_data[75]`` of ``u_shard1`` at
 FF.
 
 Reset and scan
@@ -410,7 +414,7 @@ bumps to the shard pins; each shard takes 1% inside.
 
 The chip's grid must deliver the block's current at its bumps. The figures
 below come from the publisher's sign-off power and drop analysis of run
-release-1.0, with the workload's activity at TT and the SRAM power of
+release-1.1, with the workload's activity at TT and the SRAM power of
 the specification, so they are estimates:
 
 .. list-table::
@@ -419,7 +423,7 @@ the specification, so they are estimates:
    * - Figure
      - Value
    * - Power of one publisher, four shards included
-     - 110.9 mW (each shard 22.8 mW)
+     - 110.6 mW (each shard 22.8 mW)
    * - Supply
      - 0.70 V
    * - Mean current of each rail, ``VDD`` in and ``VSS`` out
@@ -429,7 +433,7 @@ the specification, so they are estimates:
    * - Largest current in one segment of the block's grid
      - 1.94 mA (``VDD``), 1.87 mA (``VSS``)
    * - Worst static drop inside the block
-     - 0.55% (``VDD``), 0.60% (``VSS``), of the block's 2%
+     - 0.51% (``VDD``), 0.62% (``VSS``), of the block's 2%
 
 Interfaces on the chip
 ----------------------
