@@ -164,6 +164,15 @@ report lines, diagnosis and fix, is the file of the same name.
      - 1 track at global route, 0 routed
      - 0
      - 3,605 (top)
+   * - release-1.1
+     - both levels, clean checkout, whole sign-off, target checks, hand-off
+       and release bars
+     - +48.6 (top), +55.6 (flat)
+     - 0
+     - +10.9 (top), +5.1 (flat)
+     - 1 track at global route, 0 routed
+     - 0
+     - 3,605 (top)
 
 The 18 um check lies outside the specification's 10 um channel limit and
 served only to exercise the later stages of the top's flow.
