@@ -39,6 +39,14 @@ build/synth/publisher/synth.v: tools/synth.tcl constraints/publisher.sdc $(PUBLI
 	$(SYNTH) tools/synth.tcl -top publisher -out $(@D) -sdc constraints/publisher.sdc $(PUBLISHER_SHARD) \
 	    -threads $(SYNTH_THREADS) $(PUBLISHER_RTL) 2>&1 | tee $(@D)/synth.log
 
+# Synthesize a top from other sources with the same script and settings (release 1.2's patched copy)
+# synthesize_top: output folder, sources
+define synthesize_top
+	mkdir -p $(1)
+	$(SYNTH) tools/synth.tcl -top publisher -out $(1) -sdc constraints/publisher.sdc $(PUBLISHER_SHARD) \
+	    -threads $(SYNTH_THREADS) $(2) 2>&1 | tee $(1)/synth.log
+endef
+
 # Prove a shard netlist equal to the RTL, with scan held off and the scan outputs taken off both
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real build folder
 # with its inputs one folder below.
