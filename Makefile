@@ -15,6 +15,9 @@ include tools/tools.mk
 # Hand-off views of both levels
 -include scripts/handoff.mk
 
+# Release 1.2's functional ECO of the top
+-include eco/eco.mk
+
 SIGNOFF ?= signoff
 
 # Synthesis

@@ -600,6 +600,15 @@ held beat not yet replayed does not go out; its slot carries the next replay
 beat instead, and the shard keeps its offer. Every beat held at acceptance is
 therefore replayed.
 
+Software can stop replays with ``REPLAY_ENABLE`` (added in release 1.2).
+While its bit 0 is 0, ``gap_ready`` stays low and no request is accepted. An
+answer already under way goes on to its last beat. The register is in the
+core domain like the steering table, so a core reset sets it to 1 and a ring
+reset alone leaves it unchanged. A write takes effect as its packet passes
+node 0, which is before its response appears at the ring port. From the first
+rising edge of ``clk`` after that response, ``gap_ready`` is low after a write
+of 0, and after a write of 1 it is high unless an answer is under way.
+
 Images
 ------
 
@@ -823,6 +832,12 @@ bits read 0.
      - RO
      - 0
      - Beats reported as missing
+   * - 0x007
+     - ``REPLAY_ENABLE``
+     - RW
+     - 1
+     - Bit 0 lets the publisher accept gap requests (release 1.2); bits
+       [31:1] read 0 and ignore writes
    * - 0x010 + i
      - ``INSTRUMENT``\ i
      - RW
@@ -910,6 +925,22 @@ Where requests meet
      - The order is free. An add that goes first is applied with the old
        base and the write is refused. Otherwise the write is taken and the
        add uses the new base
+   * - A write of 0 to ``REPLAY_ENABLE`` and an acceptance in the same
+       cycle
+     - The request is accepted and answered with every beat. ``gap_ready``
+       then stays low until the bit is set again
+   * - A write of 0 to ``REPLAY_ENABLE`` while an answer is under way
+     - The answer goes on to its last beat. ``gap_ready`` stays low after it
+       until the bit is set again
+   * - A write of 1 to ``REPLAY_ENABLE`` while a request is offered
+     - With no answer under way, ``gap_ready`` is high from the first rising
+       edge of ``clk`` after the write's response, so the request is accepted
+       at that edge at the latest
+   * - A core reset while ``REPLAY_ENABLE`` is 0
+     - The bit returns to 1, and ``gap_ready`` rises after the reset as after
+       any core reset
+   * - A ring reset while ``REPLAY_ENABLE`` is 0
+     - The bit stays 0
    * - A ring request and a core reset
      - The request completes with ``ring_rsp_error``
    * - A ring request and a ring reset

@@ -1,0 +1,35 @@
+# Release 1.2's functional ECO: the patched sources, their synthesis and bench
+#
+# The patches in eco/ apply, in the order of their names, to a copy of rtl/, tb/, model/ and tests/cases/ under
+# build/eco/src, never to the frozen sources. The copy's design description names the copy's files.
+
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_FROZEN_SOURCES := $(shell find rtl tb model tests/cases -type f 2>/dev/null) design.json
+ECO_STAMP := $(ECO_SRC)/.applied
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(PUBLISHER_RTL))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_STAMP)
+
+$(ECO_STAMP): $(ECO_PATCHES) $(ECO_FROZEN_SOURCES) eco/design.py eco/eco.mk
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	    echo "eco: applying $$patch"; \
+	    patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch --forward --silent < $$patch; \
+	done
+	$(PYTHON) eco/design.py --design design.json --copy $(ECO_SRC) --out $(ECO_SRC)/design.json
+	touch $@
+
+$(ECO_RTL) $(ECO_SRC)/design.json: $(ECO_STAMP)
+
+# Synthesis of the patched top, with the same script, constraints and settings as the frozen one
+ECO_SYNTH := $(ECO_DIR)/synth/synth.v
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)
+$(ECO_SYNTH): tools/synth.tcl constraints/publisher.sdc $(ECO_STAMP) $(wildcard $(SHARD_VIEW_SLOW))
+	$(call synthesize_top,$(@D),$(ECO_RTL))
