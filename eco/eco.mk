@@ -1,7 +1,7 @@
 # Release 1.2's functional ECO: the patched sources, their synthesis and bench
 #
 # The patches in eco/ apply, in the order of their names, to a copy of rtl/, tb/, model/ and tests/cases/ under
-# build/eco/src, never to the frozen sources. The copy's design description names the copy's files.
+# build/eco/src, never to the frozen sources. The copy's design description, patched too, then names the copy's files.
 
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -18,11 +18,12 @@ $(ECO_STAMP): $(ECO_PATCHES) $(ECO_FROZEN_SOURCES) eco/design.py eco/eco.mk
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb model $(ECO_SRC)/
 	cp -r tests/cases $(ECO_SRC)/tests/
+	cp design.json $(ECO_SRC)/design.json
 	for patch in $(ECO_PATCHES); do \
 	    echo "eco: applying $$patch"; \
 	    patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch --forward --silent < $$patch; \
 	done
-	$(PYTHON) eco/design.py --design design.json --copy $(ECO_SRC) --out $(ECO_SRC)/design.json
+	$(PYTHON) eco/design.py --design $(ECO_SRC)/design.json --copy $(ECO_SRC) --out $(ECO_SRC)/design.json
 	touch $@
 
 $(ECO_RTL) $(ECO_SRC)/design.json: $(ECO_STAMP)
