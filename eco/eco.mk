@@ -34,3 +34,11 @@ ECO_SYNTH := $(ECO_DIR)/synth/synth.v
 eco-synth: $(ECO_SYNTH)
 $(ECO_SYNTH): tools/synth.tcl constraints/publisher.sdc $(ECO_STAMP) $(wildcard $(SHARD_VIEW_SLOW))
 	$(call synthesize_top,$(@D),$(ECO_RTL))
+
+# Changed registers and their cones, from the frozen and the patched synthesis
+ECO_CONE_LIBS := $(SS_LIBS) $(foreach macro,$(PUBLISHER_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
+    $(SHARD_VIEW_SLOW)
+$(ECO_DIR)/cones/cones.tcl: build/synth/publisher/synth.v $(ECO_SYNTH) eco/cones.py
+	mkdir -p $(@D)
+	$(PYTHON) eco/cones.py --frozen build/synth/publisher/synth.v --patched $(ECO_SYNTH) \
+	    $(addprefix --lib ,$(ECO_CONE_LIBS)) --report $(@D)/cones.tsv --tcl $@ 2>&1 | tee $(@D)/cones.log

@@ -182,3 +182,53 @@ timing-publisher: $(PUBLISHER_DIR)/final.def
 check-floorplan-publisher: $(PUBLISHER_DIR)/2_place.odb
 	$(CHECK_FLOORPLAN) --level publisher --def $(PUBLISHER_DIR)/2_place.def \
 	    --limits signoff/publisher.limits.toml --lef $(SHARD_DIR)/shard.lef
+
+# Release 1.2: functional ECO of the routed top, then repair on extracted wires, finish and views
+# The patch stage writes its routed result under the routed stage's name, so that the top's finish and view scripts
+# run unchanged on it.
+ECO_PNR := build/eco/pnr
+ECO_CONES_TCL := build/eco/cones/cones.tcl
+
+$(ECO_PNR)/%: export FLOW_DIR := flow
+$(ECO_PNR)/%: export RESULTS_DIR := $(ECO_PNR)
+$(ECO_PNR)/%: export SDC := $(PUBLISHER_SDC)
+$(ECO_PNR)/%: export MACRO_LEFS := $(foreach macro,$(PUBLISHER_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+    $(SHARD_DIR)/shard.lef
+$(ECO_PNR)/%: export MACRO_LIBS := $(foreach macro,$(PUBLISHER_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
+    $(PUBLISHER_SHARD_LIB)
+$(ECO_PNR)/%: export MACRO_FAST_LIBS := $(foreach macro,$(PUBLISHER_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
+    $(PUBLISHER_SHARD_FAST_LIB)
+$(ECO_PNR)/%: export MACRO_GDS := $(SHARD_GDS)
+$(ECO_PNR)/%: export ECO_START_DB := $(PUBLISHER_DIR)/final.odb
+$(ECO_PNR)/%: export ECO_CONES_TCL := $(ECO_CONES_TCL)
+
+$(ECO_PNR)/4_route.odb: $(PUBLISHER_DIR)/final.odb $(ECO_CONES_TCL) flow/eco/patch.tcl
+	rm -rf $(ECO_PNR)
+	$(call run_stage,$(ECO_PNR),flow/eco/patch.tcl,4_patch)
+
+$(ECO_PNR)/5_eco.odb: $(ECO_PNR)/4_route.odb $(PUBLISHER_SHARD_FAST_LIB) flow/eco/repair.tcl
+	$(call run_stage,$(ECO_PNR),flow/eco/repair.tcl,5_eco)
+
+$(ECO_PNR)/final.gds: $(ECO_PNR)/5_eco.odb $(SHARD_GDS) flow/publisher/finish.tcl flow/common/merge_gds.py
+	$(call run_stage,$(ECO_PNR),flow/publisher/finish.tcl,6_finish)
+
+$(ECO_PNR)/final.def $(ECO_PNR)/final.odb $(ECO_PNR)/final.v: $(ECO_PNR)/final.gds
+
+$(ECO_PNR)/final.png: $(ECO_PNR)/final.gds $(PICTURE_TCL)
+	$(call draw,$(ECO_PNR)/final.def,$@,$(ECO_PNR)/final_picture.log)
+
+ECO_LAYOUT_VIEWS := $(ECO_PNR)/publisher.lef \
+    $(foreach corner,$(PUBLISHER_VIEW_CORNERS),$(ECO_PNR)/publisher_$(corner).lib $(ECO_PNR)/publisher_$(corner).spef)
+
+$(ECO_PNR)/publisher_%.lib $(ECO_PNR)/publisher_%.spef: $(ECO_PNR)/final.odb $(SHARD_DIR)/shard_%.lib \
+        flow/publisher/views.tcl
+	VIEW_CORNER=$* MACRO_LIBS="$(PUBLISHER_MACRO_LIBS) $(SHARD_DIR)/shard_$*.lib" \
+	    $(PNR) -threads $(LAYOUT_THREADS) -exit flow/publisher/views.tcl 2>&1 | tee $(ECO_PNR)/7_views_$*.log
+
+$(ECO_PNR)/publisher.lef: $(ECO_PNR)/publisher_slow.lib
+
+.PHONY: patch-eco repair-eco finish-eco views-eco
+patch-eco: $(ECO_PNR)/4_route.odb
+repair-eco: $(ECO_PNR)/5_eco.odb
+finish-eco: $(ECO_PNR)/final.gds
+views-eco: $(ECO_LAYOUT_VIEWS)
