@@ -84,11 +84,11 @@ check-floorplan-fault: $(SHARD_DIR)/2_place.odb
 	grep FAIL build/faults/turned_bank.log
 	echo "check-floorplan-fault: the check failed as it must"
 
-# Full sign-off of both levels from synthesis to GDS, then the project's own target checks, outside CI
-# Every step runs; the summary names the ones that failed.
+# Full sign-off of both levels from synthesis to GDS, then the project's own target checks, then the same for
+# release 1.2's ECO of the routed top, outside CI. Every step runs; the summary names the ones that failed.
 # SIGNOFF_RECORD=--record writes each level's figures to runs/signoff.csv, the shard's first, which the top's
 # power analysis reads.
-SIGNOFF_STEPS := signoff-shard signoff-publisher targets
+SIGNOFF_STEPS := signoff-shard signoff-publisher targets signoff-eco targets-eco
 SIGNOFF_RECORD ?=
 .PHONY: signoff signoff-shard signoff-publisher release
 signoff-shard:
@@ -98,11 +98,11 @@ signoff-publisher:
 	$(MAKE) finish-publisher targets-bump-plan
 	$(SIGNOFF) run signoff/publisher.toml $(SIGNOFF_RECORD)
 
-# Release bars of both levels, after make signoff SIGNOFF_RECORD=--record
-# Each level runs in a folder of its own, so that the top still finds the shard's recorded run.
+# Release bars of both levels and of the ECO'd top, after make signoff SIGNOFF_RECORD=--record
+# Each configuration runs in a folder of its own, so that the top still finds the shard's recorded run.
 release:
 	failed=""; \
-	for level in shard publisher; do \
+	for level in shard publisher publisher_eco; do \
 	    echo "release: $$level"; \
 	    $(SIGNOFF) run signoff/$$level.toml --release --out build/signoff/$$level-release || failed="$$failed $$level"; \
 	done; \

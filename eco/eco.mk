@@ -42,3 +42,18 @@ $(ECO_DIR)/cones/cones.tcl: build/synth/publisher/synth.v $(ECO_SYNTH) eco/cones
 	mkdir -p $(@D)
 	$(PYTHON) eco/cones.py --frozen build/synth/publisher/synth.v --patched $(ECO_SYNTH) \
 	    $(addprefix --lib ,$(ECO_CONE_LIBS)) --report $(@D)/cones.tsv --tcl $@ 2>&1 | tee $(@D)/cones.log
+
+# Sign-off of the ECO'd top and the project's own target checks on it, in folders of their own
+.PHONY: signoff-eco targets-eco targets-eco-faults
+signoff-eco:
+	$(MAKE) finish-eco views-eco targets-bump-plan TARGET_TOP_DIR=$(ECO_PNR) TARGETS_DIR=$(ECO_TARGETS_DIR)
+	$(SIGNOFF) run signoff/publisher_eco.toml $(SIGNOFF_RECORD)
+
+ECO_TARGETS_DIR := build/targets/eco
+ECO_TARGETS = TARGET_TOP_DIR=$(ECO_PNR) TARGETS_DIR=$(ECO_TARGETS_DIR) TARGET_SPEF_DIR=$(ECO_TARGETS_DIR)/spef \
+    FOUR_STATE_RTL="$(ECO_RTL)"
+targets-eco: $(ECO_STAMP)
+	$(MAKE) --no-print-directory targets $(ECO_TARGETS)
+targets-eco-faults: $(ECO_STAMP)
+	$(MAKE) --no-print-directory targets-faults $(ECO_TARGETS)
+
