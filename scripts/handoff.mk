@@ -7,21 +7,26 @@ HANDOFF_INSTANCES := u_shard0 u_shard1 u_shard2 u_shard3
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
+# Release 1.2 hands off the ECO'd top over the frozen shard
+HANDOFF_TOP_DIR ?= $(ECO_PNR)
+HANDOFF_TOP_SPEF ?= build/targets/eco/spef/publisher.spef
+
 # Layouts that make signoff builds; the hand-off reads them and never starts a layout run
-HANDOFF_LAYOUTS := $(foreach file,final.odb final.def final.gds final.v,$(SHARD_DIR)/$(file) $(PUBLISHER_DIR)/$(file)) \
+HANDOFF_LAYOUTS := $(foreach file,final.odb final.def final.gds final.v,$(SHARD_DIR)/$(file) $(HANDOFF_TOP_DIR)/$(file)) \
     $(SHARD_LAYOUT_VIEWS)
 
-# Parasitics of each level as flat timing extracts them from the routed DEF, one set for every corner
+# Parasitics of each level as flat timing extracts them from the routed DEF, one set for every corner, the top's from
+# the ECO's target checks
 HANDOFF_SPEF_DIR := build/targets/spef/final
-HANDOFF_SPEFS := $(HANDOFF_SPEF_DIR)/shard.spef $(HANDOFF_SPEF_DIR)/publisher.spef
+HANDOFF_SPEFS := $(HANDOFF_SPEF_DIR)/shard.spef $(HANDOFF_TOP_SPEF)
 
 # Views copied as they are: hand-off name, then source
 HANDOFF_COPIES := shard/shard.gds:$(SHARD_DIR)/final.gds shard/shard.lef:$(SHARD_DIR)/shard.lef \
     shard/shard.v:$(SHARD_DIR)/final.v shard/shard.spef:$(HANDOFF_SPEF_DIR)/shard.spef \
     $(foreach corner,$(HANDOFF_CORNERS),shard/shard_$(corner).lib:$(SHARD_DIR)/shard_$(corner).lib) \
-    publisher/publisher.gds:$(PUBLISHER_DIR)/final.gds publisher/publisher.lef:$(PUBLISHER_DIR)/publisher.lef \
-    publisher/publisher.v:$(PUBLISHER_DIR)/final.v publisher/publisher.spef:$(HANDOFF_SPEF_DIR)/publisher.spef \
-    $(foreach corner,$(HANDOFF_CORNERS),publisher/publisher_$(corner).lib:$(PUBLISHER_DIR)/publisher_$(corner).lib) \
+    publisher/publisher.gds:$(HANDOFF_TOP_DIR)/final.gds publisher/publisher.lef:$(HANDOFF_TOP_DIR)/publisher.lef \
+    publisher/publisher.v:$(HANDOFF_TOP_DIR)/final.v publisher/publisher.spef:$(HANDOFF_TOP_SPEF) \
+    $(foreach corner,$(HANDOFF_CORNERS),publisher/publisher_$(corner).lib:$(HANDOFF_TOP_DIR)/publisher_$(corner).lib) \
     read_parasitics.tcl:scripts/handoff_parasitics.tcl
 
 define copy_view
@@ -33,9 +38,9 @@ $(foreach copy,$(HANDOFF_COPIES),$(eval $(call copy_view,$(word 1,$(subst :, ,$(
 
 # Flat netlist, each shard copy under its instance path
 HANDOFF_FLAT := $(HANDOFF_DIR)/flat/publisher_flat
-$(HANDOFF_FLAT).v: $(PUBLISHER_DIR)/final.v $(SHARD_DIR)/final.v scripts/flat_netlist.tcl
+$(HANDOFF_FLAT).v: $(HANDOFF_TOP_DIR)/final.v $(SHARD_DIR)/final.v scripts/flat_netlist.tcl
 	mkdir -p $(HANDOFF_WORK)
-	FLAT_TOP_NETLIST=$(PUBLISHER_DIR)/final.v FLAT_SHARD_NETLIST=$(SHARD_DIR)/final.v FLAT_NETLIST_OUT=$@ \
+	FLAT_TOP_NETLIST=$(HANDOFF_TOP_DIR)/final.v FLAT_SHARD_NETLIST=$(SHARD_DIR)/final.v FLAT_NETLIST_OUT=$@ \
 	    MACRO_LEFS="$(foreach macro,$(SHARD_MACROS) $(PUBLISHER_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
 	    MACRO_LIBS="$(foreach macro,$(SHARD_MACROS) $(PUBLISHER_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)" \
 	    $(PNR) -threads $(HANDOFF_THREADS) -exit scripts/flat_netlist.tcl > $(HANDOFF_WORK)/flat_netlist.log 2>&1 \
@@ -45,7 +50,7 @@ $(HANDOFF_FLAT).v: $(PUBLISHER_DIR)/final.v $(SHARD_DIR)/final.v scripts/flat_ne
 # Flat SPEF: the top's, with each shard's merged in under its instance path
 $(HANDOFF_FLAT).spef: $(HANDOFF_SPEFS) scripts/flat_spef.py
 	mkdir -p $(@D)
-	$(PYTHON) scripts/flat_spef.py --top $(HANDOFF_SPEF_DIR)/publisher.spef --shard $(HANDOFF_SPEF_DIR)/shard.spef \
+	$(PYTHON) scripts/flat_spef.py --top $(HANDOFF_TOP_SPEF) --shard $(HANDOFF_SPEF_DIR)/shard.spef \
 	    $(addprefix --instance ,$(HANDOFF_INSTANCES)) --out $@
 
 # Run one flat timing script whose verdict is reported, not required: script, log, settings
@@ -55,11 +60,11 @@ handoff_flat = mkdir -p $(dir $(2)); \
     grep -E '^(PASS|FAIL) ' $(2) || { tail -n 20 $(2); echo "handoff: $(1) ended without a verdict"; exit 1; }
 
 # Flat timing of both levels' netlists, over the layouts and their parasitics
-HANDOFF_FLAT_ENV := FLAT_TOP_NETLIST=$(PUBLISHER_DIR)/final.v FLAT_SHARD_NETLIST=$(SHARD_DIR)/final.v \
-    FLAT_TOP_SPEF_SS=$(HANDOFF_SPEF_DIR)/publisher.spef FLAT_TOP_SPEF_FF=$(HANDOFF_SPEF_DIR)/publisher.spef \
+HANDOFF_FLAT_ENV := FLAT_TOP_NETLIST=$(HANDOFF_TOP_DIR)/final.v FLAT_SHARD_NETLIST=$(SHARD_DIR)/final.v \
+    FLAT_TOP_SPEF_SS=$(HANDOFF_TOP_SPEF) FLAT_TOP_SPEF_FF=$(HANDOFF_TOP_SPEF) \
     FLAT_SHARD_SPEF_SS=$(HANDOFF_SPEF_DIR)/shard.spef FLAT_SHARD_SPEF_FF=$(HANDOFF_SPEF_DIR)/shard.spef \
     FLAT_SDC=constraints/publisher.sdc FLAT_CLOCK_TREE=1
-HANDOFF_FLAT_INPUTS := $(PUBLISHER_DIR)/final.v $(SHARD_DIR)/final.v $(HANDOFF_SPEFS) constraints/publisher.sdc \
+HANDOFF_FLAT_INPUTS := $(HANDOFF_TOP_DIR)/final.v $(SHARD_DIR)/final.v $(HANDOFF_SPEFS) constraints/publisher.sdc \
     scripts/flat_design.tcl
 
 # Port budgets of every shard instance, one mode and corner a session, then one table per instance
@@ -90,8 +95,8 @@ $(HANDOFF_DIR)/clock/insertion_delay.csv: $(HANDOFF_WORK)/clock/clock_report.csv
 # Standalone constraints of each level, mode and corner, one session each
 # write: level, stem (mode_corner), SDC to write; the check reads it back in a session of its own.
 handoff_level_env = LEVEL=$(1) LEVEL_MODE=$(word 1,$(subst _, ,$(2))) LEVEL_CORNER=$(word 2,$(subst _, ,$(2))) \
-    LEVEL_LAYOUT=$(if $(filter shard,$(1)),$(SHARD_DIR),$(PUBLISHER_DIR))/final.odb \
-    LEVEL_SPEF=$(HANDOFF_SPEF_DIR)/$(1).spef \
+    LEVEL_LAYOUT=$(if $(filter shard,$(1)),$(SHARD_DIR),$(HANDOFF_TOP_DIR))/final.odb \
+    LEVEL_SPEF=$(if $(filter shard,$(1)),$(HANDOFF_SPEF_DIR)/shard.spef,$(HANDOFF_TOP_SPEF)) \
     STANDALONE_RECORD=$(HANDOFF_WORK)/sdc/$(1)_$(2).figures \
     MACRO_LEFS="$(if $(filter shard,$(1)),$(foreach macro,$(SHARD_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef),\
         $(foreach macro,$(PUBLISHER_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(SHARD_DIR)/shard.lef)" \
@@ -116,7 +121,7 @@ handoff_check_sdc = status=0; \
 HANDOFF_LEVEL_INPUTS := $(HANDOFF_SPEFS) scripts/level_design.tcl scripts/standalone_sdc.tcl
 $(HANDOFF_DIR)/shard/shard_%.sdc: $(SHARD_DIR)/final.odb constraints/shard.sdc $(HANDOFF_LEVEL_INPUTS)
 	$(call handoff_write_sdc,shard,$*,$@)
-$(HANDOFF_DIR)/publisher/publisher_%.sdc: $(PUBLISHER_DIR)/final.odb constraints/publisher.sdc $(SHARD_LAYOUT_VIEWS) \
+$(HANDOFF_DIR)/publisher/publisher_%.sdc: $(HANDOFF_TOP_DIR)/final.odb constraints/publisher.sdc $(SHARD_LAYOUT_VIEWS) \
         $(HANDOFF_LEVEL_INPUTS)
 	$(call handoff_write_sdc,publisher,$*,$@)
 
