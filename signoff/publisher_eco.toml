@@ -80,4 +80,9 @@ reason = "request and response words stay unchanged from their toggle until the 
 [frozen]
 start = "$frozen/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.2 adds REPLAY_ENABLE as a functional ECO on the routed release 1.1 top"
+# The gates and repair buffers of the old cones of status_register, read_data[0], ring_out_data[2] and gap_ready,
+# swept once those registers' data pins moved to their new cones (flow/eco/patch.tcl, removed_cells.tsv), and the new
+# REPLAY_ENABLE register, a sink added to an existing leaf of the clock tree
+except = ["_20608_", "_20609_", "_20610_", "_20611_", "_20645_", "_20654_", "_20659_", "_20663_", "_20664_", "_20665_", "_27285_", "_27286_", "_27287_", "_27334_", "_27335_", "_27336_", "load_slew9505", "rebuffer439", "rebuffer502",
+    "u_top_ring_node.replay_enable$_DFFE_PP_"]
+reason = "release 1.2's functional ECO replaces the cones of the four registers that REPLAY_ENABLE changes and adds REPLAY_ENABLE itself as a scan flop on an existing clock leaf; no other start cell is removed, resized or moved"

@@ -37,6 +37,46 @@ read_constraints $::env(SDC)
 extract_for_timing $rules
 report_stage_timing $results/5_eco_before_shift.rpt
 
+# Keep the repair to the ECO's own cells and the nets that reach them
+# The rest of the top passed sign-off in release 1.1. Its paths that now read within the repair margins on this
+# extraction are left as they were, so that the change stays in the cones and their repair.
+set start {}
+set channel [open $results/start_cells.tsv]
+foreach line [split [string trim [read $channel]] \n] {
+    lassign [split $line \t] name master
+    dict set start $name $master
+}
+close $channel
+set block [ord::get_db_block]
+set frozen_cells {}
+set eco_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [dict get $start $name] eq [[$inst getMaster] getName]} {
+        lappend frozen_cells $name
+    } else {
+        dict set eco_cells $inst 1
+    }
+}
+set frozen_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set touched 0
+    foreach iterm [$net getITerms] {
+        if {[dict exists $eco_cells [$iterm getInst]]} {
+            set touched 1
+            break
+        }
+    }
+    if {!$touched} {
+        lappend frozen_nets [$net getName]
+    }
+}
+set_dont_touch [get_cells $frozen_cells]
+set_dont_touch [get_nets $frozen_nets]
+puts "eco: repair kept to [dict size $eco_cells] cells and [expr {[llength [$block getNets]] - [llength $frozen_nets]}]\
+    nets, [llength $frozen_cells] start cells untouched"
+
 # Repair slew, load and setup in functional mode, then hold in both modes, and route the changed nets again
 global_route -start_incremental
 foreach mode {func shift} {
@@ -63,13 +103,6 @@ foreach mode {func shift} {
 }
 
 # Place only new and resized cells: every other start cell is locked around legalization
-set start {}
-set channel [open $results/start_cells.tsv]
-foreach line [split [string trim [read $channel]] \n] {
-    lassign [split $line \t] name master
-    dict set start $name $master
-}
-close $channel
 set status {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
