@@ -13,26 +13,34 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(PUBLISHER_RTL))
 .PHONY: eco-sources
 eco-sources: $(ECO_STAMP)
 
+# The copy is made afresh beside the old one, and only files whose content changed replace the old ones, so that
+# the synthesis of the patched RTL runs again only when the RTL itself changed.
 $(ECO_STAMP): $(ECO_PATCHES) $(ECO_FROZEN_SOURCES) eco/design.py eco/eco.mk
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	cp design.json $(ECO_SRC)/design.json
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new/tests $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC).new/
+	cp -r tests/cases $(ECO_SRC).new/tests/
+	cp design.json $(ECO_SRC).new/design.json
 	for patch in $(ECO_PATCHES); do \
 	    echo "eco: applying $$patch"; \
-	    patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch --forward --silent < $$patch; \
+	    patch -p1 -d $(ECO_SRC).new --no-backup-if-mismatch --forward --silent < $$patch; \
 	done
-	$(PYTHON) eco/design.py --design $(ECO_SRC)/design.json --copy $(ECO_SRC) --out $(ECO_SRC)/design.json
+	$(PYTHON) eco/design.py --design $(ECO_SRC).new/design.json --copy $(ECO_SRC) --staged $(ECO_SRC).new \
+	    --out $(ECO_SRC).new/design.json
+	cd $(ECO_SRC).new && find . -type f | while read -r file; do \
+	    cmp -s "$$file" "../src/$$file" || { mkdir -p "../src/$$(dirname "$$file")"; cp "$$file" "../src/$$file"; }; done
+	cd $(ECO_SRC) && find . -type f ! -name .applied | while read -r file; do \
+	    test -e "../src.new/$$file" || rm -f "$$file"; done
+	rm -rf $(ECO_SRC).new
 	touch $@
 
-$(ECO_RTL) $(ECO_SRC)/design.json: $(ECO_STAMP)
+$(ECO_RTL) $(ECO_SRC)/design.json: $(ECO_STAMP) ;
 
 # Synthesis of the patched top, with the same script, constraints and settings as the frozen one
 ECO_SYNTH := $(ECO_DIR)/synth/synth.v
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH)
-$(ECO_SYNTH): tools/synth.tcl constraints/publisher.sdc $(ECO_STAMP) $(wildcard $(SHARD_VIEW_SLOW))
+$(ECO_SYNTH): tools/synth.tcl constraints/publisher.sdc $(ECO_RTL) $(wildcard $(SHARD_VIEW_SLOW))
 	$(call synthesize_top,$(@D),$(ECO_RTL))
 
 # Changed registers and their cones, from the frozen and the patched synthesis
