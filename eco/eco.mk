@@ -65,3 +65,43 @@ targets-eco: $(ECO_STAMP)
 targets-eco-faults: $(ECO_STAMP)
 	$(MAKE) --no-print-directory targets-faults $(ECO_TARGETS)
 
+# Testbench of the patched copy
+#
+# bench-eco runs the bench check of the patched RTL, beside the frozen levels' bench runs in CI. eco-bench-frozen
+# runs each REPLAY_ENABLE run of the patched bench on the RTL of ECO_FROZEN_FROM (the frozen rtl/), where it must
+# fail, and ends each run's log with the check that fired.
+ECO_FROZEN_DIR := $(ECO_DIR)/frozen
+ECO_FROZEN_FROM ?= design.json
+ECO_NEW_RUNS := replay_enable replay_reset
+
+.PHONY: bench-eco eco-bench-frozen
+bench-eco: $(ECO_STAMP)
+	$(SIGNOFF) run signoff/publisher_eco.toml $(if $(BENCH_CORES),-j $(BENCH_CORES)) --only lock,design,bench \
+	    --out build/signoff/bench-eco
+
+eco-bench-frozen: $(ECO_STAMP)
+	rm -rf $(ECO_FROZEN_DIR)
+	mkdir -p $(ECO_FROZEN_DIR)
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    design["files"] = json.load(open(sys.argv[2]))["files"]; json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	    $(ECO_SRC)/design.json $(ECO_FROZEN_FROM) $(ECO_FROZEN_DIR)/design.json
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); bench = design["bench"]; \
+	    print("\n".join(["--timescale " + bench["timescale"]] + sys.argv[2:] + design["files"] + bench["files"]))' \
+	    $(ECO_FROZEN_DIR)/design.json $(sort $(wildcard $(ECO_SRC)/tb/models/*.v)) > $(ECO_FROZEN_DIR)/sources.f
+	failed=""; \
+	for run in $(ECO_NEW_RUNS); do \
+	    log=$(ECO_FROZEN_DIR)/$$run.log; \
+	    { cat $(ECO_FROZEN_DIR)/sources.f; echo "+test=$$run +cases=$(ECO_SRC)/tests/cases +period_ns=1"; } \
+	        > $(ECO_FROZEN_DIR)/$$run.f; \
+	    echo "eco-bench-frozen: $$run on the RTL of $(ECO_FROZEN_FROM)"; \
+	    $(SIMULATE) $(ECO_FROZEN_DIR)/$$run.f publisher_tb > $$log 2>&1 || true; \
+	    if grep -q "^run $$run:" $$log && grep -q "^ERROR cycle" $$log && ! grep -q "^BENCH PASS" $$log; then \
+	        outcome="failed as it must: $$(grep -m 1 '^ERROR cycle' $$log)"; \
+	    else \
+	        outcome="did not fail"; failed="$$failed $$run"; \
+	    fi; \
+	    echo "outcome: $$run $$outcome" | tee -a $$log; \
+	done; \
+	echo "eco-bench-frozen: runs that did not fail:$${failed:- none}"; \
+	test -z "$$failed"
+
