@@ -127,7 +127,7 @@ bump-plan: $(PUBLISHER_DIR)/final.def
 # The two testbench runs take most of the time, so they run side by side in the background while the layout
 # steps run in turn; their logs are printed once they end.
 CI_DIR := build/ci
-CI_BACKGROUND_STEPS := bench-publisher bench-shard
+CI_BACKGROUND_STEPS := bench-publisher bench-shard bench-eco
 CI_BENCH_CORES ?= 5
 CI_STEPS := model-test place-shard check-floorplan-shard check-floorplan-fault \
     equiv-place early-shard views-shard early-publisher
