@@ -65,6 +65,13 @@ targets-eco: $(ECO_STAMP)
 targets-eco-faults: $(ECO_STAMP)
 	$(MAKE) --no-print-directory targets-faults $(ECO_TARGETS)
 
+# Rerouted nets of the ECO'd top by class, against release 1.1's routed top
+.PHONY: eco-footprint
+eco-footprint: $(ECO_PNR)/final.def $(PUBLISHER_DIR)/final.def eco/rerouted.py
+	mkdir -p $(ECO_DIR)/footprint
+	$(PYTHON) eco/rerouted.py --start $(PUBLISHER_DIR)/final.def --final $(ECO_PNR)/final.def \
+	    --out $(ECO_DIR)/footprint/rerouted.tsv | tee $(ECO_DIR)/footprint/rerouted.log
+
 # Testbench of the patched copy
 #
 # bench-eco runs the bench check of the patched RTL, beside the frozen levels' bench runs in CI. eco-bench-frozen
