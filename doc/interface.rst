@@ -221,6 +221,46 @@ Top-level ports
      - clk, ring_clk
      - Chains 0 to 3 top core, 4 ring domain, 5 + 4i + k chain k of shard i
 
+Scan chains
+~~~~~~~~~~~
+
+Each scan flop has only an inverted output, so a chain with an odd number of
+flops inverts. The top's chains are stitched by location after placement, so
+their lengths follow the layout. Release 1.2 added ``REPLAY_ENABLE``'s flop to
+chain 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each (release 1.2)
+     - Release 1.1
+   * - 0
+     - ``clk``
+     - 1,359 (inverting)
+     - 1,359
+   * - 1
+     - ``clk``
+     - 1,361 (inverting)
+     - 1,360
+   * - 2, 3
+     - ``clk``
+     - 1,360
+     - 1,360
+   * - 4
+     - ``ring_clk``
+     - 93 (inverting)
+     - 93
+   * - 5 + 4i + k, k = 0 to 2
+     - ``clk``
+     - 1,858
+     - 1,858
+   * - 5 + 4i + 3
+     - ``clk``
+     - 1,859 (inverting)
+     - 1,859
+
 Shard ports
 -----------
 
