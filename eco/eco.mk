@@ -1,40 +1,50 @@
 # Release 1.2's functional ECO: the patched sources, their synthesis and bench
 #
 # The patches in eco/ apply, in the order of their names, to a copy of rtl/, tb/, model/ and tests/cases/ under
-# build/eco/src, never to the frozen sources. The copy's design description, patched too, then names the copy's files.
+# build/eco/src, never to the frozen sources: those named *-rtl.patch to the RTL, the others to the rest. The copy's
+# design description, patched too, then names the copy's files.
 
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_FROZEN_SOURCES := $(shell find rtl tb model tests/cases -type f 2>/dev/null) design.json
+ECO_RTL_PATCHES := $(sort $(wildcard eco/*-rtl.patch))
+ECO_BENCH_PATCHES := $(filter-out $(ECO_RTL_PATCHES),$(sort $(wildcard eco/*.patch)))
 ECO_STAMP := $(ECO_SRC)/.applied
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(PUBLISHER_RTL))
+
+# Apply patches to the copy: folder, patches, filter that finds the changed files that the patches must not touch
+define apply_patches
+	for patch in $(2); do \
+	    echo "eco: applying $$patch"; \
+	    if grep '^+++ b/' $$patch | $(3) | grep -q .; then \
+	        echo "eco: $$patch changes files outside its part of the copy"; exit 1; fi; \
+	    patch -p1 -d $(1) --no-backup-if-mismatch --forward --silent < $$patch; \
+	done
+endef
 
 .PHONY: eco-sources
 eco-sources: $(ECO_STAMP)
 
-# The copy is made afresh beside the old one, and only files whose content changed replace the old ones, so that
-# the synthesis of the patched RTL runs again only when the RTL itself changed.
-$(ECO_STAMP): $(ECO_PATCHES) $(ECO_FROZEN_SOURCES) eco/design.py eco/eco.mk
-	rm -rf $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new/tests $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC).new/
-	cp -r tests/cases $(ECO_SRC).new/tests/
-	cp design.json $(ECO_SRC).new/design.json
-	for patch in $(ECO_PATCHES); do \
-	    echo "eco: applying $$patch"; \
-	    patch -p1 -d $(ECO_SRC).new --no-backup-if-mismatch --forward --silent < $$patch; \
-	done
-	$(PYTHON) eco/design.py --design $(ECO_SRC).new/design.json --copy $(ECO_SRC) --staged $(ECO_SRC).new \
-	    --out $(ECO_SRC).new/design.json
-	cd $(ECO_SRC).new && find . -type f | while read -r file; do \
-	    cmp -s "$$file" "../src/$$file" || { mkdir -p "../src/$$(dirname "$$file")"; cp "$$file" "../src/$$file"; }; done
-	cd $(ECO_SRC) && find . -type f ! -name .applied | while read -r file; do \
-	    test -e "../src.new/$$file" || rm -f "$$file"; done
-	rm -rf $(ECO_SRC).new
+# Patched RTL, a copy of its own so that a change of the testbench's patches leaves the synthesis and layout alone
+$(ECO_RTL) &: $(ECO_RTL_PATCHES) $(shell find rtl -type f)
+	rm -rf $(ECO_SRC)/rtl
+	mkdir -p $(ECO_SRC)
+	cp -r rtl $(ECO_SRC)/
+	$(call apply_patches,$(ECO_SRC),$(ECO_RTL_PATCHES),grep -v '^+++ b/rtl/')
+	touch $(ECO_RTL)
+
+# Patched testbench, model, cases and design description
+$(ECO_STAMP): $(ECO_BENCH_PATCHES) $(shell find tb model tests/cases -type f) design.json $(ECO_RTL) eco/design.py \
+        eco/eco.mk
+	rm -rf $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO_SRC)/design.json
+	mkdir -p $(ECO_SRC)/tests
+	cp -r tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	cp design.json $(ECO_SRC)/design.json
+	$(call apply_patches,$(ECO_SRC),$(ECO_BENCH_PATCHES),grep '^+++ b/rtl/')
+	$(PYTHON) eco/design.py --design $(ECO_SRC)/design.json --copy $(ECO_SRC) --out $(ECO_SRC)/design.json
 	touch $@
 
-$(ECO_RTL) $(ECO_SRC)/design.json: $(ECO_STAMP) ;
+$(ECO_SRC)/design.json: $(ECO_STAMP) ;
 
 # Synthesis of the patched top, with the same script, constraints and settings as the frozen one
 ECO_SYNTH := $(ECO_DIR)/synth/synth.v
