@@ -546,6 +546,18 @@
     * - ``stamps``
       - stamps
       - ``STAMP`` markers and stamp extension. Every shard's delta stamps must
+@@ -300,8 +355,9 @@
+        least one in the image stream and one in the delta stream whose lone
+        beat followed its predecessor in the next slot of the shard.
+ 
+-All runs together take about 8 s of Verilator run time (the bench build
+-takes about two minutes).
++All runs together take about 10 s of Verilator run time, 3 s of them in the
++ring entry with the two ``REPLAY_ENABLE`` runs. The sign-off command builds
++the bench in about eight minutes.
+ 
+ Limits of the delta-wait, placement and pass-time checks
+ --------------------------------------------------------
 --- a/design.json
 +++ b/design.json
 @@ -71,7 +71,7 @@
