@@ -173,6 +173,15 @@ report lines, diagnosis and fix, is the file of the same name.
      - 1 track at global route, 0 routed
      - 0
      - 3,605 (top)
+   * - eco-replay-enable-bench
+     - release 1.2's patched RTL: testbench and mutant checks, new runs on
+       the frozen RTL
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
 
 The 18 um check lies outside the specification's 10 um channel limit and
 served only to exercise the later stages of the top's flow.
