@@ -124,8 +124,8 @@ bump-plan: $(PUBLISHER_DIR)/final.def
 	    --out signoff/publisher.bumps.toml
 
 # Continuous integration: every step runs, and the summary counts the failures
-# The two testbench runs take most of the time, so they run side by side in the background while the layout
-# steps run in turn; their logs are printed once they end.
+# The testbench runs of both levels and of release 1.2's patched copy take most of the time, so they run side by
+# side in the background while the layout steps run in turn; their logs are printed once they end.
 CI_DIR := build/ci
 CI_BACKGROUND_STEPS := bench-publisher bench-shard bench-eco
 CI_BENCH_CORES ?= 5
