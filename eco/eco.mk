@@ -122,3 +122,11 @@ eco-bench-frozen: $(ECO_STAMP)
 	echo "eco-bench-frozen: runs that did not fail:$${failed:- none}"; \
 	test -z "$$failed"
 
+
+# Picture of the ECO's region for the run record: added cells red, removed cells' places yellow, new wiring blue
+.PHONY: eco-picture
+eco-picture: runs/images/eco_region.png
+runs/images/eco_region.png: $(ECO_PNR)/final.def $(PUBLISHER_DIR)/final.def eco/picture.py
+	$(GDS_PYTHON) eco/picture.py --start $(PUBLISHER_DIR)/final.def --final $(ECO_PNR)/final.def \
+	    $(addprefix --lef ,$(CELL_LEFS) $(foreach macro,$(PUBLISHER_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	    $(SHARD_DIR)/shard.lef) --out $@
