@@ -333,3 +333,62 @@ would show it.
 
 The message model now holds beats and lets an image beat pass one lone delta
 beat while another event is on its way, as the design's hold under load does.
+
+Release 1.2: REPLAY_ENABLE
+--------------------------
+
+``REPLAY_ENABLE`` meets the gap request port in the cases below. Each row
+gives the outcome that the interface specification states (Where requests
+meet) and the runs of the patched testbench that cover it. A monitor in every
+run of the patched bench also holds ``gap_ready`` low from the first ``clk``
+edge after the response of a write of 0 until a write of 1, and high at the
+first edge after the response of a write of 1 unless an answer is under way.
+Both new runs fail on the RTL of release 1.1 (runs/eco-replay-enable-bench.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 36 30
+
+   * - #
+     - Case
+     - Outcome
+     - Covered by
+   * - 1
+     - A write of 0 in the cycle of an acceptance
+     - The request is accepted and answered with every beat, and
+       ``gap_ready`` then stays low until the bit is set again
+     - ``replay_enable``, race: a request offered 1 to 53 edges after the
+       write's acceptance at the ring port, with both outcomes seen and every
+       answered beat compared
+   * - 2
+     - A write of 0 while an answer is under way
+     - The answer goes on to its last beat, and ``gap_ready`` stays low after
+       it
+     - ``replay_enable``, answer rounds: writes 20, 150 and 280 cycles into
+       answers of 512 and 600 beats, then a request held 600 cycles
+   * - 3
+     - A write of 1 while a request is offered
+     - ``gap_ready`` is high from the first ``clk`` edge after the response,
+       so the request is accepted at that edge at the latest
+     - ``replay_enable``, race and answer rounds; the case
+       ``replay_enable`` under traffic
+   * - 4
+     - A core reset while the bit is 0
+     - The bit returns to 1, and ``gap_ready`` rises within 4 cycles of the
+       reset's end
+     - ``replay_reset``: a core reset alone and both resets together, with a
+       request waiting through them
+   * - 5
+     - A ring reset while the bit is 0
+     - The bit stays 0
+     - ``replay_reset``: ring resets with the bit at 0 and at 1
+   * - 6
+     - Reads and writes of 0x007 and its neighbours
+     - Reset value 1, bits [31:1] read 0 and ignore writes, 0x008 to 0x00F
+       refused, ``GAP_REQUESTS`` and ``REPLAY_MISSES`` unchanged in meaning
+     - ``replay_enable``, register part; ``ring`` (0x008 refused)
+
+The data of a refused read is not specified, so a fault that returns the bit
+on a refused read of 0x00F or 0x017 passes every run (runs/eco-replay-enable-bench.rst,
+Mutants). A ring reset while a write of the register is on its way is not
+run.
