@@ -182,6 +182,15 @@ report lines, diagnosis and fix, is the file of the same name.
      - –
      - –
      - –
+   * - eco-replay-enable
+     - release 1.2's functional ECO of the routed top: patch, held repair,
+       whole sign-off of the ECO (levels and record open) and target checks
+     - +45.8 (top), +47.3 (flat)
+     - 0
+     - +10.8 (top), +5.1 (flat)
+     - –
+     - 0
+     - 3,610 (top)
 
 The 18 um check lies outside the specification's 10 um channel limit and
 served only to exercise the later stages of the top's flow.
