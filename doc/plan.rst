@@ -42,12 +42,15 @@ cells of each level is twice that (28,000 for the top and 44,000 for the
 shard). The measured sizes below replace it as the planned size: about
 113,000 cells after synthesis, 127,000 placed and 138,000 routed, with the
 26 macros. They come from the release runs (runs/release-1.0.rst and
-runs/release-1.1.rst); synthesis and placement counts are from release 1.0,
-and release 1.1 changed only the order of the top's scan chains before
-routing. Placed
-cells are counted after global placement and its repair, routed cells after
-the clock tree, hold repair and the ECO. Neither count includes tap and
-filler cells.
+runs/release-1.1.rst, runs/release-1.2.rst); synthesis and placement counts
+are from release 1.0, and release 1.1 changed only the order of the top's scan
+chains before routing. Release 1.2 changed the routed top by a functional ECO
+that added ``REPLAY_ENABLE`` (runs/eco-replay-enable.rst). Its patched
+synthesis has 16,158 cells at the top, but only the cones of the five changed
+and new registers were taken from it: the ECO added 79 cells and removed 19.
+Placed cells are counted after global placement and its repair, routed cells
+after the clock tree, hold repair and the repair on extracted wires. Neither
+count includes tap and filler cells.
 
 .. list-table::
    :header-rows: 1
@@ -57,14 +60,17 @@ filler cells.
      - Placed
      - Routed, 1.0
      - Routed, 1.1
+     - Routed, 1.2
    * - ``publisher``, own logic
      - 16,153
      - 21,711
      - 26,376
      - 24,576
+     - 24,636
    * - ``shard``, each copy
      - 24,186
      - 26,427
+     - 28,308
      - 28,308
      - 28,308
    * - In all, with four shards
@@ -72,6 +78,7 @@ filler cells.
      - 127,419
      - 139,608
      - 137,808
+     - 137,868
 
 The difference from the first plan lies in three places. Synthesis gave 15%
 more cells than planned at the top and 10% more in the shard (10,900 cells in
