@@ -100,7 +100,7 @@ signoff-publisher:
 
 # Release bars of both levels and of the ECO'd top, after make signoff SIGNOFF_RECORD=--record
 # Each configuration runs in a folder of its own, so that the top still finds the shard's recorded run.
-release:
+release: eco-sources
 	failed=""; \
 	for level in shard publisher publisher_eco; do \
 	    echo "release: $$level"; \

@@ -64,7 +64,7 @@ $(ECO_DIR)/cones/cones.tcl: build/synth/publisher/synth.v $(ECO_SYNTH) eco/cones
 # Sign-off of the ECO'd top and the project's own target checks on it, in folders of their own
 .PHONY: signoff-eco targets-eco targets-eco-faults
 signoff-eco:
-	$(MAKE) finish-eco views-eco targets-bump-plan TARGET_TOP_DIR=$(ECO_PNR) TARGETS_DIR=$(ECO_TARGETS_DIR)
+	$(MAKE) eco-sources finish-eco views-eco targets-bump-plan TARGET_TOP_DIR=$(ECO_PNR) TARGETS_DIR=$(ECO_TARGETS_DIR)
 	$(SIGNOFF) run signoff/publisher_eco.toml $(SIGNOFF_RECORD)
 
 ECO_TARGETS_DIR := build/targets/eco
