@@ -151,4 +151,7 @@ Not checked
 * No round ends an answer just before the edge that counts a write of 1, so
   that edge is judged only with no answer near. A ring reset while a write
   of the register is on its way is not run.
-* The new runs were not made on a netlist.
+* The new runs were not simulated on a netlist here. The sign-off's
+  gate-level check of the ECO'd top runs them with the ring entry, on the
+  patched synthesis and on the ECO'd layout's netlist, each from three random
+  starts and from ones, and passes (runs/eco-replay-enable.rst).

@@ -198,6 +198,13 @@ the ECO yet; both are met in the release run.
    ERROR record       0 of 1 items passed, 0 s
            error run: runs/signoff.csv has no row for publisher_eco: run once with --record, and commit it
 
+The gate-level check ran every testbench run, the two new ones with the ring
+entry, on the patched synthesis and on the ECO'd layout's netlist:
+
+.. code-block:: text
+
+   pass final/test=ring,band_base,replay_enable,replay_reset,cases=cases passes from seed1, seed2, seed3, ones
+
 Every target check of release 1.1 passes on the ECO'd top (``make
 targets-eco``, 2 min 26 s):
 
@@ -211,7 +218,9 @@ targets-eco``, 2 min 26 s):
    PASS scan shift publisher: 21 chains of 93 to 1859 flops, 35265 in all
    PASS four state: 7 control outputs known from 40.0 ns into reset and for 1000 cycles after it
 
-Scan chain 1 has 1,361 flops (1,360 in release 1.1) and now inverts.
+Scan chain 1 has 1,361 flops (1,360 in release 1.1) and now inverts. Each
+target check also fails on its fault with the ECO'd top's inputs (``make
+targets-eco-faults``: "every check failed on its fault").
 
 Not done
 --------
