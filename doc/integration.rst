@@ -11,7 +11,8 @@ Views
 -----
 
 ``make handoff`` gathers the views of both levels in ``build/handoff/`` from
-the routed layouts that ``make signoff`` builds. It starts no layout run. It
+the routed layouts that ``make signoff`` builds. From release 1.2 the top's
+views are those of the ECO'd top (eco/README.rst). It starts no layout run. It
 stops with a message when a layout is missing or older than its scripts, and
 it builds the publisher's timing views and abstract when they are missing.
 The manifest ``manifest.tsv`` gives the SHA-256, size and a one-line
@@ -108,9 +109,15 @@ Checks of the views
 
 ``make handoff-faults`` shows that the first two checks fail on a flat
 netlist with one instance dropped and on an SDC with one output delay
-changed (``tests/faults/``). In run release-1.1, ``make handoff`` took
-2 minutes 54 seconds from an empty ``build/handoff/``, the publisher's
+changed (``tests/faults/``). In run release-1.2, ``make handoff`` took
+3 minutes 1 second from an empty ``build/handoff/``, the publisher's
 timing views included.
+
+The figures in the sections below come from the hand-off of run release-1.1.
+The hand-off of the ECO'd top in run release-1.2 was compared with them for
+the port budget table and the insertion delays: every margin and arrival lies
+within 0.1 ps of them, and the top's registers are one more (5,440 sinks).
+The other figures were not compared again.
 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -471,3 +478,8 @@ the chip that is clocked up to 35 ps late still holds.
    * - Scan, shift mode
      - 3 ns
      - 3 ns
+
+From release 1.2, software can stop the acceptance of gap requests with
+``REPLAY_ENABLE`` (*Publisher interface*, Gap requests and replay). While its
+bit is 0, ``gap_ready`` stays low, so whatever sends the requests on the chip
+must not wait on it for an answer then. A core reset sets the bit again.

@@ -120,7 +120,11 @@ with every other cell and net held by ``set_dont_touch``:
    eco: 0 router violations, 0 wiring faults
 
 The hold ends that the held repair leaves within its margin are release 1.1's
-and pass sign-off (RSZ-0064 lists them). The long wire is the new register's
+and pass sign-off (RSZ-0064 lists them). One slew repair reaches a start path:
+the cone of ``read_data[0]`` reads ``u_tdma.beat_number[0]`` at the register's
+own output, and the buffer that repair put on that net (``load_slew10814``)
+now drives the counter's carry chain too. That path became the top's worst
+flat path, +47.3 ps at SS against release 1.1's +55.6 ps on another path. The long wire is the new register's
 output, which runs from ``top_ring_node`` (x = 162 um) over the shard channel
 to ``gap_fill`` (x = 300 to 330 um).
 
