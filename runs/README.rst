@@ -191,6 +191,15 @@ report lines, diagnosis and fix, is the file of the same name.
      - –
      - 0
      - 3,610 (top)
+   * - release-1.2
+     - shard, release 1.1's top and the ECO'd top, clean checkout, whole
+       sign-off, target checks, hand-off and release bars
+     - +45.8 (top), +47.3 (flat)
+     - 0
+     - +10.8 (top), +5.1 (flat)
+     - 0 routed
+     - 0
+     - 3,610 (top)
 
 The 18 um check lies outside the specification's 10 um channel limit and
 served only to exercise the later stages of the top's flow.

@@ -15,6 +15,22 @@ publisher,setup_slack_ns,0.048583
 publisher,synth_cells,16153
 publisher,timed_endpoints,25700
 publisher,wire_length_um,531133
+publisher_eco,bench_cycles,25268
+publisher_eco,bench_delta_latency_cycles,14
+publisher_eco,bench_event_interval_cycles,3
+publisher_eco,cell_area_um2,3610.01
+publisher_eco,core_area_um2,101524
+publisher_eco,die_area_um2,102919
+publisher_eco,excepted_endpoints,360
+publisher_eco,exceptions,8
+publisher_eco,hold_slack_ns,0.010809
+publisher_eco,max_delays_ns,1
+publisher_eco,period_ns,1
+publisher_eco,power_mw,110.574
+publisher_eco,setup_slack_ns,0.045772
+publisher_eco,synth_cells,16158
+publisher_eco,timed_endpoints,25704
+publisher_eco,wire_length_um,532825
 shard,bench_cycles,25268
 shard,bench_delta_latency_cycles,14
 shard,bench_event_interval_cycles,3
