@@ -1,6 +1,79 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one new top register, ``REPLAY_ENABLE``
+(node 0, 0x007), which lets software stop the acceptance of gap requests
+(*Publisher interface*, Top registers, Gap requests and replay and Where
+requests meet). It was signed off from a clean checkout of commit a53fe70 in
+run release-1.2 (runs/release-1.2.rst): the shard, the frozen top and the
+ECO'd top each give SIGNOFF PASS, every target check passes on both tops,
+``make handoff`` builds every view of the ECO'd top over the shard, and all
+three configurations pass the release bars. Later commits change only
+documents and run records.
+
+The register was added as a functional ECO on the routed top of release 1.1
+(eco/README.rst, runs/eco-replay-enable.rst), not by a new run of the flow:
+
+* Release 1.1 is frozen. ``rtl/``, ``tb/``, ``model/``, ``tests/cases/``,
+  the flow's scripts and settings and the shard are unchanged, and ``make``
+  still builds release 1.1's databases, which the ECO reads.
+* The RTL, model, testbench and case changes are patches in ``eco/`` that
+  make applies to a copy under ``build/eco/src``.
+* Four registers' cones changed (``status_register``, ``read_data[0]`` and
+  ``ring_out_data[2]`` of the top's ring node, and ``gap_ready``), and one
+  register is new. Their cones (60 cells) were copied from the patched
+  synthesis into the routed database, and the 19 cells of the old cones were
+  swept. The new register is a scan flop on an existing clock leaf, in chain
+  1 after a register of its clock group.
+* Repair on the extracted wires used the frozen margins, held to the ECO's
+  own cells and nets, and added 18 buffers. In all the ECO added 79 cells and
+  removed 19. It resized and moved no start cell, and each of the 451
+  rerouted nets is new, reconnected or within 10 um of the change.
+* ``signoff/publisher_eco.toml`` signs the ECO'd top off against the patched
+  RTL and synthesis, with the top's locked limits and a ``[frozen]`` table
+  that starts from release 1.1's routed DEF.
+* The testbench of the patched copy has two new runs, ``replay_enable`` and
+  ``replay_reset``, and a monitor of ``gap_ready`` against the bit in every
+  run. Both runs fail on release 1.1's RTL (runs/eco-replay-enable-bench.rst).
+
+.. list-table:: Release 1.1 against 1.2, the top
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - Routed cells, cell area
+     - 24,576, 3,605.1 um2
+     - 24,636, 3,610.0 um2
+   * - Hold buffers
+     - 1,373 cells, 2.86%
+     - 1,375 cells, 2.86%
+   * - Top sign-off setup, hold
+     - +48.6 ps, +10.9 ps
+     - +45.8 ps, +10.8 ps
+   * - Flat setup (SS) and hold (FF), func
+     - +55.6 ps, +5.1 ps
+     - +47.3 ps, +5.1 ps
+   * - Skew and insertion, SS
+     - 57.9 ps, 523.3 ps
+     - 57.9 ps, 523.3 ps
+
+runs/release-1.2.rst gives these and the rest from the release run itself,
+with the ``[frozen]`` figures.
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is commit 4302b9a. Its RTL, testbench, scripts and layouts are
+also part of release 1.2, and ``make signoff`` in a release 1.2 checkout
+builds and signs off release 1.1's top (``signoff/publisher.toml``,
+``build/pnr/publisher``) before the ECO. To rebuild release 1.1 alone, with
+its own documents and hand-off of the unpatched top, check out 4302b9a into a
+folder of its own as for release 1.0 below and run the same three commands.
+
 Release 1.1
 -----------
 
@@ -113,6 +186,11 @@ Contents
        at SS and FF), ``make group-hold-publisher`` (hold lacking between
        groups, and after a step of each group's clock) and
        ``scripts/hold_buffers.py`` (hold buffers by the end of their chain).
+   * - Release 1.2's ECO
+     - ``eco/``: the patches of the RTL, model, testbench and cases, the
+       scripts that find the changed cones and sort the rerouted nets, and
+       the ECO's layout stages (``flow/eco/``); ``signoff/publisher_eco.toml``
+       (eco/README.rst).
    * - Documents
      - The specification (doc/plan.rst), the interface (doc/interface.rst),
        the design reviews (doc/design_review.rst), the integration notes
@@ -120,6 +198,19 @@ Contents
 
 Known limitations
 -----------------
+
+* Release 1.2's ECO repaired only its own cells and nets, so the ECO'd top
+  keeps release 1.1's near-margin paths and slacks (runs/eco-replay-enable.rst).
+* The ECO's changed registers were found by comparing each register's cone in
+  both syntheses, over every leaf value for cones of up to 20 leaves and on
+  random values for the 1,600 larger ones. The sign-off's equivalence of the
+  ECO'd layout with the patched synthesis is what proves that none was missed.
+* The data of a refused register read is not specified. A fault of
+  ``REPLAY_ENABLE``'s read-back that returns the bit on a refused read of
+  0x00F or 0x017 passes every run of the testbench. A ring reset while a write
+  of the register is on its way is not run, and at the ports an acceptance in
+  the cycle of a write of 0 cannot be told from one a cycle earlier
+  (runs/eco-replay-enable-bench.rst).
 
 * The SRAMs have typical-only timing views and abstract power figures. Every
   path through an SRAM is timed on the typical view with a 10% derate, and
