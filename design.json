@@ -71,7 +71,7 @@
       "+test=reset_ring",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
       "+test=gap,held_delta",
-      "+test=ring,band_base",
+      "+test=ring,band_base,replay_enable,replay_reset +cases=tests/cases",
       "+test=same_level",
       "+test=busy_level,dirty_race",
       "+test=backpressure",

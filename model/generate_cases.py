@@ -9,8 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from publisher_model import (ADD, ASK, BID, DELETE, EXECUTE, HANDLES, REDUCE, Event,
                              Publisher, band_base_address, book_line, config_line,
-                             delta_line, event_line, instrument_address,
-                             walker_enable_address, write_line)
+                             delta_line, event_line, instrument_address, replay_enable_address,
+                             ring_address, walker_enable_address, write_line)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
@@ -670,6 +670,29 @@ def case_stamp_placement():
     return case
 
 
+def case_replay_enable():
+    """Traffic with REPLAY_ENABLE cleared and set between events, and writes to its refused neighbours."""
+    case = Case("replay_enable", 114)
+    case.write(replay_enable_address(), 1)
+    levels = side_levels(40, 52, 10)
+
+    # Bit 0 alone counts, so each write sets the other bits to the opposite of bit 0
+    writes = {
+        100: [(replay_enable_address(), 0xFFFFFFFE), (ring_address(0, 0x008), 1)],
+        200: [(replay_enable_address(), 0x80000001), (ring_address(0, 0x00F), 0)],
+        260: [(replay_enable_address(), 0x00000002), (ring_address(0, 0x006), 1)],
+        340: [(replay_enable_address(), 0x7FFFFFFF)],
+    }
+    for count in range(400):
+        for address, data in writes.get(count, []):
+            case.write_between(address, data)
+        gap = case.rng.randint(1, 20) if case.rng.random() < 0.05 else 0
+        case.random_event(case.rng.randrange(4), levels, gap)
+    if case.model.replay_enable != 1:
+        raise RuntimeError("the replay_enable case must end with REPLAY_ENABLE set")
+    return case
+
+
 GENERATORS = {
     "workload": case_workload,
     "latency": case_latency,
@@ -686,6 +709,7 @@ GENERATORS = {
     "held_delta": case_held_delta,
     "quiet_stamp": case_quiet_stamp,
     "stamp_placement": case_stamp_placement,
+    "replay_enable": case_replay_enable,
 }
 
 

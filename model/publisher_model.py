@@ -53,6 +53,7 @@ REG_ID = 0x000
 REG_STAMP_LO = 0x001
 REG_STAMP_HI = 0x002
 REG_DROPPED = 0x003
+REG_REPLAY_ENABLE = 0x007
 REG_INSTRUMENT = 0x010
 REG_BAND_BASE = 0x000
 REG_WALKER_ENABLE = 0x001
@@ -66,6 +67,10 @@ def ring_address(node, register):
 
 def instrument_address(shard):
     return ring_address(TOP_NODE, REG_INSTRUMENT + shard)
+
+
+def replay_enable_address():
+    return ring_address(TOP_NODE, REG_REPLAY_ENABLE)
 
 
 def band_base_address(shard):
@@ -326,6 +331,7 @@ class Publisher:
         self.instruments = list(range(SHARDS))
         self.next_stamp = 1
         self.dropped = 0
+        self.replay_enable = 1
         for shard in self.shards:
             shard.band_base = 0
             shard.walker_enable = 1
@@ -338,6 +344,9 @@ class Publisher:
         if node == TOP_NODE:
             if REG_INSTRUMENT <= register < REG_INSTRUMENT + SHARDS:
                 self.instruments[register - REG_INSTRUMENT] = data & MASK16
+                return True
+            if register == REG_REPLAY_ENABLE:
+                self.replay_enable = data & 1
                 return True
             return False
         if 1 <= node <= SHARDS:

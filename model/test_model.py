@@ -23,7 +23,7 @@ from publisher_model import (ADD, ASK, BID, DELETE, EXECUTE, MSG_ADD, MSG_DELETE
                              instrument_address, message_add, message_delete,
                              message_level, message_level_end, message_order, message_pass,
                              message_reduce, message_reject, message_stamp, pack_beats,
-                             pass_stamp_item, MSG_EMPTY)
+                             pass_stamp_item, replay_enable_address, MSG_EMPTY)
 
 CASES = os.path.join(os.path.dirname(HERE), "tests", "cases")
 
@@ -131,6 +131,21 @@ def test_ring_writes_to_read_only_registers_change_nothing():
     assert not publisher.ring_write(0x6000, 5)
     assert publisher.ring_write(band_base_address(3), 0x80000000)
     assert publisher.shards[3].band_base == 0x80000000
+
+
+def test_replay_enable_takes_bit_0_and_returns_to_1_at_reset():
+    publisher = Publisher()
+    assert publisher.replay_enable == 1
+    assert publisher.ring_write(replay_enable_address(), 0xFFFFFFFE)
+    assert publisher.replay_enable == 0
+    for register in (0x006, 0x008, 0x00F, 0x1007):
+        assert not publisher.ring_write(register, 1)
+    assert publisher.replay_enable == 0
+    assert publisher.ring_write(replay_enable_address(), 0x80000001)
+    assert publisher.replay_enable == 1
+    assert publisher.ring_write(replay_enable_address(), 2)
+    publisher.reset()
+    assert publisher.replay_enable == 1
 
 
 # Book rules
@@ -650,6 +665,12 @@ def test_case_sizes_and_coverage():
     # The band base case has a refused write while orders rest and taken writes on empty books
     writes = read_case(os.path.join(CASES, "band_base"))["writes"]
     assert sorted(int(line[8:10], 16) for line in writes) == [0, 0, 1, 1, 1]
+
+    # The replay case clears and sets REPLAY_ENABLE, and its neighbours refuse their writes
+    writes = read_case(os.path.join(CASES, "replay_enable"))["writes"]
+    taken = [int(line[14:], 16) & 1 for line in writes if int(line[10:14], 16) == 0x007]
+    refused = [int(line[10:14], 16) for line in writes if int(line[8:10], 16) == 1]
+    assert taken == [0, 1, 0, 1] and sorted(refused) == [0x006, 0x008, 0x00F]
 
 
 if __name__ == "__main__":

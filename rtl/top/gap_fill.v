@@ -4,6 +4,9 @@ module gap_fill (
     input reset,
     input test_enable,
 
+    // REPLAY_ENABLE: while low, no request is accepted
+    input replay_enable,
+
     // Gap request port
     input gap_valid,
     output reg gap_ready,
@@ -200,7 +203,7 @@ module gap_fill (
             request_valid <= accept;
             window_valid <= request_valid;
             range_valid <= window_valid & (window_count != 10'd0);
-            gap_ready <= ~accept & ~setup_busy & ~miss_pending & (held_to_send == 10'd0) & ~replay_in_egress;
+            gap_ready <= ~accept & ~setup_busy & ~miss_pending & (held_to_send == 10'd0) & ~replay_in_egress & replay_enable;
             read_in_flight <= read_grant;
 
             if (request_valid)

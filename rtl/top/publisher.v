@@ -404,11 +404,13 @@ module publisher (
     // Gap-fill buffer
     wire [31:0] gap_requests;
     wire [31:0] replay_misses;
+    wire replay_enable;
 
     gap_fill u_gap_fill (
         .clk(clk),
         .reset(core_reset),
         .test_enable(scan_en),
+        .replay_enable(replay_enable),
         .gap_valid(gap_valid),
         .gap_ready(gap_ready),
         .gap_data(gap_data[57:0]),
@@ -462,7 +464,8 @@ module publisher (
         .beats(beat_number[31:0]),
         .gap_requests(gap_requests),
         .replay_misses(replay_misses),
-        .instrument_table(instrument_table)
+        .instrument_table(instrument_table),
+        .replay_enable(replay_enable)
     );
 
 endmodule

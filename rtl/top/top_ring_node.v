@@ -13,7 +13,8 @@ module top_ring_node (
     input [31:0] beats,
     input [31:0] gap_requests,
     input [31:0] replay_misses,
-    output [63:0] instrument_table
+    output [63:0] instrument_table,
+    output reg replay_enable
 );
 
     localparam [31:0] IDENTITY = 32'h4D445031;
@@ -33,7 +34,7 @@ module top_ring_node (
     wire low_flit = ring_in_valid & (flit_index == 2'd2);
     wire high_flit = ring_in_valid & (flit_index == 2'd3);
 
-    // Decode the address flit
+    // Decode the address flit: 0x000 to 0x007 are the status and control registers
     reg addressed;
     reg status_register;
     reg table_register;
@@ -48,16 +49,17 @@ module top_ring_node (
 
     always @(posedge clk) begin
         if (address_flit) begin
-            status_register <= ring_in_data[11:0] <= 12'h006;
+            status_register <= ring_in_data[11:0] <= 12'h007;
             table_register <= ring_in_data[11:2] == 10'h004;
             register_number <= ring_in_data[2:0];
         end
     end
 
-    // Answer in the control flit
+    // Answer in the control flit; REPLAY_ENABLE (0x007) is the one status and control register that takes writes
+    wire control_register = status_register & (register_number == 3'd7);
     wire answer = control_flit & addressed;
     wire write_request = ring_in_data[0];
-    wire refused = answer & ~table_register & (~status_register | write_request);
+    wire refused = answer & ~table_register & (~status_register | (write_request & ~control_register));
 
     reg write_access;
     reg read_access;
@@ -89,6 +91,7 @@ module top_ring_node (
                 3'd4: register_value = beats;
                 3'd5: register_value = gap_requests;
                 3'd6: register_value = replay_misses;
+                3'd7: register_value = {31'd0, replay_enable & status_register};
                 default: register_value = 32'd0;
             endcase
     end
@@ -111,6 +114,14 @@ module top_ring_node (
         end else if (low_flit & write_access) begin
             instrument[register_number[1:0]] <= ring_in_data;
         end
+    end
+
+    // Write REPLAY_ENABLE as the low data flit passes: a write answered by this node leaves read_access low
+    always @(posedge clk) begin
+        if (reset)
+            replay_enable <= 1'b1;
+        else if (low_flit & addressed & control_register & ~read_access)
+            replay_enable <= ring_in_data[0];
     end
 
     genvar k;
