@@ -15,7 +15,7 @@ include tools/tools.mk
 # Hand-off views of both levels
 -include scripts/handoff.mk
 
-# Release 1.2's functional ECO of the top
+# The functional ECO method of release 1.2, for the next change of a routed top
 -include eco/eco.mk
 
 SIGNOFF ?= signoff
@@ -84,11 +84,10 @@ check-floorplan-fault: $(SHARD_DIR)/2_place.odb
 	grep FAIL build/faults/turned_bank.log
 	echo "check-floorplan-fault: the check failed as it must"
 
-# Full sign-off of both levels from synthesis to GDS, then the project's own target checks, then the same for
-# release 1.2's ECO of the routed top, outside CI. Every step runs; the summary names the ones that failed.
+# Full sign-off of both levels from synthesis to GDS, then the project's own target checks, outside CI. Every step runs; the summary names the ones that failed.
 # SIGNOFF_RECORD=--record writes each level's figures to runs/signoff.csv, the shard's first, which the top's
 # power analysis reads.
-SIGNOFF_STEPS := signoff-shard signoff-publisher targets signoff-eco targets-eco
+SIGNOFF_STEPS := signoff-shard signoff-publisher targets
 SIGNOFF_RECORD ?=
 .PHONY: signoff signoff-shard signoff-publisher release
 signoff-shard:
@@ -98,11 +97,11 @@ signoff-publisher:
 	$(MAKE) finish-publisher targets-bump-plan
 	$(SIGNOFF) run signoff/publisher.toml $(SIGNOFF_RECORD)
 
-# Release bars of both levels and of the ECO'd top, after make signoff SIGNOFF_RECORD=--record
+# Release bars of both levels, after make signoff SIGNOFF_RECORD=--record
 # Each configuration runs in a folder of its own, so that the top still finds the shard's recorded run.
-release: eco-sources
+release:
 	failed=""; \
-	for level in shard publisher publisher_eco; do \
+	for level in shard publisher; do \
 	    echo "release: $$level"; \
 	    $(SIGNOFF) run signoff/$$level.toml --release --out build/signoff/$$level-release || failed="$$failed $$level"; \
 	done; \
@@ -124,10 +123,9 @@ bump-plan: $(PUBLISHER_DIR)/final.def
 	    --out signoff/publisher.bumps.toml
 
 # Continuous integration: every step runs, and the summary counts the failures
-# The testbench runs of both levels and of release 1.2's patched copy take most of the time, so they run side by
-# side in the background while the layout steps run in turn; their logs are printed once they end.
+# The testbench runs of both levels take most of the time, so they run side by side in the background while the layout steps run in turn; their logs are printed once they end.
 CI_DIR := build/ci
-CI_BACKGROUND_STEPS := bench-publisher bench-shard bench-eco
+CI_BACKGROUND_STEPS := bench-publisher bench-shard
 CI_BENCH_CORES ?= 5
 CI_STEPS := model-test place-shard check-floorplan-shard check-floorplan-fault \
     equiv-place early-shard views-shard early-publisher

@@ -1,47 +1,35 @@
-Release 1.2 ECO
-===============
+Functional ECO method
+=====================
 
-Release 1.2 adds one top register, ``REPLAY_ENABLE`` (node 0, address 0x007),
-as a functional ECO on the routed top of release 1.1. Release 1.1 stays frozen:
-``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and the flow's scripts are not
-changed, and ``make`` still rebuilds its databases. The shard, its views and
-its four instances are untouched.
+Release 1.2 added one top register, ``REPLAY_ENABLE`` (node 0, address
+0x007), as a functional ECO on the routed top of release 1.1; its record is in
+``runs/eco-replay-enable.rst``. Release 1.3 merged that change into ``rtl/``,
+``model/``, ``tb/`` and ``tests/cases/``, and retired the patches, the patched
+copy's bench and the ECO'd top's sign-off configuration. Release 1.2 rebuilds
+from its own commit (``doc/release.rst``).
 
-Patches
--------
+The method stays here for the next change of a routed top: the cone finding,
+the cone copy, the held repair and the footprint classes. An ECO names the
+routed start and the synthesis it was built from::
 
-The change is held as patches, applied in the order of their names to a copy
-under ``build/eco/src`` (``make eco-sources``):
+    make patch-eco repair-eco finish-eco views-eco \
+        ECO_START_DB=<release>/final.odb ECO_FROZEN_SYNTH=<release>/synth.v
 
-.. list-table::
-   :header-rows: 1
-
-   * - Patch
-     - Content
-   * - ``01-rtl.patch``
-     - ``REPLAY_ENABLE`` in ``top_ring_node``, its read-back and refusal
-       rules, and its term in the next state of ``gap_ready`` in
-       ``gap_fill``
-   * - ``02-model.patch``
-     - The reference model's register and its effect on gap requests
-   * - ``03-tb.patch``
-     - The testbench's new runs and the design description's bench list
-   * - ``04-cases.patch``
-     - The new cases, as the patched generator writes them
-
-The copy's design description names the copy's files (``eco/design.py``).
-Only files whose content changed replace the copy's, so a testbench patch
-does not start the synthesis and layout again.
+``ECO_RTL`` names the changed sources (the project's own by default). The
+sign-off configuration of the ECO'd top includes the top's limits, points at
+the changed synthesis and the ECO's layout (``build/eco/pnr``), and gives a
+``[frozen]`` table that starts from the routed start's DEF and excepts the
+swept cells and any new clock sink.
 
 Layout
 ------
 
-The ECO runs on ``build/pnr/publisher/final.odb`` of release 1.1:
+The ECO runs on ``ECO_START_DB``:
 
-1. The patched RTL is synthesized with the same script and settings
+1. The changed RTL is synthesized with the same script and settings
    (``make eco-synth``).
 2. ``eco/cones.py`` compares every register's next state in the frozen and
-   the patched synthesis, with registers, ports and block pins matched by
+   the changed synthesis, with registers, ports and block pins matched by
    name. Cones of up to 20 leaves are compared over every value of their
    leaves, larger ones on 65,536 random values, and a register that reads a
    new register counts as changed. It writes the cones of the changed and new
@@ -60,16 +48,6 @@ The ECO runs on ``build/pnr/publisher/final.odb`` of release 1.1:
 5. The frozen top's finish and view scripts fill the rows and write the
    DEF, netlist, GDS and the hand-off views (``make finish-eco views-eco``).
 
-``make eco-footprint`` sorts the nets whose wiring differs from release 1.1's
-into classes (``eco/rerouted.py``).
-
-Sign-off
---------
-
-``signoff/publisher_eco.toml`` includes the top's locked limits and points at
-the patched copy's design and synthesis. Its ``[frozen]`` table starts from
-release 1.1's routed DEF and keeps ports, pins, pin order, outline, placement
-and the clock tree. The cells that it excepts are the swept gates of the old
-cones and the new register, a sink on an existing clock leaf. ``make
-signoff`` runs it after the frozen levels (``signoff-eco``), then every target
-check on the ECO'd top (``targets-eco``, in ``build/targets/eco``).
+``make eco-footprint`` sorts the nets whose wiring differs from the start's
+into classes (``eco/rerouted.py``), and ``make eco-picture`` draws the ECO's
+region (``eco/picture.py``; release 1.2's is ``runs/images/eco_region.png``).

@@ -183,10 +183,11 @@ check-floorplan-publisher: $(PUBLISHER_DIR)/2_place.odb
 	$(CHECK_FLOORPLAN) --level publisher --def $(PUBLISHER_DIR)/2_place.def \
 	    --limits signoff/publisher.limits.toml --lef $(SHARD_DIR)/shard.lef
 
-# Release 1.2: functional ECO of the routed top, then repair on extracted wires, finish and views
+# Functional ECO of a routed top (release 1.2's method, eco/eco.mk), then repair on extracted wires, finish and views
 # The patch stage writes its routed result under the routed stage's name, so that the top's finish and view scripts
 # run unchanged on it.
 ECO_PNR := build/eco/pnr
+ECO_START_DB ?= $(PUBLISHER_DIR)/final.odb
 ECO_CONES_TCL := build/eco/cones/cones.tcl
 
 $(ECO_PNR)/%: export FLOW_DIR := flow
@@ -199,10 +200,10 @@ $(ECO_PNR)/%: export MACRO_LIBS := $(foreach macro,$(PUBLISHER_MACROS),$(PLATFOR
 $(ECO_PNR)/%: export MACRO_FAST_LIBS := $(foreach macro,$(PUBLISHER_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
     $(PUBLISHER_SHARD_FAST_LIB)
 $(ECO_PNR)/%: export MACRO_GDS := $(SHARD_GDS)
-$(ECO_PNR)/%: export ECO_START_DB := $(PUBLISHER_DIR)/final.odb
+$(ECO_PNR)/%: export ECO_START_DB := $(ECO_START_DB)
 $(ECO_PNR)/%: export ECO_CONES_TCL := $(ECO_CONES_TCL)
 
-$(ECO_PNR)/4_route.odb: $(PUBLISHER_DIR)/final.odb $(ECO_CONES_TCL) flow/eco/patch.tcl
+$(ECO_PNR)/4_route.odb: $(ECO_START_DB) $(ECO_CONES_TCL) flow/eco/patch.tcl
 	rm -rf $(ECO_PNR)
 	$(call run_stage,$(ECO_PNR),flow/eco/patch.tcl,4_patch)
 

@@ -7,17 +7,16 @@ HANDOFF_INSTANCES := u_shard0 u_shard1 u_shard2 u_shard3
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
-# Release 1.2 hands off the ECO'd top over the frozen shard
-HANDOFF_TOP_DIR ?= $(ECO_PNR)
-HANDOFF_TOP_SPEF ?= build/targets/eco/spef/publisher.spef
+# The top that is handed off, over the shard
+HANDOFF_SPEF_DIR := build/targets/spef/final
+HANDOFF_TOP_DIR ?= $(PUBLISHER_DIR)
+HANDOFF_TOP_SPEF ?= $(HANDOFF_SPEF_DIR)/publisher.spef
 
 # Layouts that make signoff builds; the hand-off reads them and never starts a layout run
 HANDOFF_LAYOUTS := $(foreach file,final.odb final.def final.gds final.v,$(SHARD_DIR)/$(file) $(HANDOFF_TOP_DIR)/$(file)) \
     $(SHARD_LAYOUT_VIEWS)
 
-# Parasitics of each level as flat timing extracts them from the routed DEF, one set for every corner, the top's from
-# the ECO's target checks
-HANDOFF_SPEF_DIR := build/targets/spef/final
+# Parasitics of each level as flat timing extracts them from the routed DEF, one set for every corner
 HANDOFF_SPEFS := $(HANDOFF_SPEF_DIR)/shard.spef $(HANDOFF_TOP_SPEF)
 
 # Views copied as they are: hand-off name, then source
