@@ -10,7 +10,12 @@ if {$timing_mode ni {func shift}} {
 }
 
 # Core clock
-set clk_period [dict get {func 1000 shift 10000} $timing_mode]
+# The functional period is the speed grade's, set by the flow and by each sign-off configuration.
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+    error "publisher.sdc: CORE_PERIOD_PS must give the core clock's functional period in ps"
+}
+set core_period $::env(CORE_PERIOD_PS)
+set clk_period [dict get [list func $core_period shift 10000] $timing_mode]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
@@ -103,9 +108,10 @@ if {$timing_mode eq "func"} {
 
     # Scan data moves only in shift mode. In functional mode the chain ends keep a fifth of their clock's
     # period, which leaves room for the wire inside the shard's own 250 ps at its scan pins.
-    set_input_delay {*}$core_clock -max 200 $core_scan_inputs
+    set scan_budget [expr {0.2 * $core_period}]
+    set_input_delay {*}$core_clock -max $scan_budget $core_scan_inputs
     set_input_delay {*}$core_clock -min 0 $core_scan_inputs
-    set_output_delay {*}$core_clock -max 200 $core_scan_outputs
+    set_output_delay {*}$core_clock -max $scan_budget $core_scan_outputs
     set_output_delay {*}$core_clock -min 0 $core_scan_outputs
     set_input_delay {*}$ring_clock -max 2000 $ring_scan_input
     set_input_delay {*}$ring_clock -min 0 $ring_scan_input
@@ -130,18 +136,18 @@ if {$timing_mode eq "func"} {
 
 # Clock domain crossings, both ways through synchronizers or held data
 # The ring and core clocks are asynchronous. A clock group would remove every check, so each direction
-# keeps the specification's 1 ns bound and drops only its hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# keeps the specification's bound of one core period and drops only its hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Hold between asynchronous clocks has no meaning; the bound above stays
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same bound from the ring clock into the core
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold between asynchronous clocks has no meaning; the bound above stays
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Asynchronous reset inputs
 # Each reset reaches only two-stage synchronizers in both domains, so it is bounded like a crossing
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # A raw reset has no hold relation to either clock; the bound above stays
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # Give each raw reset an arrival on its own clock, so that its synchronizers' first stages are timed

@@ -10,7 +10,12 @@ if {$timing_mode ni {func shift}} {
 }
 
 # Core clock
-set clk_period [dict get {func 1000 shift 10000} $timing_mode]
+# The functional period is the speed grade's, set by the flow and by each sign-off configuration.
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+    error "shard.sdc: CORE_PERIOD_PS must give the core clock's functional period in ps"
+}
+set core_period $::env(CORE_PERIOD_PS)
+set clk_period [dict get [list func $core_period shift 10000] $timing_mode]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
@@ -75,11 +80,11 @@ if {$timing_mode eq "shift"} {
     set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 } else {
     # Scan data moves only in shift mode, so in functional mode a chain end carries nothing that is captured. Its
-    # path runs between a scan port of the top, which keeps 200 ps of the period outside the top, and the end flop,
-    # through up to 450 ps of wire in the spine. That 650 ps lies outside the shard, with no minimum delay, as at
-    # the top's scan ports, and the shard keeps the rest of the period.
-    set_input_delay {*}$core_clock -max 650 [get_ports {scan_in[*]}]
+    # path runs between a scan port of the top, which keeps a fifth of the 1.0 GHz period outside the top, and the
+    # end flop, through the spine's wire and buffers, which flat timing puts at 300 ps at most. That 550 ps lies
+    # outside the shard in both speed grades, with no minimum delay, as at the top's scan ports.
+    set_input_delay {*}$core_clock -max 550 [get_ports {scan_in[*]}]
     set_input_delay {*}$core_clock -min -30 [get_ports {scan_in[*]}]
-    set_output_delay {*}$core_clock -max 650 [get_ports {scan_out[*]}]
+    set_output_delay {*}$core_clock -max 550 [get_ports {scan_out[*]}]
     set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 }

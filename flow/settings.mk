@@ -25,6 +25,10 @@ export TT_LIBS := $(call corner_libs,TT)
 export FF_LIBS := $(call corner_libs,FF)
 export EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
+# Core clock's functional period, in ps: the layout closes at the 1.1 GHz grade, and the 1.0 GHz grade is signed
+# off on the same layout
+export CORE_PERIOD_PS ?= 909
+
 # Weak sizes that placement repair must not use
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
 
