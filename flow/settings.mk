@@ -114,10 +114,10 @@ export SHARD_CLOCK_MAX_SLEW := 50
 export SHARD_CLOCK_LAYERS := M5-M6
 export SHARD_CLOCK_WIRE_LAYER := M5
 
-# Shard clock trunk rule: double spacing at the least width
+# Shard clock wire rule: double spacing at the least width, on every clock net
 # The width tables of M5 and M6 allow no double width, and their next widths (0.12 and 0.16 um) spread the
 # extracted register arrivals over 37 ps.
-export SHARD_CLOCK_TRUNK_SPACING := M5 0.048 M6 0.064
+export SHARD_CLOCK_SPACING := M5 0.048 M6 0.064
 
 # Shard timing repair, in ps
 # Hold repair pads only the ends that miss its margin, which keeps the buffer count near its least. After
@@ -128,6 +128,8 @@ export SHARD_HOLD_MARGIN := 2
 # against +3.1 ps), so routed ends are repaired to 6 ps.
 export SHARD_ECO_HOLD_MARGIN := 6
 export SHARD_HOLD_BUFFER_PERCENT := 10
+# Paths under this setup slack after the routed repair get SLVT twins of their cells
+export SHARD_SPEEDUP_MARGIN := 30
 
 # Shard routing
 export SHARD_ROUTING_ADJUSTMENT := 0.25
@@ -192,6 +194,8 @@ export PUBLISHER_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_A
 # Hold repair keeps 40 ps of setup slack on the paths that it pads. Without it, three hold buffers on the gap-fill
 # request register's output left 110 ps of padding on a setup path, which missed by 27.9 ps once routed.
 export PUBLISHER_HOLD_SETUP_GUARD := 40
+# Paths under this setup slack after the routed repair get SLVT twins of their cells
+export PUBLISHER_SPEEDUP_MARGIN := 40
 
 # Publisher routing
 # Global routing goes on with overflow, so that detailed routing shows the faults that the channels leave.

@@ -45,3 +45,34 @@ proc report_stage_timing {report} {
             -digits 1 >> $report
     }
 }
+
+# Swap the cells of every path under the setup margin to their SLVT twins, the launch register too
+# The twins share the footprint, pins and wiring of the cells they replace, so placement and routes stay. Only the
+# paths that need the speed get it, which keeps the SLVT share and its leakage low.
+proc speed_up_critical_paths {corner margin rounds} {
+    set swapped 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set paths [find_timing_paths -path_delay max -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $margin]
+        set count 0
+        foreach path $paths {
+            set points [get_property $path points]
+            foreach point [lrange $points 0 end-1] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port]} continue
+                set inst [[sta::sta_to_db_pin $pin] getInst]
+                set master [[$inst getMaster] getName]
+                if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} continue
+                set twin [[ord::get_db] findMaster "${base}_ASAP7_75t_SL"]
+                if {$twin eq "NULL" || [$inst isDoNotTouch]} continue
+                $inst swapMaster $twin
+                incr count
+            }
+        }
+        puts [format "speed-up: round %d, %d paths under %.1f ps at %s, %d cells swapped to SLVT" $round \
+            [llength $paths] $margin $corner $count]
+        incr swapped $count
+        if {!$count} break
+    }
+    return $swapped
+}

@@ -37,35 +37,50 @@ read_constraints $::env(SDC)
 extract_for_timing $rules
 report_stage_timing $results/5_eco_before_shift.rpt
 
-# Repair slew, load and setup in functional mode, then hold in both modes, and route the changed nets again
+# Route the nets that a repair has changed, and leave the rest as they are
+# Extraction reads a changed net as its bare pins until it is routed again, which hides its load from the next
+# repair. On such readings the shift-mode hold pass padded 341 ends that met hold.
+proc route_repairs {report} {
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $report -droute_time_limit $::env(PUBLISHER_ROUTE_TIME_LIMIT) -verbose 1
+}
+
+# Repair slew, load and setup in functional mode
+# Lift the case analysis on scan_en while slew is repaired. Repair passes over constant nets, and sign-off holds
+# scan_en's tree to the slew limit too.
+set ::env(SIGNOFF_MODE) func
+read_constraints $::env(SDC)
+extract_for_timing $rules
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(PUBLISHER_SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $::env(PUBLISHER_ECO_SETUP_MARGIN) -skip_pin_swap
+route_repairs $results/5_eco_drc.rpt
+
+# Speed up the paths still short of the margin on their routed wires
+extract_for_timing $rules
+speed_up_critical_paths ss $::env(PUBLISHER_SPEEDUP_MARGIN) 3
+
+# Repair hold in both modes, each on the wires that the other left
+# Hold repair alone may use the delay cells, which the weak sizes' bar keeps from every other repair, and only in
+# functional mode. Hold repair also sizes cells where setup allows it, and in shift mode, with its 10 ns period,
+# it put delay cells in place of port and repair buffers on paths that have 60 ps to spare in functional mode.
 foreach mode {func shift} {
     set ::env(SIGNOFF_MODE) $mode
     read_constraints $::env(SDC)
     extract_for_timing $rules
-    if {$mode eq "func"} {
-        # Lift the case analysis on scan_en while slew is repaired. Repair passes over constant nets, and sign-off
-        # holds scan_en's tree to the slew limit too.
-        unset_case_analysis [get_ports scan_en]
-        repair_design -slew_margin $::env(PUBLISHER_SLEW_MARGIN)
-        set_case_analysis 0 [get_ports scan_en]
-        repair_timing -setup -setup_margin $::env(PUBLISHER_ECO_SETUP_MARGIN) -skip_pin_swap
-    }
-    # Hold repair alone may use the delay cells, which the weak sizes' bar keeps from every other repair, and only in
-    # functional mode. Hold repair also sizes cells where setup allows it, and in shift mode, with its 10 ns period,
-    # it put delay cells in place of port and repair buffers on paths that have 60 ps to spare in functional mode.
+    global_route -start_incremental
     if {$mode eq "func"} {
         unset_dont_use [get_lib_cells $::env(PUBLISHER_HOLD_CELLS)]
     }
     repair_hold_misses $::env(PUBLISHER_ECO_HOLD_MARGIN) -setup_margin $::env(PUBLISHER_HOLD_SETUP_GUARD) \
         -max_buffer_percent $::env(PUBLISHER_HOLD_BUFFER_PERCENT)
     set_dont_use [get_lib_cells $::env(PUBLISHER_HOLD_CELLS)]
+    route_repairs $results/5_eco_drc.rpt
 }
-
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-detailed_route -output_drc $results/5_eco_drc.rpt -droute_time_limit $::env(PUBLISHER_ROUTE_TIME_LIMIT) -verbose 1
 set channel [open $results/5_eco_drc.rpt]
 puts "eco: [regexp -all -line {^violation type} [read $channel]] router violations, [check_wiring] wiring faults"
 close $channel

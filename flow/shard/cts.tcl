@@ -27,13 +27,10 @@ clock_tree_synthesis -buf_list $::env(SHARD_CLOCK_BUFFERS) -root_buf $::env(SHAR
     -max_skew $::env(SHARD_CLOCK_MAX_SKEW) -max_slew $::env(SHARD_CLOCK_MAX_SLEW) -apply_ndr none
 lead_macro_clocks clk $::env(SHARD_CLOCK_ROOT_BUFFER)
 
-# Give the trunk double spacing on its layers
-create_ndr -name clock_trunk -spacing $::env(SHARD_CLOCK_TRUNK_SPACING)
-set trunk [clock_trunk_nets]
-foreach net $trunk {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-}
-puts "clock: [llength $trunk] trunk nets on rule clock_trunk"
+# Give every clock net double spacing on the clock layers
+create_ndr -name clock_double -spacing $::env(SHARD_CLOCK_SPACING)
+assign_ndr -ndr clock_double -all_clocks
+puts "clock: [llength [clock_trunk_nets]] trunk nets and their leaves on rule clock_double"
 
 # Time the built tree
 set ::clock_tree_built 1

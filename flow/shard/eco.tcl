@@ -26,28 +26,44 @@ read_constraints $::env(SDC)
 extract_for_timing $rules
 report_stage_timing $results/6_eco_before_shift.rpt
 
-# Repair slew and load with scan_en free, setup in functional mode, then hold in both modes
-# The routes of the changed nets are opened and routed again at the end, so that the rest stays as it was.
+# Route the nets that a repair has changed, and leave the rest as they are
+# Extraction reads a changed net as its bare pins until it is routed again, which hides its load from the next
+# repair.
+proc route_repairs {report} {
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $report -verbose 1
+}
+
+# Repair slew and load with scan_en free, then setup in functional mode
 # Under case analysis the scan_en tree has no slew, yet sign-off holds it to the Liberty limits.
+set ::env(SIGNOFF_MODE) func
+read_constraints $::env(SDC)
+extract_for_timing $rules
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+route_repairs $results/6_eco_drc.rpt
+
+# Speed up the paths still short of the margin on their routed wires
+extract_for_timing $rules
+speed_up_critical_paths ss $::env(SHARD_SPEEDUP_MARGIN) 3
+
+# Repair hold in both modes, each on the wires that the other left
 foreach mode {func shift} {
     set ::env(SIGNOFF_MODE) $mode
     read_constraints $::env(SDC)
     extract_for_timing $rules
-    if {$mode eq "func"} {
-        repair_timing -setup -setup_margin 0 -skip_pin_swap
-    }
+    global_route -start_incremental
     repair_hold_misses $::env(SHARD_ECO_HOLD_MARGIN) \
         -max_buffer_percent $::env(SHARD_HOLD_BUFFER_PERCENT)
+    route_repairs $results/6_eco_drc.rpt
 }
 set ::env(SIGNOFF_MODE) func
 read_constraints $::env(SDC)
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-detailed_route -output_drc $results/6_eco_drc.rpt -verbose 1
 check_supplies
 check_macros
 
