@@ -55,13 +55,16 @@ if {![info exists ::env(SDC_TIMING_VIEW)] || !$::env(SDC_TIMING_VIEW)} {
 }
 set_load 5 [all_outputs]
 
-# Budgets count from the mean clock arrival at the top's own registers
-# Flat timing of both levels would count the shards' registers into the mean too. It names the register that
-# stands for the top's own mean in top_reference_pins, so that both analyses count the budgets from one reference.
+# Budgets count from one register of the top, which arrives at the mean clock arrival of the top's own registers
+# The top's own analysis and flat timing of both levels read the same register. Flat timing's own mean would count the
+# shards' registers too, and the output hold checks' pessimism removal depends on which register is chosen.
+set ::port_reference_registers [dict create \
+    clk {u_gap_fill.replay_misses\[31\]$_DFFE_PP_} \
+    ring_clk {u_ring_controller.ring_rsp_rdata\[28\]$_DFFE_PP_}]
 source /opt/signoff/sdc.tcl
-if {[info exists ::top_reference_pins]} {
-    set core_clock [list -clock clk -reference_pin [get_pins [dict get $::top_reference_pins clk]]]
-    set ring_clock [list -clock ring_clk -reference_pin [get_pins [dict get $::top_reference_pins ring_clk]]]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set core_clock [list -clock clk -reference_pin [get_pins "[dict get $::port_reference_registers clk]/CLK"]]
+    set ring_clock [list -clock ring_clk -reference_pin [get_pins "[dict get $::port_reference_registers ring_clk]/CLK"]]
 } else {
     set core_clock [at_mean_arrival clk]
     set ring_clock [at_mean_arrival ring_clk]

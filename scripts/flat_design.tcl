@@ -131,11 +131,11 @@ proc read_flat_parasitics {} {
 }
 read_flat_parasitics
 
-# Name the register that stands for the mean clock arrival at the top's own registers
-# The port budgets count from the top's registers alone, as in the top's own analysis, where the shards are
-# views. The register is the one whose arrival, midway between early and late, lies nearest that mean at every
-# corner loaded. Registers that drive a clock (clock gates) and macros are no sinks of the tree.
-proc top_reference_pin {clock shard_pattern} {
+# Check the register that the top's constraints name for the mean clock arrival at the top's own registers
+# The port budgets count from it in the top's analysis and here alike. It must arrive within the tolerance of the
+# mean of the top's registers, midway between early and late, at every corner loaded. Registers that drive a clock
+# (clock gates) and macros are no sinks of the tree.
+proc check_reference_register {clock register shard_pattern tolerance} {
     set head "([get_name [get_clocks $clock]] ^) r "
     set arrivals {}
     foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
@@ -162,30 +162,28 @@ proc top_reference_pin {clock shard_pattern} {
     if {![dict size $arrivals]} {
         error "flat: no register of the top on $clock"
     }
-    set gaps {}
+    set reference "[string map {\\ {}} $register]/CLK"
+    set worst 0.0
     dict for {corner pins} $arrivals {
-        set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
-        puts [format "flat: %s at %s, mean arrival %.1f ps over %d registers of the top" $clock [string toupper $corner] \
-            $mean [dict size $pins]]
-        dict for {name time} $pins {
-            dict lappend gaps $name [expr {abs($time - $mean)}]
+        if {![dict exists $pins $reference]} {
+            error "flat: the reference register $reference of $clock is no register of the top"
         }
+        set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+        set gap [expr {[dict get $pins $reference] - $mean}]
+        set worst [expr {max($worst, abs($gap))}]
+        puts [format "flat: %s at %s, mean arrival %.1f ps over %d registers of the top, reference %s %+.1f ps" \
+            $clock [string toupper $corner] $mean [dict size $pins] $reference $gap]
     }
-    set ranked [lmap {name list} $gaps { list [tcl::mathfunc::max {*}$list] $name }]
-    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap name
-    puts [format "flat: %s reference %s, %.1f ps from the mean" $clock $name $gap]
-    return $name
+    if {$worst > $tolerance} {
+        error [format "flat: the reference register of %s lies %.1f ps from the top's mean, over the %.1f ps allowed" \
+            $clock $worst $tolerance]
+    }
 }
 
-# Read the constraints again with the top's reference, and the parasitics after them
-# A port load set after the parasitics is timed wrongly until they are read again.
+# Check the reference registers once the tree is built
 if {$::clock_tree_built} {
-    set shard_pattern {^u_shard[0-9]+/}
-    set ::top_reference_pins [dict create]
-    foreach clock {clk ring_clk} {
-        dict set ::top_reference_pins $clock [top_reference_pin $clock $shard_pattern]
+    set tolerance [expr {[info exists ::env(FLAT_REFERENCE_TOLERANCE_PS)] ? $::env(FLAT_REFERENCE_TOLERANCE_PS) : 5.0}]
+    dict for {clock register} $::port_reference_registers {
+        check_reference_register $clock $register {^u_shard[0-9]+/} $tolerance
     }
-    read_sdc $sdc
-    read_flat_parasitics
-    puts "flat: constraints read again with the top's reference registers"
 }
