@@ -63,6 +63,19 @@ export SHARD_M6_WIDTH := 0.288
 export SHARD_MIN_LAYER := M2
 export SHARD_MAX_LAYER := M6
 
+# Spare cells for a later fix in metal layers only, in clusters over each level's logic
+# The mix follows the cells of release 1.2's ECO cones: a third inverters, the commonest AND, OR, AO, OA and OAI
+# gates, and a scan flop. The flop is RVT from the start, since repair would swap an LVT one, which cannot be held.
+# One tie cell feeds every input of its cluster. Clusters reach 27 um, which leaves 3 um of the 30 um for
+# legalization and later buffers.
+export SPARE_MIX := INVx1_ASAP7_75t_R:4 AND2x2_ASAP7_75t_R:2 OR2x2_ASAP7_75t_R:2 AO32x1_ASAP7_75t_R:1 \
+    OA331x1_ASAP7_75t_R:1 OAI22x1_ASAP7_75t_R:1 SDFHx1_ASAP7_75t_R:1
+export SPARE_TIE := TIELOx1_ASAP7_75t_R
+export SPARE_REACH := 27
+export SHARD_SPARE_PITCH := 24
+# The spine's width
+export PUBLISHER_SPARE_PITCH := 40
+
 # Shard placement
 export SHARD_PLACE_DENSITY := 0.68
 export SHARD_SCAN_CHAINS := 4

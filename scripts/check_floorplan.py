@@ -335,7 +335,8 @@ class Level:
     # Scan chains traced through the nets
     def chains(self, domains, async_inputs):
         components = self.layout["components"]
-        scan = {name for name, component in components.items() if component["master"].startswith("SDF")}
+        scan = {name for name, component in components.items()
+                if component["master"].startswith("SDF") and not name.startswith("spare_")}
         pin_net = {}
         port_net = {}
         for net, connections in self.layout["nets"].items():

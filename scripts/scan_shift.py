@@ -153,7 +153,7 @@ class Design:
     def scan_flops(self, module_name, prefix=""):
         flops = []
         for instance, (cell, _) in self.modules[module_name]["instances"].items():
-            if SCAN_FLOP.match(cell):
+            if SCAN_FLOP.match(cell) and not instance.startswith("spare_"):
                 flops.append(prefix + instance)
             elif cell in self.modules:
                 flops += self.scan_flops(cell, f"{prefix}{instance}/")

@@ -15,9 +15,11 @@ PHYSICAL_MASTERS = re.compile(r"^(DECAP|FILL|TAPCELL)")
 
 
 def logic_cells(layout, lef):
-    """(instance, master, area) of every placed standard cell that is part of the netlist."""
+    """(instance, master, area) of every placed standard cell of the function, spares and their ties left out."""
     cells = []
     for name, component in layout["components"].items():
+        if name.startswith("spare_"):
+            continue
         master = lef.get(component["master"])
         if master is None:
             raise Failure(f"no LEF for {component['master']}")

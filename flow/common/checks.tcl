@@ -42,11 +42,14 @@ proc check_constraints {report {open_pin ""}} {
     set warnings 0
     set faults 0
     set open 0
+    set spares 0
     while {[gets $channel line] >= 0} {
         if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> kind]} {
             incr warnings
         } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
-            if {$open_pin ne "" && [string match "*/$open_pin" $pin]} {
+            if {[string match spare_* $pin]} {
+                incr spares
+            } elseif {$open_pin ne "" && [string match "*/$open_pin" $pin]} {
                 incr open
             } else {
                 incr faults
@@ -57,13 +60,16 @@ proc check_constraints {report {open_pin ""}} {
         }
     }
     close $channel
-    if {$faults || ($warnings && !$open)} {
+    if {$faults || ($warnings && !$open && !$spares)} {
         error "checks: $faults unconstrained endpoints or unclocked registers, see $report"
     }
     if {$open} {
         puts "checks: every endpoint constrained and every register clocked but $open open $open_pin pins"
     } else {
         puts "checks: every endpoint constrained, every register clocked"
+    }
+    if {$spares} {
+        puts "checks: $spares spare pins let through"
     }
 }
 

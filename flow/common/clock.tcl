@@ -24,7 +24,8 @@ proc clock_trunk_nets {} {
 proc report_clock_arrivals {pin {window 15.0}} {
     set arrivals {}
     foreach register [all_registers -edge_triggered -clock_pins] {
-        if {[string match *u_macro* [get_full_name $register]]} continue
+        set name [get_full_name $register]
+        if {[string match *u_macro* $name] || [string match spare_* $name]} continue
         lappend arrivals [get_property $register arrival_max_rise]
     }
     set count [llength $arrivals]

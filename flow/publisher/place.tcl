@@ -7,6 +7,7 @@ source $flow/common/floorplan.tcl
 source $flow/common/scan_swap.tcl
 source $flow/common/scan_stitch.tcl
 source $flow/common/clock_tree.tcl
+source $flow/common/spares.tcl
 source $flow/common/libraries.tcl
 
 # Read the floorplan and constraints
@@ -147,6 +148,10 @@ global_placement -incremental -timing_driven -density $density
 foreach register $boundary {
     $register setPlacementStatus PLACED
 }
+
+# Add the spare clusters over the logic, to be legalized with it
+insert_spares -mix $::env(SPARE_MIX) -tie $::env(SPARE_TIE) -pitch $::env(PUBLISHER_SPARE_PITCH) \
+    -reach $::env(SPARE_REACH) -halo $::env(PUBLISHER_MACRO_HALO)
 
 # Repair slew, load and fanout, scan_en's tree among them, then setup, and legalize
 # Setup repair keeps the logic and its pin order, so that the equivalence check of this netlist stays short.

@@ -6,6 +6,7 @@ source $flow/common/checks.tcl
 source $flow/common/floorplan.tcl
 source $flow/common/scan_swap.tcl
 source $flow/common/scan_stitch.tcl
+source $flow/common/spares.tcl
 source $flow/common/libraries.tcl
 
 # Read the floorplan and constraints
@@ -23,6 +24,10 @@ global_placement -timing_driven -density $density
 # The shard's reset arrives registered on clk, so no input of the shard feeds a synchronizer.
 stitch_scan_chains [list [list clk 0 $::env(SHARD_SCAN_CHAINS)]] {} 3.0
 global_placement -incremental -timing_driven -density $density
+
+# Add the spare clusters over the logic, to be legalized with it
+insert_spares -mix $::env(SPARE_MIX) -tie $::env(SPARE_TIE) -pitch $::env(SHARD_SPARE_PITCH) \
+    -reach $::env(SPARE_REACH) -halo $::env(SHARD_MACRO_HALO)
 
 # Repair slew, load and fanout, scan_en's tree among them, then setup, and legalize
 # Setup repair keeps the logic and its pin order, so that the equivalence check of this netlist stays short.
