@@ -133,6 +133,34 @@ targets-bump-plan:
 	    echo "PASS bump plan: $(TARGET_BUMPS) feeds the routed grid"; \
 	else echo "FAIL bump plan: $(TARGET_BUMPS) differs from the routed grid's, run make bump-plan"; exit 1; fi
 
+# Clock wires on M5 to M7 at twice the LEF spacing, on every clock net of each level
+# Within 0.5 um of a port pin, a clock wire beside another port's wire keeps the pin row's pitch, which the pinned
+# pin order sets.
+CLOCK_SPACING = $(PYTHON) scripts/check_clock_spacing.py --tech-lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS)) \
+    --layers M5 M6 M7 --factor 2 --select both --pin-stub 0.5
+.PHONY: targets-clock-spacing targets-clock-spacing-shard targets-clock-spacing-publisher
+targets-clock-spacing:
+	status=0; \
+	$(TARGETS_MAKE) targets-clock-spacing-shard || status=1; \
+	$(TARGETS_MAKE) targets-clock-spacing-publisher || status=1; \
+	exit $$status
+targets-clock-spacing-shard:
+	mkdir -p $(TARGETS_DIR)/clock_spacing
+	$(CLOCK_SPACING) --def $(TARGET_SHARD_DEF) $(foreach macro,$(SHARD_MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	    --report $(TARGETS_DIR)/clock_spacing/shard.tsv --summary $(TARGETS_DIR)/clock_spacing/shard_summary.tsv
+targets-clock-spacing-publisher:
+	mkdir -p $(TARGETS_DIR)/clock_spacing
+	$(CLOCK_SPACING) --def $(TARGET_TOP_DEF) $(foreach macro,$(PUBLISHER_MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	    --lef $(TARGET_SHARD_LEF) --report $(TARGETS_DIR)/clock_spacing/publisher.tsv \
+	    --summary $(TARGETS_DIR)/clock_spacing/publisher_summary.tsv
+
+# Spare cells of each level: share of the function's cells, complete clusters, and their reach
+targets-spares:
+	$(PYTHON) scripts/spare_report.py --platform $(PLATFORM_DIR) \
+	    $(foreach macro,$(SHARD_MACROS) $(PUBLISHER_MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	    --lef $(TARGET_SHARD_LEF) --mix '$(SPARE_MIX)' --tie $(SPARE_TIE) --max-distance 30 \
+	    --min-share 0.75 --max-share 1.25 --shard-def $(TARGET_SHARD_DEF) --top-def $(TARGET_TOP_DEF)
+
 # Four-state reset of the publisher's RTL
 FOUR_STATE_RTL ?= $(PUBLISHER_RTL)
 targets-four-state:
@@ -143,10 +171,12 @@ targets-four-state:
 	grep -E '^(four_state|PASS|FAIL)' $(TARGETS_DIR)/four_state/sim.log || tail -n 5 $(TARGETS_DIR)/four_state/sim.log; \
 	grep -q '^PASS ' $(TARGETS_DIR)/four_state/sim.log && test $$status -eq 0
 
-# Every target check; each runs, and the summary counts the failures
+# Every target check of one speed grade; each runs, and the summary counts the failures
 TARGET_CHECKS := targets-flat-timing targets-clock targets-budgets targets-shares targets-bump-plan \
-    targets-scan-shard targets-scan-publisher targets-four-state
-targets:
+    targets-scan-shard targets-scan-publisher targets-four-state targets-clock-spacing targets-spares
+.PHONY: targets-grade
+targets-grade:
+	echo "targets: core period $(CORE_PERIOD_PS) ps, reports in $(TARGETS_DIR)"; \
 	passed=0; failed=0; failures=""; \
 	for check in $(TARGET_CHECKS); do \
 	    echo "targets: $$check"; \
@@ -156,6 +186,16 @@ targets:
 	echo "targets: failed:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Every check at each speed grade's core period, in a folder of its own
+targets:
+	status=0; \
+	for grade in $(SPEED_GRADES); do \
+	    name=$${grade%%:*}; period=$${grade##*:}; \
+	    echo "targets: $$name MHz grade"; \
+	    $(TARGETS_MAKE) targets-grade CORE_PERIOD_PS=$$period TARGETS_DIR=$(TARGETS_DIR)/$$name || status=1; \
+	done; \
+	exit $$status
 
 # Each check must fail on its fault from tests/faults
 # expect_fault: check name, make target with the faulty inputs, log, line that the failure must show
@@ -198,4 +238,13 @@ targets-faults: $(FLAT_SPEFS)
 	$(call expect_fault,four-state,targets-four-state \
 	    FOUR_STATE_RTL="$(filter-out rtl/top/gap_fill.v,$(PUBLISHER_RTL)) $(FAULTS_DIR)/rtl/gap_fill.v" \
 	    TARGETS_DIR=$(FAULTS_DIR)/four_state,four_state,gap_ready is unknown)
+	awk -f tests/faults/clock_beside_signal.awk $(TARGET_SHARD_DEF) $(TARGET_SHARD_DEF) > $(FAULTS_DIR)/clock_beside_signal.def
+	$(call expect_fault,clock spacing,targets-clock-spacing-shard TARGET_SHARD_DEF=$(FAULTS_DIR)/clock_beside_signal.def \
+	    TARGETS_DIR=$(FAULTS_DIR)/clock_spacing,clock_spacing,FAIL clock spacing: .* 0\.024 um from)
+	head -n 500000 $(TARGET_SHARD_DEF) > $(FAULTS_DIR)/clock_cut_short.def
+	$(call expect_fault,clock spacing input,targets-clock-spacing-shard TARGET_SHARD_DEF=$(FAULTS_DIR)/clock_cut_short.def \
+	    TARGETS_DIR=$(FAULTS_DIR)/clock_spacing,clock_spacing_input,FAIL clock spacing: cannot read)
+	awk -f tests/faults/dropped_cluster.awk $(TARGET_TOP_DEF) $(TARGET_TOP_DEF) > $(FAULTS_DIR)/dropped_cluster.def
+	$(call expect_fault,spares,targets-spares TARGET_TOP_DEF=$(FAULTS_DIR)/dropped_cluster.def,spares,\
+	    FAIL spare_report: top .* from a complete cluster)
 	echo "targets-faults: every check failed on its fault"
