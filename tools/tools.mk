@@ -30,11 +30,13 @@ build/synth/shard/synth.v: tools/synth.tcl constraints/shard.sdc $(SHARD_RTL)
 	$(SYNTH) tools/synth.tcl -top shard -out $(@D) -sdc constraints/shard.sdc -threads $(SYNTH_THREADS) \
 	    $(SHARD_RTL) 2>&1 | tee $(@D)/synth.log
 
-# Synthesize the publisher over the shard's slow view, or over a black box until the view exists
+# Synthesize the publisher over the shard's slow view, which make builds first
+# The view is a prerequisite, not looked for when make starts, so that one make call from a clean checkout gives
+# the same netlist as make signoff, whose steps run one make call each.
 SHARD_VIEW_SLOW ?= build/pnr/shard/shard_slow.lib
-PUBLISHER_SHARD := $(if $(wildcard $(SHARD_VIEW_SLOW)),-view $(SHARD_VIEW_SLOW),-blackbox shard)
+PUBLISHER_SHARD := -view $(SHARD_VIEW_SLOW)
 
-build/synth/publisher/synth.v: tools/synth.tcl constraints/publisher.sdc $(PUBLISHER_RTL) $(wildcard $(SHARD_VIEW_SLOW))
+build/synth/publisher/synth.v: tools/synth.tcl constraints/publisher.sdc $(PUBLISHER_RTL) $(SHARD_VIEW_SLOW)
 	mkdir -p $(@D)
 	$(SYNTH) tools/synth.tcl -top publisher -out $(@D) -sdc constraints/publisher.sdc $(PUBLISHER_SHARD) \
 	    -threads $(SYNTH_THREADS) $(PUBLISHER_RTL) 2>&1 | tee $(@D)/synth.log
