@@ -20,7 +20,7 @@ endef
 # Synthesis of the changed top, with the same script, constraints and settings as the frozen one
 .PHONY: eco-synth eco-cones
 eco-synth: $(ECO_SYNTH)
-$(ECO_SYNTH): tools/synth.tcl constraints/publisher.sdc $(ECO_RTL) $(wildcard $(SHARD_VIEW_SLOW))
+$(ECO_SYNTH): tools/synth.tcl constraints/publisher.sdc $(ECO_RTL) $(SHARD_VIEW_SLOW)
 	$(call synthesize_top,$(@D),$(ECO_RTL))
 
 # Changed registers and their cones, from the frozen and the changed synthesis
