@@ -5,6 +5,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := synth
 
+# Speed grades: name in MHz, then the core clock's period in ps. The layouts close at the first.
+SPEED_GRADES := 1100:909 1000:1000
+
 # Tool command lines, then the layout stages
 include tools/tools.mk
 -include flow/flow.mk
@@ -84,24 +87,32 @@ check-floorplan-fault: $(SHARD_DIR)/2_place.odb
 	grep FAIL build/faults/turned_bank.log
 	echo "check-floorplan-fault: the check failed as it must"
 
-# Full sign-off of both levels from synthesis to GDS, then the project's own target checks, outside CI. Every step runs; the summary names the ones that failed.
-# SIGNOFF_RECORD=--record writes each level's figures to runs/signoff.csv, the shard's first, which the top's
-# power analysis reads.
-SIGNOFF_STEPS := signoff-shard signoff-publisher targets
+# Full sign-off of both levels in both speed grades from synthesis to GDS, then the project's own target checks at
+# both periods, outside CI. One layout of each level serves both grades. Every step runs; the summary names the ones
+# that failed. SIGNOFF_RECORD=--record writes each configuration's figures to runs/signoff.csv, each grade's shard
+# first, since the top of that grade counts the shard's run.
+SIGNOFF_STEPS := signoff-shard signoff-shard-1100 signoff-publisher signoff-publisher-1100 targets
 SIGNOFF_RECORD ?=
-.PHONY: signoff signoff-shard signoff-publisher release
+.PHONY: signoff signoff-shard signoff-shard-1100 signoff-publisher signoff-publisher-1100 release
 signoff-shard:
 	$(MAKE) finish-shard views-shard
 	$(SIGNOFF) run signoff/shard.toml $(SIGNOFF_RECORD)
+signoff-shard-1100:
+	$(MAKE) finish-shard views-shard
+	$(SIGNOFF) run signoff/shard_1100.toml $(SIGNOFF_RECORD)
 signoff-publisher:
 	$(MAKE) finish-publisher targets-bump-plan
 	$(SIGNOFF) run signoff/publisher.toml $(SIGNOFF_RECORD)
+signoff-publisher-1100:
+	$(MAKE) finish-publisher targets-bump-plan
+	$(SIGNOFF) run signoff/publisher_1100.toml $(SIGNOFF_RECORD)
 
-# Release bars of both levels, after make signoff SIGNOFF_RECORD=--record
-# Each configuration runs in a folder of its own, so that the top still finds the shard's recorded run.
+# Release bars of every configuration, after make signoff SIGNOFF_RECORD=--record
+# Each configuration runs in a folder of its own, so that each top still finds its grade's recorded shard run.
+RELEASE_CONFIGURATIONS := shard shard_1100 publisher publisher_1100
 release:
 	failed=""; \
-	for level in shard publisher; do \
+	for level in $(RELEASE_CONFIGURATIONS); do \
 	    echo "release: $$level"; \
 	    $(SIGNOFF) run signoff/$$level.toml --release --out build/signoff/$$level-release || failed="$$failed $$level"; \
 	done; \

@@ -19,13 +19,42 @@ HANDOFF_LAYOUTS := $(foreach file,final.odb final.def final.gds final.v,$(SHARD_
 # Parasitics of each level as flat timing extracts them from the routed DEF, one set for every corner
 HANDOFF_SPEFS := $(HANDOFF_SPEF_DIR)/shard.spef $(HANDOFF_TOP_SPEF)
 
+# Speed grades: name, then core period in ps
+HANDOFF_GRADE_NAMES := $(foreach grade,$(SPEED_GRADES),$(word 1,$(subst :, ,$(grade))))
+grade_period = $(word 2,$(subst :, ,$(filter $(1):%,$(SPEED_GRADES))))
+
+# Timing views of each level at each grade's period, one corner a session, from the layouts that make signoff built
+# The top's view of a grade reads the shard's view of the same grade and corner.
+define handoff_grade_views
+$(HANDOFF_WORK)/views/shard_$(1)/shard_%.lib: $(SHARD_DIR)/final.odb constraints/shard.sdc flow/shard/views.tcl
+	mkdir -p $$(@D)
+	FLOW_DIR=flow RESULTS_DIR=$(SHARD_DIR) VIEW_DIR=$$(@D) VIEW_CORNER=$$* SDC=constraints/shard.sdc \
+	    CORE_PERIOD_PS=$(call grade_period,$(1)) \
+	    MACRO_LEFS="$(foreach macro,$(SHARD_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	    MACRO_LIBS="$(foreach macro,$(SHARD_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)" \
+	    $(PNR) -threads $(HANDOFF_THREADS) -exit flow/shard/views.tcl > $$(@D)/views_$$*.log 2>&1 \
+	    || { tail -n 20 $$(@D)/views_$$*.log; exit 1; }
+	grep '^views: wrote .*\.lib' $$(@D)/views_$$*.log
+$(HANDOFF_WORK)/views/publisher_$(1)/publisher_%.lib: $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_WORK)/views/shard_$(1)/shard_%.lib \
+        constraints/publisher.sdc flow/publisher/views.tcl
+	mkdir -p $$(@D)
+	FLOW_DIR=flow RESULTS_DIR=$(HANDOFF_TOP_DIR) VIEW_DIR=$$(@D) VIEW_CORNER=$$* SDC=constraints/publisher.sdc \
+	    CORE_PERIOD_PS=$(call grade_period,$(1)) \
+	    MACRO_LEFS="$(foreach macro,$(PUBLISHER_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(SHARD_DIR)/shard.lef" \
+	    MACRO_LIBS="$(PUBLISHER_MACRO_LIBS) $(HANDOFF_WORK)/views/shard_$(1)/shard_$$*.lib" \
+	    $(PNR) -threads $(HANDOFF_THREADS) -exit flow/publisher/views.tcl > $$(@D)/views_$$*.log 2>&1 \
+	    || { tail -n 20 $$(@D)/views_$$*.log; exit 1; }
+	grep '^views: wrote .*\.lib' $$(@D)/views_$$*.log
+endef
+$(foreach grade,$(HANDOFF_GRADE_NAMES),$(eval $(call handoff_grade_views,$(grade))))
+
 # Views copied as they are: hand-off name, then source
 HANDOFF_COPIES := shard/shard.gds:$(SHARD_DIR)/final.gds shard/shard.lef:$(SHARD_DIR)/shard.lef \
     shard/shard.v:$(SHARD_DIR)/final.v shard/shard.spef:$(HANDOFF_SPEF_DIR)/shard.spef \
-    $(foreach corner,$(HANDOFF_CORNERS),shard/shard_$(corner).lib:$(SHARD_DIR)/shard_$(corner).lib) \
     publisher/publisher.gds:$(HANDOFF_TOP_DIR)/final.gds publisher/publisher.lef:$(HANDOFF_TOP_DIR)/publisher.lef \
     publisher/publisher.v:$(HANDOFF_TOP_DIR)/final.v publisher/publisher.spef:$(HANDOFF_TOP_SPEF) \
-    $(foreach corner,$(HANDOFF_CORNERS),publisher/publisher_$(corner).lib:$(HANDOFF_TOP_DIR)/publisher_$(corner).lib) \
+    $(foreach grade,$(HANDOFF_GRADE_NAMES),$(foreach level,shard publisher,$(foreach corner,$(HANDOFF_CORNERS),\
+        $(level)/$(grade)/$(level)_$(corner).lib:$(HANDOFF_WORK)/views/$(level)_$(grade)/$(level)_$(corner).lib))) \
     read_parasitics.tcl:scripts/handoff_parasitics.tcl
 
 define copy_view
@@ -94,38 +123,52 @@ $(HANDOFF_DIR)/clock/insertion_delay.csv: $(HANDOFF_WORK)/clock/clock_report.csv
 # Standalone constraints of each level, mode and corner, one session each
 # write: level, stem (mode_corner), SDC to write; the check reads it back in a session of its own.
 handoff_level_env = LEVEL=$(1) LEVEL_MODE=$(word 1,$(subst _, ,$(2))) LEVEL_CORNER=$(word 2,$(subst _, ,$(2))) \
+    CORE_PERIOD_PS=$(call grade_period,$(3)) \
     LEVEL_LAYOUT=$(if $(filter shard,$(1)),$(SHARD_DIR),$(HANDOFF_TOP_DIR))/final.odb \
     LEVEL_SPEF=$(if $(filter shard,$(1)),$(HANDOFF_SPEF_DIR)/shard.spef,$(HANDOFF_TOP_SPEF)) \
-    STANDALONE_RECORD=$(HANDOFF_WORK)/sdc/$(1)_$(2).figures \
+    STANDALONE_RECORD=$(HANDOFF_WORK)/sdc/$(3)/$(1)_$(2).figures \
     MACRO_LEFS="$(if $(filter shard,$(1)),$(foreach macro,$(SHARD_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef),\
         $(foreach macro,$(PUBLISHER_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(SHARD_DIR)/shard.lef)" \
     MACRO_LIBS="$(if $(filter shard,$(1)),$(foreach macro,$(SHARD_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib),\
         $(PUBLISHER_MACRO_LIBS) $(SHARD_DIR)/shard_$(word 2,$(subst _, ,$(2))).lib)"
 
+# write: level, stem (mode_corner), grade, SDC to write; the check reads it back in a session of its own.
 define handoff_write_sdc
-	mkdir -p $(HANDOFF_WORK)/sdc $(dir $(3))
-	$(call handoff_level_env,$(1),$(2)) LEVEL_SDC=constraints/$(1).sdc STANDALONE_SDC=$(3) \
-	    $(PNR) -threads $(HANDOFF_THREADS) -exit scripts/standalone_sdc.tcl > $(HANDOFF_WORK)/sdc/$(1)_$(2).log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_WORK)/sdc/$(1)_$(2).log; exit 1; }
-	grep '^standalone sdc: ' $(HANDOFF_WORK)/sdc/$(1)_$(2).log
+	mkdir -p $(HANDOFF_WORK)/sdc/$(3) $(dir $(4))
+	$(call handoff_level_env,$(1),$(2),$(3)) LEVEL_SDC=constraints/$(1).sdc STANDALONE_SDC=$(4) \
+	    $(PNR) -threads $(HANDOFF_THREADS) -exit scripts/standalone_sdc.tcl > $(HANDOFF_WORK)/sdc/$(3)/$(1)_$(2).log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_WORK)/sdc/$(3)/$(1)_$(2).log; exit 1; }
+	grep '^standalone sdc: ' $(HANDOFF_WORK)/sdc/$(3)/$(1)_$(2).log
 endef
 
-# check: level, stem, SDC to read back, log
+# check: level, stem, grade, SDC to read back, log
 handoff_check_sdc = status=0; \
-    $(call handoff_level_env,$(1),$(2)) LEVEL_SDC=$(3) \
-    $(PNR) -threads $(HANDOFF_THREADS) -exit scripts/check_standalone_sdc.tcl > $(4) 2>&1 || status=$$?; \
-    grep -E '^(standalone sdc: |PASS |FAIL )' $(4) || tail -n 5 $(4); \
-    grep -q '^PASS ' $(4) && test $$status -eq 0
+    $(call handoff_level_env,$(1),$(2),$(3)) LEVEL_SDC=$(4) \
+    $(PNR) -threads $(HANDOFF_THREADS) -exit scripts/check_standalone_sdc.tcl > $(5) 2>&1 || status=$$?; \
+    grep -E '^(standalone sdc: |PASS |FAIL )' $(5) || tail -n 5 $(5); \
+    grep -q '^PASS ' $(5) && test $$status -eq 0
 
+# Standalone constraints and their checks, for each grade
 HANDOFF_LEVEL_INPUTS := $(HANDOFF_SPEFS) scripts/level_design.tcl scripts/standalone_sdc.tcl
-$(HANDOFF_DIR)/shard/shard_%.sdc: $(SHARD_DIR)/final.odb constraints/shard.sdc $(HANDOFF_LEVEL_INPUTS)
-	$(call handoff_write_sdc,shard,$*,$@)
-$(HANDOFF_DIR)/publisher/publisher_%.sdc: $(HANDOFF_TOP_DIR)/final.odb constraints/publisher.sdc $(SHARD_LAYOUT_VIEWS) \
-        $(HANDOFF_LEVEL_INPUTS)
-	$(call handoff_write_sdc,publisher,$*,$@)
+define handoff_grade_sdcs
+$(HANDOFF_DIR)/shard/$(1)/shard_%.sdc: $(SHARD_DIR)/final.odb constraints/shard.sdc $(HANDOFF_LEVEL_INPUTS)
+	$$(call handoff_write_sdc,shard,$$*,$(1),$$@)
+$(HANDOFF_DIR)/publisher/$(1)/publisher_%.sdc: $(HANDOFF_TOP_DIR)/final.odb constraints/publisher.sdc \
+        $(SHARD_LAYOUT_VIEWS) $(HANDOFF_LEVEL_INPUTS)
+	$$(call handoff_write_sdc,publisher,$$*,$(1),$$@)
+$(HANDOFF_WORK)/checks/$(1)/shard_%.pass: $(HANDOFF_DIR)/shard/$(1)/shard_%.sdc scripts/check_standalone_sdc.tcl
+	mkdir -p $$(@D)
+	$$(call handoff_check_sdc,shard,$$*,$(1),$$<,$(HANDOFF_WORK)/checks/$(1)/shard_$$*.log)
+	touch $$@
+$(HANDOFF_WORK)/checks/$(1)/publisher_%.pass: $(HANDOFF_DIR)/publisher/$(1)/publisher_%.sdc scripts/check_standalone_sdc.tcl
+	mkdir -p $$(@D)
+	$$(call handoff_check_sdc,publisher,$$*,$(1),$$<,$(HANDOFF_WORK)/checks/$(1)/publisher_$$*.log)
+	touch $$@
+endef
+$(foreach grade,$(HANDOFF_GRADE_NAMES),$(eval $(call handoff_grade_sdcs,$(grade))))
 
-HANDOFF_SDCS := $(foreach level,shard publisher,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-    $(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(corner).sdc)))
+HANDOFF_SDCS := $(foreach grade,$(HANDOFF_GRADE_NAMES),$(foreach level,shard publisher,$(foreach mode,$(HANDOFF_MODES),\
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(grade)/$(level)_$(mode)_$(corner).sdc))))
 
 # Every file of the hand-off but its manifest
 HANDOFF_FILES := $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF_DIR)/$(word 1,$(subst :, ,$(copy)))) \
@@ -133,17 +176,7 @@ HANDOFF_FILES := $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF_DIR)/$(word 1,$(subs
 
 # Checks of the views, each leaving a stamp when it passes
 HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/checks/flat_$(mode).pass) \
-    $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_WORK)/checks/$(basename $(notdir $(sdc))).pass)
-
-# Check the standalone constraints: each must time its level as the original did
-$(HANDOFF_WORK)/checks/shard_%.pass: $(HANDOFF_DIR)/shard/shard_%.sdc scripts/check_standalone_sdc.tcl
-	mkdir -p $(@D)
-	$(call handoff_check_sdc,shard,$*,$<,$(HANDOFF_WORK)/checks/shard_$*.log)
-	touch $@
-$(HANDOFF_WORK)/checks/publisher_%.pass: $(HANDOFF_DIR)/publisher/publisher_%.sdc scripts/check_standalone_sdc.tcl
-	mkdir -p $(@D)
-	$(call handoff_check_sdc,publisher,$*,$<,$(HANDOFF_WORK)/checks/publisher_$*.log)
-	touch $@
+    $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_WORK)/checks/$(notdir $(patsubst %/,%,$(dir $(sdc))))/$(basename $(notdir $(sdc))).pass)
 
 # Check the flat netlist: its flat timing must equal that of the hierarchical netlists, which read both levels'
 # SPEFs as the hand-off's reading file does
@@ -204,7 +237,7 @@ handoff-checks: $(HANDOFF_CHECKS)
 HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
 .PHONY: handoff-faults
 handoff-faults: $(HANDOFF_FLAT).v $(HANDOFF_FLAT).spef $(HANDOFF_WORK)/flat/hierarchical_func.log \
-        $(HANDOFF_DIR)/shard/shard_func_slow.sdc
+        $(HANDOFF_DIR)/shard/1100/shard_func_slow.sdc
 	mkdir -p $(HANDOFF_FAULTS)
 	echo "handoff-faults: flat netlist with one instance of u_shard2 dropped"
 	awk -f tests/faults/dropped_instance.awk $(HANDOFF_FLAT).v > $(HANDOFF_FAULTS)/dropped_instance.v
@@ -219,11 +252,11 @@ handoff-faults: $(HANDOFF_FLAT).v $(HANDOFF_FLAT).spef $(HANDOFF_WORK)/flat/hier
 	    exit 1; fi
 	grep -E 'leaf instances.*differs|^FAIL ' $(HANDOFF_FAULTS)/dropped_instance.compare
 	echo "handoff-faults: standalone SDC of the shard with one output delay changed"
-	sed -f tests/faults/changed_output_delay.sed $(HANDOFF_DIR)/shard/shard_func_slow.sdc \
+	sed -f tests/faults/changed_output_delay.sed $(HANDOFF_DIR)/shard/1100/shard_func_slow.sdc \
 	    > $(HANDOFF_FAULTS)/changed_output_delay.sdc
-	cmp -s $(HANDOFF_DIR)/shard/shard_func_slow.sdc $(HANDOFF_FAULTS)/changed_output_delay.sdc \
+	cmp -s $(HANDOFF_DIR)/shard/1100/shard_func_slow.sdc $(HANDOFF_FAULTS)/changed_output_delay.sdc \
 	    && { echo "handoff-faults: the SDC fault matched nothing"; exit 1; } || true
-	if ( $(call handoff_check_sdc,shard,func_slow,$(HANDOFF_FAULTS)/changed_output_delay.sdc,\
+	if ( $(call handoff_check_sdc,shard,func_slow,1100,$(HANDOFF_FAULTS)/changed_output_delay.sdc,\
 	    $(HANDOFF_FAULTS)/changed_output_delay.log) ); then \
 	    echo "handoff-faults: the standalone SDC check passed its fault"; exit 1; fi
 	grep -E 'violation: event_credit setup' $(HANDOFF_FAULTS)/changed_output_delay.log

@@ -2,6 +2,7 @@
 
 set flow $::env(FLOW_DIR)
 set results $::env(RESULTS_DIR)
+set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $results}]
 source $flow/common/checks.tcl
 
 # Refuse constraints that drive the ports in every case
@@ -35,16 +36,16 @@ source $::env(RC_TCL)
 
 # Write the timing view from the extracted wires
 extract_for_timing $::env(EXTRACTION_RULES)
-write_timing_model -library_name publisher_$corner -cell_name publisher $results/publisher_$corner.lib
-puts "views: wrote $results/publisher_$corner.lib"
+write_timing_model -library_name publisher_$corner -cell_name publisher $views/publisher_$corner.lib
+puts "views: wrote $views/publisher_$corner.lib"
 
 # Write the parasitics of the corner
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-write_spef $results/publisher_$corner.spef
-puts "views: wrote $results/publisher_$corner.spef"
+write_spef $views/publisher_$corner.spef
+puts "views: wrote $views/publisher_$corner.spef"
 
 # Write the abstract once, with the slow view
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $results/publisher.lef
-    puts "views: wrote $results/publisher.lef"
+    write_abstract_lef -bloat_occupied_layers $views/publisher.lef
+    puts "views: wrote $views/publisher.lef"
 }

@@ -2,6 +2,7 @@
 
 set flow $::env(FLOW_DIR)
 set results $::env(RESULTS_DIR)
+set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $results}]
 source $flow/common/checks.tcl
 source $flow/common/corners.tcl
 
@@ -28,11 +29,11 @@ source $::env(RC_TCL)
 
 # Write the timing view from the extracted wires
 extract_for_timing $::env(EXTRACTION_RULES)
-write_timing_model -library_name shard_$corner -cell_name shard $results/shard_$corner.lib
-puts "views: wrote $results/shard_$corner.lib"
+write_timing_model -library_name shard_$corner -cell_name shard $views/shard_$corner.lib
+puts "views: wrote $views/shard_$corner.lib"
 
 # Write the abstract once, with the slow view
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $results/shard.lef
-    puts "views: wrote $results/shard.lef"
+    write_abstract_lef -bloat_occupied_layers $views/shard.lef
+    puts "views: wrote $views/shard.lef"
 }
