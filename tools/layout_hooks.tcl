@@ -27,3 +27,8 @@ proc route_net_on_layers {layers net} {
 proc repair_design_case_ports {} {
     repair_design -case_ports
 }
+
+# Run a stage script in a session of its own, which inherits this session's environment, and wait for it
+proc run_stage_session {script log} {
+    exec laypnr -threads $::env(LAYOUT_THREADS) -exit $script >& $log
+}
