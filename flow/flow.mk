@@ -91,7 +91,8 @@ $(PUBLISHER_DIR)/2_place.png: $(PUBLISHER_DIR)/2_place.odb $(PICTURE_TCL)
 	$(call draw,$(PUBLISHER_DIR)/2_place.def,$@,$(PUBLISHER_DIR)/2_place_picture.log)
 
 # Publisher clock tree, routing, repair on extracted wires and finish
-$(PUBLISHER_DIR)/3_cts.odb: $(PUBLISHER_DIR)/2_place.odb $(PUBLISHER_SHARD_LIB) flow/publisher/cts.tcl
+$(PUBLISHER_DIR)/3_cts.odb: $(PUBLISHER_DIR)/2_place.odb $(PUBLISHER_SHARD_LIB) $(PUBLISHER_SHARD_FAST_LIB) \
+        flow/publisher/cts.tcl flow/publisher/clock_groups.tcl
 	$(call run_stage,$(PUBLISHER_DIR),flow/publisher/cts.tcl,3_cts)
 
 $(PUBLISHER_DIR)/4_route.odb: $(PUBLISHER_DIR)/3_cts.odb flow/publisher/route.tcl

@@ -158,29 +158,45 @@ export SHARD_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_
 
 # Publisher clock tree
 # The trunk climbs the spine in steps of at most 70 um and every chain repeats its wire each 40 um. A chain's
-# delay buffers are added one at a time until its group lies within the tolerance of its target, and its tap
-# driver is then sized among the trim cells. The boundary registers toward a shard are clocked 26 ps after that
-# shard's own registers and those from a shard 20 ps before them, and the gap-fill macros 10 ps ahead of the top's
-# registers. Clock wires on M5 to M7 get double spacing at the least width, since the width tables of these
-# layers allow no double width.
+# delay buffers mix two cells until its group lies within the tolerances of its target at SS and at FF, and its
+# last delay buffer and tap driver are then sized among the trim cells. The boundary registers toward a shard are
+# clocked 26 ps after that shard's own registers and those from a shard 20 ps before them, and the gap-fill macros
+# 10 ps ahead of the top's registers. Clock wires on M5 to M7 get double spacing at the least width, since the
+# width tables of these layers allow no double width.
+# The tap trees, the trim cells and the clock gates are SLVT and the repeaters LVT BUFx12f, which shrink from SS
+# to FF by 1.55 to 1.77 against 1.6 in the shard's tree. With LVT trees and the netlist's RVT gates (1.74 to 2.17)
+# the launch groups came in up to 28 ps early at FF, and no mix of delay cells could make that up.
 export PUBLISHER_CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
-export PUBLISHER_CLOCK_TAP_BUFFER := BUFx8_ASAP7_75t_L
-export PUBLISHER_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export PUBLISHER_CLOCK_TRIM_CELLS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
-    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export PUBLISHER_CLOCK_DELAY_CELL := BUFx4_ASAP7_75t_L
+export PUBLISHER_CLOCK_TAP_BUFFER := BUFx12f_ASAP7_75t_L
+export PUBLISHER_CLOCK_BUFFERS := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export PUBLISHER_CLOCK_TRIM_CELLS := BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
+    BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export PUBLISHER_CLOCK_GATE_CELL := ICGx4_ASAP7_75t_SL
+# Delay cells of the chains, the first shrinking less from SS to FF than the shard's tree and the second more,
+# with the ratios that steer the tuning and their SS delays in a chain, in ps
+export PUBLISHER_CLOCK_DELAY_CELLS := BUFx12f_ASAP7_75t_SL BUFx4_ASAP7_75t_R
+export PUBLISHER_CLOCK_DELAY_RATIOS := 1.52 1.91
+export PUBLISHER_CLOCK_DELAY_STEPS := 15 34
 export PUBLISHER_CLOCK_DELAY_STEP := 20
 export PUBLISHER_CLOCK_TRUNK_STEP := 70
 export PUBLISHER_CLOCK_REPEATER_STEP := 40
 export PUBLISHER_CLOCK_PIN_GAP := 3
 export PUBLISHER_CLOCK_MAX_SKEW := 15
 export PUBLISHER_CLOCK_MAX_SLEW := 50
-export PUBLISHER_CLOCK_TOLERANCE := 6
+export PUBLISHER_CLOCK_TOLERANCE := 3
+export PUBLISHER_CLOCK_FAST_TOLERANCE := 4
 export PUBLISHER_CLOCK_TUNE_ROUNDS := 8
 export PUBLISHER_CLOCK_LAYERS := M5-M7
-# The launch registers toward a shard aim 26 ps late, so that with the tuning tolerance of 6 ps they still arrive
-# the 20 ps after the shard's registers that its input hold budget counts on. Aimed at 20 ps, a launch group came in
-# 3 ps early at SS and left 18.5 ps at FF, against the budget's 20 ps.
+# The launch registers toward a shard aim 26 ps late, so that they still arrive the 20 ps after the shard's
+# registers that its input hold budget counts on. At FF a launch chain of slow-shrinking delay cells alone came in
+# up to 5.4 ps early. Aimed at 20 ps, a launch group came in 3 ps early at SS and left 18.5 ps at FF, against the
+# budget's 20 ps.
+# The centre branch's chains time about 7 ps faster once routed than on the tree stage's estimates, at SS and FF
+export PUBLISHER_CLOCK_CENTRE_AIM := 6
+# Tolerances of the trim on the routed wires, at SS for the boundary groups and at both corners for the rest, which
+# keep 2 and 4 ps of the clock plan's 6 and 12 ps for the repairs that follow
+export PUBLISHER_CLOCK_ROUTED_BOUNDARY_TOLERANCE := 4
+export PUBLISHER_CLOCK_ROUTED_TOLERANCE := 8
 export PUBLISHER_LAUNCH_OFFSET := 26
 export PUBLISHER_CAPTURE_OFFSET := 20
 export PUBLISHER_MACRO_LEAD := 10

@@ -1,5 +1,6 @@
 # Flat insertion delay and skew of the core clock
 
+set ::flat_skip_reference 1
 source [file dirname [info script]]/flat_design.tcl
 
 set report_dir [flat_setting FLAT_REPORT_DIR]

@@ -180,8 +180,9 @@ proc check_reference_register {clock register shard_pattern tolerance} {
     }
 }
 
-# Check the reference registers once the tree is built
-if {$::clock_tree_built} {
+# Check the reference registers once the tree is built, where the port budgets are timed
+# The clock report times no port and skips it.
+if {$::clock_tree_built && ![info exists ::flat_skip_reference]} {
     set tolerance [expr {[info exists ::env(FLAT_REFERENCE_TOLERANCE_PS)] ? $::env(FLAT_REFERENCE_TOLERANCE_PS) : 5.0}]
     dict for {clock register} $::port_reference_registers {
         check_reference_register $clock $register {^u_shard[0-9]+/} $tolerance

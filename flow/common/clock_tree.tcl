@@ -195,9 +195,9 @@ proc path_points {from to count} {
 
 # Build a chain of delay buffers and repeaters from a net to a tap net, replacing any earlier chain of that name
 # The delay buffers (NAME_wait_N) stand at the start of the path and the repeaters (NAME_N) along it, one each
-# step, the last at its end driving the tap net, from which the tree below is built. The nets between them are
-# routed on the given layers.
-proc build_delay_chain {name source tap delays from to delay_cell repeater_cell step layers} {
+# step, the last at its end driving the tap net, from which the tree below is built. The delay buffers take the
+# listed cells in turn, the last one repeated. The nets between them are routed on the given layers.
+proc build_delay_chain {name source tap delays from to delay_cells repeater_cell step layers} {
     set block [ord::get_db_block]
     remove_delay_chain $name
     lassign $from x0 y0
@@ -206,7 +206,8 @@ proc build_delay_chain {name source tap delays from to delay_cell repeater_cell 
     set repeaters [expr {max(1, int(ceil($length / $step)))}]
     set cells {}
     for {set index 1} {$index <= $delays} {incr index} {
-        lappend cells "${name}_wait_$index" $delay_cell $from
+        set cell [lindex $delay_cells [expr {min($index, [llength $delay_cells]) - 1}]]
+        lappend cells "${name}_wait_$index" $cell $from
     }
     set index 0
     foreach point [path_points $from $to $repeaters] {

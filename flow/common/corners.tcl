@@ -48,7 +48,7 @@ proc report_stage_timing {report} {
 
 # Swap the cells of every path under the setup margin to their SLVT twins, the launch register too
 # The twins share the footprint, pins and wiring of the cells they replace, so placement and routes stay. Only the
-# paths that need the speed get it, which keeps the SLVT share and its leakage low.
+# paths that need the speed get it, which keeps the SLVT share and its leakage low. Hold buffers keep their speed.
 proc speed_up_critical_paths {corner margin rounds} {
     set swapped 0
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -63,6 +63,7 @@ proc speed_up_critical_paths {corner margin rounds} {
                 set inst [[sta::sta_to_db_pin $pin] getInst]
                 set master [[$inst getMaster] getName]
                 if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} continue
+                if {[regexp {^hold} [$inst getName]] || [string match HB* $master]} continue
                 set twin [[ord::get_db] findMaster "${base}_ASAP7_75t_SL"]
                 if {$twin eq "NULL" || [$inst isDoNotTouch]} continue
                 $inst swapMaster $twin

@@ -1,6 +1,7 @@
 # Clock arrival of each tree group against its target, at one corner a session
-# The tree is tuned on the shard's slow view. This report reads the final layout with the libraries and the shard
-# view of one corner, so that a group that drifts from its target at another corner shows.
+# This report reads the final layout with the libraries and the shard view of one corner, so that a group that
+# drifts from its target at another corner shows. The tree stage runs it on its own layout at FF while it tunes the
+# chains (CLOCK_GROUPS_STAGE), and the wires of that layout are estimated as the tree stage estimates them.
 
 set flow $::env(FLOW_DIR)
 set results $::env(RESULTS_DIR)
@@ -16,12 +17,20 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 foreach lib [concat $::env($libraries) $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
-read_db $results/final.odb
+set stage [expr {[info exists ::env(CLOCK_GROUPS_STAGE)] ? $::env(CLOCK_GROUPS_STAGE) : "final"}]
+read_db $results/$stage.odb
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source $::env(RC_TCL)
-extract_for_timing $::env(EXTRACTION_RULES)
+
+# Estimate the tree stage's layout as that stage does, and extract a routed one
+if {[string match 3_cts* $stage]} {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+} else {
+    extract_for_timing $::env(EXTRACTION_RULES)
+}
 
 # Read the groups' branches and offsets that the tree was built with
 set groups {}
@@ -49,7 +58,8 @@ foreach inst [$block getInsts] {
 }
 set centre [expr {[tcl::mathop::+ {*}[dict values $shard_means]] / [dict size $shard_means]}]
 
-set out [open $results/clock_groups_$corner.rpt w]
+set report [expr {$stage eq "final" ? "clock_groups_$corner.rpt" : "clock_groups_${stage}_$corner.rpt"}]
+set out [open $results/$report w]
 puts $out [format "Clock groups at the %s corner, late arrivals in ps; shard insertion %.1f ps from its %s view" \
     $corner $latency $corner]
 puts $out [format "%-14s %-9s %6s %6s %8s %8s %7s" group branch sinks offset arrival target error]
@@ -77,4 +87,4 @@ dict for {name entry} $groups {
 }
 puts $out [format "Largest error %.1f ps" $worst]
 close $out
-puts "clock groups: wrote $results/clock_groups_$corner.rpt, largest error [format %.1f $worst] ps at $corner"
+puts "clock groups: wrote $results/$report, largest error [format %.1f $worst] ps at $corner"

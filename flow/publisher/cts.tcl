@@ -52,7 +52,9 @@ repair_design
 detailed_placement
 
 # Sort the sinks of clk into groups by the branch that feeds them
-# A clock gate joins a shard's group when every register behind it belongs to that group.
+# A clock gate joins a shard's group when every register behind it belongs to that group. Each gate takes the
+# clock gate cell of the settings, since the netlist's RVT gate shrinks 2.2 times from SS to FF, far more than the
+# shard's tree.
 set groups {}
 set ungated {}
 foreach iterm [$clock_net getITerms] {
@@ -71,6 +73,9 @@ foreach iterm [$clock_net getITerms] {
             expr {[dict exists $role_of $register] ? [dict get $role_of $register] : "core"}
         }]]
         set role [expr {[llength $roles] == 1 ? [lindex $roles 0] : "core"}]
+        if {$::env(PUBLISHER_CLOCK_GATE_CELL) ne ""} {
+            $inst swapMaster [[ord::get_db] findMaster $::env(PUBLISHER_CLOCK_GATE_CELL)]
+        }
         set name "gate_[llength [dict keys $groups]]"
         dict set groups $name [dict create role $role sinks [list $iterm] \
             measure [lmap register $registers { $register findITerm CLK }] \
@@ -105,6 +110,14 @@ foreach name [dict keys $groups] {
         dict set groups $name offset [expr {$role eq "launch" ? $launch_offset : -$capture_offset}]
     }
 }
+
+# Record each group's branch and offset, from which the clock report of each corner finds its target
+set channel [open $results/3_cts_groups.tsv w]
+puts $channel "group\tbranch\toffset_ps"
+dict for {name group} $groups {
+    puts $channel "$name\t[dict get $group branch]\t[dict get $group offset]"
+}
+close $channel
 
 # Locate the trunk from the clock port to the die centre and the four branches
 # The centre lies midway between the four shard clock pins, which stand at equal distance from it.
@@ -142,9 +155,9 @@ set shard_branch [odb::dbNet_create $block clock_shards_net]
 $shard_branch setSigType CLOCK
 route_net_on_layers $::env(PUBLISHER_CLOCK_LAYERS) clock_shards_net
 set centre_point [list $spine_x $centre_y]
+lassign $::env(PUBLISHER_CLOCK_DELAY_CELLS) low_cell high_cell
 build_delay_chain clock_shards_delay $centre_net $shard_branch 0 $centre_point $centre_point \
-    $::env(PUBLISHER_CLOCK_DELAY_CELL) $::env(PUBLISHER_CLOCK_ROOT_BUFFER) $::env(PUBLISHER_CLOCK_REPEATER_STEP) \
-    $::env(PUBLISHER_CLOCK_LAYERS)
+    $low_cell $::env(PUBLISHER_CLOCK_ROOT_BUFFER) $::env(PUBLISHER_CLOCK_REPEATER_STEP) $::env(PUBLISHER_CLOCK_LAYERS)
 set gap $::env(PUBLISHER_CLOCK_PIN_GAP)
 set shard_nets {}
 foreach side {south north} {
@@ -168,7 +181,6 @@ foreach side {south north} {
 }
 
 # Move each group's sinks onto a tap net behind a chain of repeaters from its branch
-set delay_cell $::env(PUBLISHER_CLOCK_DELAY_CELL)
 set repeater_cell $::env(PUBLISHER_CLOCK_TAP_BUFFER)
 set repeater_step $::env(PUBLISHER_CLOCK_REPEATER_STEP)
 set clock_nets [list $ring_clock_net]
@@ -185,8 +197,9 @@ dict for {name group} $groups {
         $iterm disconnect
         $iterm connect $tap
     }
-    build_delay_chain "clock_${name}_delay" $source $tap 0 $from [dict get $group end] $delay_cell $repeater_cell \
+    build_delay_chain "clock_${name}_delay" $source $tap 0 $from [dict get $group end] $low_cell $repeater_cell \
         $repeater_step $::env(PUBLISHER_CLOCK_LAYERS)
+    dict set groups $name mix {0 0}
     dict set groups $name source $source
     dict set groups $name from $from
     dict set groups $name tap $tap
@@ -213,7 +226,7 @@ assign_ndr -ndr clock_double -all_clocks
 # Report the arrival at each shard pin, each group and the targets that follow from them
 # A shard's registers are reached at its pin's arrival plus its insertion delay.
 proc measure_groups {} {
-    global groups shard_nets shard_latency
+    global groups shard_nets shard_latency centre_aim
     estimate_parasitics -placement
     set shard_means {}
     dict for {shard entry} $shard_nets {
@@ -225,7 +238,7 @@ proc measure_groups {} {
     set errors {}
     dict for {name group} $groups {
         set branch [dict get $group branch]
-        set base [expr {$branch eq "centre" ? $mean : [dict get $shard_means $branch]}]
+        set base [expr {$branch eq "centre" ? $mean + $centre_aim : [dict get $shard_means $branch]}]
         set target [expr {$base + [dict get $group offset]}]
         set arrival [mean_arrival [dict get $group measure]]
         lassign [arrival_range [dict get $group measure]] early late
@@ -237,19 +250,101 @@ proc measure_groups {} {
     return $errors
 }
 
-# Add or remove delay buffers in each chain until its group meets its target, then trim it
-# A core group that is late with no delay buffers delays the shard branch, and with it every other target. A delay
-# buffer is priced from the chain itself once it holds two or more. A chain that comes back to a length it has
-# had keeps the best of its lengths so far. A group still off its target tries one delay buffer more or less and
-# every size of its last delay buffer and of its tap driver, and keeps the nearest.
+# Aim the centre branch's groups later than their targets by the drift of their chains once routed
+# The tree stage estimates the wires of the long repeater chains from the centre slower than extraction times them,
+# so these groups arrived 6 to 10 ps early on the routed layout while the shard branch's stayed on target. The
+# clock reports judge every group against its own target.
+set centre_aim $::env(PUBLISHER_CLOCK_CENTRE_AIM)
+
+# Give each group's error against its target at FF, from a session of its own
+# A session reads one corner, so the tree is written out and the clock report reads it back with the fast views.
+proc measure_fast {} {
+    global results flow
+    write_db $results/3_cts_tune.odb
+    set slow_libs $::env(MACRO_LIBS)
+    set ::env(MACRO_LIBS) $::env(MACRO_FAST_LIBS)
+    set ::env(VIEW_CORNER) fast
+    set ::env(CLOCK_GROUPS_STAGE) 3_cts_tune
+    run_stage_session $flow/publisher/clock_groups.tcl $results/3_cts_tune_fast.log
+    set ::env(MACRO_LIBS) $slow_libs
+    unset ::env(VIEW_CORNER) ::env(CLOCK_GROUPS_STAGE)
+    set errors {}
+    set channel [open $results/clock_groups_3_cts_tune_fast.rpt]
+    while {[gets $channel line] >= 0} {
+        if {[llength $line] == 7 && [string is double -strict [lindex $line 6]]} {
+            set aim [expr {[lindex $line 1] eq "centre" ? $::centre_aim : 0.0}]
+            dict set errors [lindex $line 0] [expr {$aim - [lindex $line 6]}]
+        }
+    }
+    close $channel
+    dict for {name error} $errors {
+        puts [format "clock: %-12s at FF %+6.1f ps off its target" $name [expr {-$error}]]
+    }
+    return $errors
+}
+
+# Give the mean SS delay of each delay cell in the chains, or its default where none stands
+proc delay_steps {} {
+    global groups block
+    set delays {}
+    foreach cell $::env(PUBLISHER_CLOCK_DELAY_CELLS) {
+        dict set delays $cell {}
+    }
+    dict for {name group} $groups {
+        for {set index 1} {[set inst [$block findInst "clock_${name}_delay_wait_$index"]] ne "NULL"} {incr index} {
+            set cell [[$inst getMaster] getName]
+            if {![dict exists $delays $cell]} continue
+            set delay [expr {[mean_arrival [list [$inst findITerm Y]]] - [mean_arrival [list [$inst findITerm A]]]}]
+            dict lappend delays $cell $delay
+        }
+    }
+    set steps {}
+    foreach {cell values} $delays step $::env(PUBLISHER_CLOCK_DELAY_STEPS) {
+        if {[llength $values]} {
+            set step [expr {max(5.0, [tcl::mathop::+ {*}$values] / [llength $values])}]
+        }
+        lappend steps $step
+    }
+    return $steps
+}
+
+# List the delay cells of a mix, the cells that shrink more first
+proc mix_cells {mix} {
+    lassign $::env(PUBLISHER_CLOCK_DELAY_CELLS) low_cell high_cell
+    lassign $mix highs lows
+    concat [lrepeat $highs $high_cell] [lrepeat $lows $low_cell]
+}
+
+# Rebuild a group's chain with a mix of delay cells
+proc build_group_chain {name mix} {
+    global groups repeater_cell repeater_step
+    dict set groups $name mix $mix
+    set group [dict get $groups $name]
+    build_delay_chain "clock_${name}_delay" [dict get $group source] [dict get $group tap] \
+        [tcl::mathop::+ {*}$mix] [dict get $group from] [dict get $group end] [mix_cells $mix] $repeater_cell \
+        $repeater_step $::env(PUBLISHER_CLOCK_LAYERS)
+}
+
+# Tune each chain to its target at SS and at FF, then trim it at SS
+# The offsets hold at both corners while the delays shrink from SS to FF, so a launch chain must shrink less than
+# the shard's tree and a capture chain more. Each chain mixes two delay cells, one that shrinks less than the
+# shard's tree and one that shrinks more. Each round solves both errors for the SS delay to add in each cell,
+# priced by its SS delay in the chains and its ratio from the settings. A core group that is late at SS with no
+# delay buffers delays the shard branch, and with it every other target. A chain that comes back to a mix it has
+# had keeps the best so far. A group still off its SS target then tries one slow-shrinking delay buffer more or
+# less and every size of its last delay buffer and of its tap driver, and keeps the nearest.
 proc tune_chains {} {
-    global groups block centre_net shard_branch centre_point delay_cell repeater_cell repeater_step
+    global groups block centre_net shard_branch centre_point repeater_cell repeater_step
     set tolerance $::env(PUBLISHER_CLOCK_TOLERANCE)
+    set fast_tolerance $::env(PUBLISHER_CLOCK_FAST_TOLERANCE)
+    lassign $::env(PUBLISHER_CLOCK_DELAY_CELLS) low_cell high_cell
+    lassign $::env(PUBLISHER_CLOCK_DELAY_RATIOS) low_ratio high_ratio
     set default_step $::env(PUBLISHER_CLOCK_DELAY_STEP)
     set tried {}
     set settled {}
     for {set round 1} {$round <= $::env(PUBLISHER_CLOCK_TUNE_ROUNDS)} {incr round} {
         set errors [measure_groups]
+        set fast_errors [measure_fast]
         set late 0.0
         dict for {name error} $errors {
             if {[dict get $groups $name branch] eq "centre" && [chain_delays "clock_${name}_delay"] == 0} {
@@ -259,7 +354,7 @@ proc tune_chains {} {
         if {$late > $tolerance} {
             set delays [expr {[chain_delays clock_shards_delay] + max(1, int(round($late / $default_step)))}]
             build_delay_chain clock_shards_delay $centre_net $shard_branch $delays $centre_point $centre_point \
-                $delay_cell $::env(PUBLISHER_CLOCK_ROOT_BUFFER) $repeater_step $::env(PUBLISHER_CLOCK_LAYERS)
+                $low_cell $::env(PUBLISHER_CLOCK_ROOT_BUFFER) $repeater_step $::env(PUBLISHER_CLOCK_LAYERS)
             puts [format "clock: shard branch delayed by %d buffers for a core group %.1f ps late" $delays $late]
             set tried {}
             set settled {}
@@ -268,31 +363,30 @@ proc tune_chains {} {
             assign_ndr -ndr clock_double -all_clocks
             continue
         }
+        lassign [delay_steps] low_step high_step
         set changed 0
         dict for {name error} $errors {
-            if {abs($error) <= $tolerance || $name in $settled} continue
-            set group [dict get $groups $name]
-            set chain "clock_${name}_delay"
-            set delays [chain_delays $chain]
-            dict set tried $name $delays $error
-            set step $default_step
-            if {$delays >= 2} {
-                set head [[$block findInst "${chain}_wait_1"] findITerm A]
-                set after [[$block findInst "${chain}_1"] findITerm A]
-                set step [expr {max(5.0, ([mean_arrival [list $after]] - [mean_arrival [list $head]]) / $delays)}]
-            }
-            set new_delays [expr {max(0, $delays + int(round($error / $step)))}]
-            if {[dict exists $tried $name $new_delays]} {
-                set best [lindex [lsort -real -index 1 [lmap {count miss} [dict get $tried $name] {
-                    list $count [expr {abs($miss)}]
+            set fast_error [dict get $fast_errors $name]
+            set miss [expr {max(abs($error) / $tolerance, abs($fast_error) / $fast_tolerance)}]
+            if {$miss <= 1.0 || $name in $settled} continue
+            set mix [dict get $groups $name mix]
+            lassign $mix highs lows
+            dict set tried $name $mix $miss
+            set high_delay [expr {($fast_error - $error / $low_ratio) / (1.0 / $high_ratio - 1.0 / $low_ratio)}]
+            set new_highs [expr {max(0, $highs + int(round($high_delay / $high_step)))}]
+            set low_delay [expr {$error - ($new_highs - $highs) * $high_step}]
+            set new_lows [expr {max(0, $lows + int(round($low_delay / $low_step)))}]
+            set new_mix [list $new_highs $new_lows]
+            if {[dict exists $tried $name $new_mix]} {
+                set new_mix [lindex [lsort -real -index 1 [lmap {tried_mix tried_miss} [dict get $tried $name] {
+                    list $tried_mix $tried_miss
                 }]] 0 0]
                 lappend settled $name
-                set new_delays $best
             }
-            if {$new_delays == $delays} continue
-            build_delay_chain $chain [dict get $group source] [dict get $group tap] $new_delays \
-                [dict get $group from] [dict get $group end] $delay_cell $repeater_cell $repeater_step \
-                $::env(PUBLISHER_CLOCK_LAYERS)
+            if {$new_mix eq $mix} continue
+            puts [format "clock: %-12s from %d and %d to %d and %d delay buffers of %s and %s" $name {*}$mix \
+                {*}$new_mix $high_cell $low_cell]
+            build_group_chain $name $new_mix
             set changed 1
         }
         if {!$changed} break
@@ -301,55 +395,73 @@ proc tune_chains {} {
         assign_ndr -ndr clock_double -all_clocks
     }
 
-    set errors [measure_groups]
-    dict for {name error} $errors {
-        if {abs($error) <= $tolerance} continue
-        set group [dict get $groups $name]
-        set measure [dict get $group measure]
-        set target [expr {[mean_arrival $measure] + $error}]
-        set chain "clock_${name}_delay"
-        set delays [chain_delays $chain]
-        set counts [list $delays [expr {$error > 0 ? $delays + 1 : max(0, $delays - 1)}]]
-        set best {}
-        foreach count [lsort -unique $counts] {
-            if {$count != [chain_delays $chain]} {
-                build_delay_chain $chain [dict get $group source] [dict get $group tap] $count \
-                    [dict get $group from] [dict get $group end] $delay_cell $repeater_cell $repeater_step \
-                    $::env(PUBLISHER_CLOCK_LAYERS)
-                estimate_parasitics -placement
+    # Trim at SS, and weigh the FF error that a trim leaves by the ratio of the cells that shrink less
+    # Legalizing the trimmed chains moves their cells, so trim again what it leaves off its target.
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set errors [measure_groups]
+        set trimmed 0
+        dict for {name error} $errors {
+            if {abs($error) <= $tolerance} continue
+            incr trimmed
+            set group [dict get $groups $name]
+            set measure [dict get $group measure]
+            set arrival [mean_arrival $measure]
+            set target [expr {$arrival + $error}]
+            set fast_error [dict get $fast_errors $name]
+            set chain "clock_${name}_delay"
+            lassign [dict get $group mix] highs lows
+            set mixes [list [list $highs $lows]]
+            if {$error > 0} {
+                lappend mixes [list $highs [expr {$lows + 1}]]
+            } elseif {$lows} {
+                lappend mixes [list $highs [expr {$lows - 1}]]
             }
-            set driver [chain_driver $chain]
-            set waits [expr {$count ? $::env(PUBLISHER_CLOCK_TRIM_CELLS) : [list $delay_cell]}]
-            foreach wait_cell $waits {
-                if {$count} {
-                    [$block findInst "${chain}_wait_$count"] swapMaster [[ord::get_db] findMaster $wait_cell]
+            set best {}
+            foreach mix $mixes {
+                if {$mix ne [dict get $groups $name mix]} {
+                    build_group_chain $name $mix
+                    estimate_parasitics -placement
                 }
-                foreach cell $::env(PUBLISHER_CLOCK_TRIM_CELLS) {
-                    $driver swapMaster [[ord::get_db] findMaster $cell]
-                    set miss [expr {abs($target - [mean_arrival $measure])}]
-                    if {![llength $best] || $miss < [lindex $best 3]} {
-                        set best [list $count $wait_cell $cell $miss]
+                set count [tcl::mathop::+ {*}$mix]
+                set driver [chain_driver $chain]
+                set last [lindex [mix_cells $mix] end]
+                set waits [expr {$count ? [lsort -unique [concat $last $::env(PUBLISHER_CLOCK_TRIM_CELLS)]] : [list {}]}]
+                foreach wait_cell $waits {
+                    if {$count} {
+                        [$block findInst "${chain}_wait_$count"] swapMaster [[ord::get_db] findMaster $wait_cell]
+                    }
+                    foreach cell $::env(PUBLISHER_CLOCK_TRIM_CELLS) {
+                        $driver swapMaster [[ord::get_db] findMaster $cell]
+                        set shift [expr {[mean_arrival $measure] - $arrival}]
+                        set slow_miss [expr {abs($error - $shift)}]
+                        set fast_miss [expr {abs($fast_error - $shift / $low_ratio)}]
+                        set miss [expr {max($slow_miss / $tolerance, $fast_miss / $fast_tolerance)}]
+                        if {![llength $best] || $miss < [lindex $best 3]} {
+                            set best [list $mix $wait_cell $cell $miss $slow_miss $shift]
+                        }
                     }
                 }
             }
+            lassign $best mix wait_cell cell miss slow_miss shift
+            dict set fast_errors $name [expr {$fast_error - $shift / $low_ratio}]
+            if {$mix ne [dict get $groups $name mix]} {
+                build_group_chain $name $mix
+            }
+            set count [tcl::mathop::+ {*}$mix]
+            if {$count} {
+                [$block findInst "${chain}_wait_$count"] swapMaster [[ord::get_db] findMaster $wait_cell]
+            }
+            [chain_driver $chain] swapMaster [[ord::get_db] findMaster $cell]
+            puts [format "clock: %-12s trimmed to %d delays, the last %s, driver %s, %.1f ps off" $name $count \
+                $wait_cell $cell $slow_miss]
         }
-        lassign $best count wait_cell cell miss
-        if {$count != [chain_delays $chain]} {
-            build_delay_chain $chain [dict get $group source] [dict get $group tap] $count \
-                [dict get $group from] [dict get $group end] $delay_cell $repeater_cell $repeater_step \
-                $::env(PUBLISHER_CLOCK_LAYERS)
-        }
-        if {$count} {
-            [$block findInst "${chain}_wait_$count"] swapMaster [[ord::get_db] findMaster $wait_cell]
-        }
-        [chain_driver $chain] swapMaster [[ord::get_db] findMaster $cell]
-        puts [format "clock: %-12s trimmed to %d delays, the last %s, driver %s, %.1f ps off" $name $count \
-            $wait_cell $cell $miss]
+        if {!$trimmed} break
+        global_connect
+        detailed_placement
+        assign_ndr -ndr clock_double -all_clocks
     }
-    global_connect
-    detailed_placement
-    assign_ndr -ndr clock_double -all_clocks
     measure_groups
+    measure_fast
 }
 tune_chains
 
@@ -397,15 +509,8 @@ report_tns -digits 1 >> $results/3_cts_timing.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $results/3_cts_timing.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $results/3_cts_timing.rpt
 
-# Record each group's branch and offset, from which the clock report of each corner finds its target
-set channel [open $results/3_cts_groups.tsv w]
-puts $channel "group\tbranch\toffset_ps"
-dict for {name group} $groups {
-    puts $channel "$name\t[dict get $group branch]\t[dict get $group offset]"
-}
-close $channel
-
 # Save the tree
+file delete $results/3_cts_tune.odb
 write_db $results/3_cts.odb
 write_def $results/3_cts.def
 puts "cts: wrote $results/3_cts.odb"

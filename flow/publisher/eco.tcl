@@ -47,6 +47,102 @@ proc route_repairs {report} {
     detailed_route -output_drc $report -droute_time_limit $::env(PUBLISHER_ROUTE_TIME_LIMIT) -verbose 1
 }
 
+# Give each clock group's branch and its errors against its target at SS and FF on the routed wires, in ps
+# Each corner is read in a session of its own by the clock report, which writes its late arrivals and errors.
+proc routed_group_errors {} {
+    global results flow
+    write_db $results/4_trim.odb
+    set errors {}
+    set slow_libs $::env(MACRO_LIBS)
+    set ::env(CLOCK_GROUPS_STAGE) 4_trim
+    foreach corner {slow fast} {
+        set ::env(VIEW_CORNER) $corner
+        set ::env(MACRO_LIBS) [expr {$corner eq "fast" ? $::env(MACRO_FAST_LIBS) : $slow_libs}]
+        run_stage_session $flow/publisher/clock_groups.tcl $results/4_trim_$corner.log
+        set channel [open $results/clock_groups_4_trim_$corner.rpt]
+        while {[gets $channel line] >= 0} {
+            if {[llength $line] == 7 && [string is double -strict [lindex $line 6]]} {
+                dict set errors [lindex $line 0] branch [lindex $line 1]
+                dict set errors [lindex $line 0] $corner [lindex $line 6]
+            }
+        }
+        close $channel
+    }
+    set ::env(MACRO_LIBS) $slow_libs
+    unset ::env(VIEW_CORNER) ::env(CLOCK_GROUPS_STAGE)
+    file delete $results/4_trim.odb
+    return $errors
+}
+
+# Give a held clock cell another master, and hold it again
+proc swap_held_cell {inst cell} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    $inst setDoNotTouch $held
+}
+
+# Trim the clock groups that routing moved off their targets
+# The tree stage tunes the chains on placement estimates, and the routed wires move some groups by up to 13 ps. A
+# group off its tolerance at either corner takes the size of its tap driver and of its last delay buffer among the
+# trim cells that brings both corners nearest, its FF shift taken as its SS shift over the trim cells' ratio.
+proc trim_routed_groups {errors} {
+    set block [ord::get_db_block]
+    set ratio [lindex $::env(PUBLISHER_CLOCK_DELAY_RATIOS) 0]
+    set trimmed 0
+    dict for {name error} $errors {
+        set boundary [expr {[dict get $error branch] ne "centre"}]
+        set slow_tolerance [expr {$boundary ? $::env(PUBLISHER_CLOCK_ROUTED_BOUNDARY_TOLERANCE) \
+            : $::env(PUBLISHER_CLOCK_ROUTED_TOLERANCE)}]
+        set fast_tolerance $::env(PUBLISHER_CLOCK_ROUTED_TOLERANCE)
+        set slow_error [dict get $error slow]
+        set fast_error [dict get $error fast]
+        if {abs($slow_error) <= $slow_tolerance && abs($fast_error) <= $fast_tolerance} continue
+        set chain "clock_${name}_delay"
+        set driver [chain_driver $chain]
+        set measure [clock_sinks_below [[$driver findITerm Y] getNet]]
+        set arrival [mean_arrival $measure]
+        set count [chain_delays $chain]
+        set last [expr {$count ? [$block findInst "${chain}_wait_$count"] : ""}]
+        set best {}
+        foreach wait_cell [expr {$count ? $::env(PUBLISHER_CLOCK_TRIM_CELLS) : [list {}]}] {
+            if {$count} {
+                swap_held_cell $last $wait_cell
+            }
+            foreach cell $::env(PUBLISHER_CLOCK_TRIM_CELLS) {
+                swap_held_cell $driver $cell
+                set shift [expr {[mean_arrival $measure] - $arrival}]
+                set miss [expr {max(abs($slow_error + $shift) / $slow_tolerance, \
+                    abs($fast_error + $shift / $ratio) / $fast_tolerance)}]
+                if {![llength $best] || $miss < [lindex $best 2]} {
+                    set best [list $wait_cell $cell $miss $shift]
+                }
+            }
+        }
+        lassign $best wait_cell cell miss shift
+        if {$count} {
+            swap_held_cell $last $wait_cell
+        }
+        swap_held_cell $driver $cell
+        puts [format "clock trim: %-12s %+5.1f ps at SS and %+5.1f ps at FF, shifted %+5.1f ps by %s and %s" \
+            $name $slow_error $fast_error $shift [expr {$count ? $wait_cell : "no delay buffer"}] $cell]
+        incr trimmed
+    }
+    return $trimmed
+}
+
+# Trim the clock groups on the routed wires, and route the trimmed nets again
+set ::env(SIGNOFF_MODE) func
+read_constraints $::env(SDC)
+for {set pass 1} {$pass <= 2} {incr pass} {
+    extract_for_timing $rules
+    global_route -start_incremental
+    set trimmed [trim_routed_groups [routed_group_errors]]
+    puts "clock trim: pass $pass, $trimmed groups trimmed"
+    route_repairs $results/5_eco_drc.rpt
+    if {!$trimmed} break
+}
+
 # Repair slew, load and setup in functional mode
 # Lift the case analysis on scan_en while slew is repaired. Repair passes over constant nets, and sign-off holds
 # scan_en's tree to the slew limit too.
@@ -81,6 +177,13 @@ foreach mode {func shift} {
     set_dont_use [get_lib_cells $::env(PUBLISHER_HOLD_CELLS)]
     route_repairs $results/5_eco_drc.rpt
 }
+
+# Speed up again the paths that the hold passes left short of the margin
+# A hold buffer at a register's input, in shift mode above all, lies on that register's long paths too.
+set ::env(SIGNOFF_MODE) func
+read_constraints $::env(SDC)
+extract_for_timing $rules
+speed_up_critical_paths ss $::env(PUBLISHER_SPEEDUP_MARGIN) 3
 set channel [open $results/5_eco_drc.rpt]
 puts "eco: [regexp -all -line {^violation type} [read $channel]] router violations, [check_wiring] wiring faults"
 close $channel

@@ -62,8 +62,13 @@ foreach mode {func shift} {
         -max_buffer_percent $::env(SHARD_HOLD_BUFFER_PERCENT)
     route_repairs $results/6_eco_drc.rpt
 }
+
+# Speed up again the paths that the hold passes left short of the margin
+# A hold buffer at a register's input, in shift mode above all, lies on that register's long paths too.
 set ::env(SIGNOFF_MODE) func
 read_constraints $::env(SDC)
+extract_for_timing $rules
+speed_up_critical_paths ss $::env(SHARD_SPEEDUP_MARGIN) 3
 check_supplies
 check_macros
 
