@@ -30,7 +30,7 @@ $(SHARD_DIR)/%: export MACRO_LEFS := $(foreach macro,$(SHARD_MACROS),$(PLATFORM_
 $(SHARD_DIR)/%: export MACRO_LIBS := $(foreach macro,$(SHARD_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 $(SHARD_DIR)/1_floorplan.odb: $(SHARD_NETLIST) $(SHARD_SDC) flow/shard/floorplan.tcl flow/shard/pdn.tcl \
-        $(COMMON_TCL) flow/settings.mk
+        $(SHARD_PIN_PLAN) $(COMMON_TCL) flow/settings.mk
 	$(call run_stage,$(SHARD_DIR),flow/shard/floorplan.tcl,1_floorplan)
 
 $(SHARD_DIR)/2_place.odb: $(SHARD_DIR)/1_floorplan.odb flow/shard/place.tcl
@@ -81,7 +81,7 @@ $(PUBLISHER_DIR)/%: export MACRO_FAST_LIBS := $(foreach macro,$(PUBLISHER_MACROS
 $(PUBLISHER_DIR)/%: export MACRO_GDS := $(SHARD_GDS)
 
 $(PUBLISHER_DIR)/1_floorplan.odb: $(PUBLISHER_NETLIST) $(PUBLISHER_SDC) $(SHARD_LAYOUT_VIEWS) \
-        flow/publisher/floorplan.tcl flow/publisher/pdn.tcl $(COMMON_TCL) flow/settings.mk
+        flow/publisher/floorplan.tcl flow/publisher/pdn.tcl $(PUBLISHER_PIN_PLAN) $(COMMON_TCL) flow/settings.mk
 	$(call run_stage,$(PUBLISHER_DIR),flow/publisher/floorplan.tcl,1_floorplan)
 
 $(PUBLISHER_DIR)/2_place.odb: $(PUBLISHER_DIR)/1_floorplan.odb flow/publisher/place.tcl
@@ -148,6 +148,18 @@ clock-groups-publisher: $(PUBLISHER_DIR)/clock_groups_slow.rpt $(PUBLISHER_DIR)/
 
 .PHONY: views-publisher
 views-publisher: $(PUBLISHER_LAYOUT_VIEWS)
+
+# Pin plans of both levels from routed DEFs, named by PIN_PLAN_SHARD_DEF and PIN_PLAN_TOP_DEF and described by
+# PIN_PLAN_SOURCE. The committed plans come from release 1.2's routed layouts.
+PIN_PLAN_SHARD_DEF ?= $(SHARD_DIR)/final.def
+PIN_PLAN_TOP_DEF ?= $(PUBLISHER_DIR)/final.def
+PIN_PLAN_SOURCE ?= the current build
+.PHONY: pin-plan
+pin-plan:
+	$(PYTHON) scripts/pin_plan.py --def $(PIN_PLAN_SHARD_DEF) --source "$(PIN_PLAN_SOURCE)'s routed shard" \
+	    --out flow/shard/pins.tcl
+	$(PYTHON) scripts/pin_plan.py --def $(PIN_PLAN_TOP_DEF) --source "$(PIN_PLAN_SOURCE)'s routed top" \
+	    --out flow/publisher/pins.tcl
 
 # Floorplan and scan check of each placed level
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --platform $(PLATFORM_DIR)

@@ -45,11 +45,16 @@ SHARD_MACROS := fakeram_256x64 fakeram_256x128
 # and their halos. The strips lie between the facing pin edges of each bank pair, and the port region between the
 # level tables' pin edge and the port edge.
 export SHARD_UTILIZATION := 0.56
+# Rows of the core, pinned to release 1.2's outline (124.7 x 132.8 um), which the RTL freeze's netlist set at 56%.
+# Release 1.3's netlist with spares asks for 490 at 56%, which would take the top past its die-area goal.
+export SHARD_CORE_ROWS := 488
 export SHARD_MACRO_HALO := 2.0
 export SHARD_STRIP_WIDTH := 14.0
 export SHARD_PORT_REGION := 12.0
 export SHARD_CORE_MARGIN := 0.54
 export SHARD_PIN_LAYER := M4
+# Ports where release 1.2 placed them (make pin-plan), not derived again from the netlist
+export SHARD_PIN_PLAN := flow/shard/pins.tcl
 
 # Shard taps, within 30 um of every cell
 export SHARD_TAP_DISTANCE := 25
@@ -91,6 +96,8 @@ export PUBLISHER_SPINE_WIDTH := 40.0
 export PUBLISHER_CHANNEL := 10.0
 export PUBLISHER_MACRO_HALO := 2.0
 export PUBLISHER_CORE_MARGIN := 1.08
+# Ports where release 1.2 placed them (make pin-plan), not derived again from the netlist
+export PUBLISHER_PIN_PLAN := flow/publisher/pins.tcl
 
 # Publisher taps
 export PUBLISHER_TAP_DISTANCE := 25

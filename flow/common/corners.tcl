@@ -46,10 +46,25 @@ proc report_stage_timing {report} {
     }
 }
 
+# Give the least hold slack through a cell's outputs, over every corner
+proc cell_hold_slack {inst} {
+    set least 1e30
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set slack [get_property [sta::db_to_sta_pin $iterm] slack_min]
+        if {$slack ne "" && $slack < $least} {
+            set least $slack
+        }
+    }
+    return $least
+}
+
 # Swap the cells of every path under the setup margin to their SLVT twins, the launch register too
 # The twins share the footprint, pins and wiring of the cells they replace, so placement and routes stay. Only the
 # paths that need the speed get it, which keeps the SLVT share and its leakage low. Hold buffers keep their speed.
-proc speed_up_critical_paths {corner margin rounds} {
+# With a hold guard, a cell whose output has less hold slack than the guard at any corner keeps its speed, since
+# a faster cell there would take hold slack from the short paths that share it.
+proc speed_up_critical_paths {corner margin rounds {hold_guard ""}} {
     set swapped 0
     for {set round 1} {$round <= $rounds} {incr round} {
         set paths [find_timing_paths -path_delay max -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
@@ -64,6 +79,7 @@ proc speed_up_critical_paths {corner margin rounds} {
                 set master [[$inst getMaster] getName]
                 if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} continue
                 if {[regexp {^hold} [$inst getName]] || [string match HB* $master]} continue
+                if {$hold_guard ne "" && [cell_hold_slack $inst] < $hold_guard} continue
                 set twin [[ord::get_db] findMaster "${base}_ASAP7_75t_SL"]
                 if {$twin eq "NULL" || [$inst isDoNotTouch]} continue
                 $inst swapMaster $twin

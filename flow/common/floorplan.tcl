@@ -98,3 +98,20 @@ proc report_utilization {} {
         $cells $rows $taps [expr {100 * $utilization}]]
     return $utilization
 }
+
+# Place a port's one shape on a layer, as a box in microns, where a pin plan puts it
+proc place_pin_box {name layer box status} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "floorplan: the pin plan names $name, which is no port"
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set units [$block getDbUnitsPerMicron]
+    lassign [lmap value $box { expr {round($value * $units)} }] x1 y1 x2 y2
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+}

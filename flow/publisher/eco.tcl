@@ -178,12 +178,12 @@ foreach mode {func shift} {
     route_repairs $results/5_eco_drc.rpt
 }
 
-# Speed up again the paths that the hold passes left short of the margin
+# Speed up again the paths that the hold passes left short of the margin, where hold allows it
 # A hold buffer at a register's input, in shift mode above all, lies on that register's long paths too.
 set ::env(SIGNOFF_MODE) func
 read_constraints $::env(SDC)
 extract_for_timing $rules
-speed_up_critical_paths ss $::env(PUBLISHER_SPEEDUP_MARGIN) 3
+speed_up_critical_paths ss $::env(PUBLISHER_SPEEDUP_MARGIN) 3 [expr {$::env(PUBLISHER_ECO_HOLD_MARGIN) + 10}]
 set channel [open $results/5_eco_drc.rpt]
 puts "eco: [regexp -all -line {^violation type} [read $channel]] router violations, [check_wiring] wiring faults"
 close $channel

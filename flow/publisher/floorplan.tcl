@@ -84,28 +84,33 @@ check_macros
 tapcell -distance $::env(PUBLISHER_TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -halo_width_x $halo -halo_width_y $halo
 
-# Put ingest on the west edge at the channel, egress and gap requests on the east edge between the macros
-# The ingest bus reaches the spine through the channel between the west shards, the only way below M7, and
-# takes M4 and M6 there, so it is not kept as one ordered group, which would need a single layer.
-set channel_low [expr {$bottom + $shard_height}]
-set channel_high [expr {$upper_y}]
-set_io_pin_constraint -region [format "left:%.2f-%.2f" $channel_low $channel_high] \
-    -pin_names [concat ingest_valid ingest_ready [bus ingest_data 256]]
-set_io_pin_constraint -region [format "right:%.2f-%.2f" \
-    [expr {$bottom + $buffer_height + $halo}] [expr {$top - $buffer_height - $halo}]] -group -order \
-    -pin_names [concat egress_valid egress_ready egress_replay [bus egress_data 256] gap_valid gap_ready [bus gap_data 64]]
+# Place the ports from the released pin plan where the settings name one, or derive them
+if {$::env(PUBLISHER_PIN_PLAN) ne ""} {
+    source $::env(PUBLISHER_PIN_PLAN)
+} else {
+    # Put ingest on the west edge at the channel, egress and gap requests on the east edge between the macros
+    # The ingest bus reaches the spine through the channel between the west shards, the only way below M7, and
+    # takes M4 and M6 there, so it is not kept as one ordered group, which would need a single layer.
+    set channel_low [expr {$bottom + $shard_height}]
+    set channel_high [expr {$upper_y}]
+    set_io_pin_constraint -region [format "left:%.2f-%.2f" $channel_low $channel_high] \
+        -pin_names [concat ingest_valid ingest_ready [bus ingest_data 256]]
+    set_io_pin_constraint -region [format "right:%.2f-%.2f" \
+        [expr {$bottom + $buffer_height + $halo}] [expr {$top - $buffer_height - $halo}]] -group -order \
+        -pin_names [concat egress_valid egress_ready egress_replay [bus egress_data 256] gap_valid gap_ready [bus gap_data 64]]
 
-# Put the ring, clocks, resets and scan at the south end of the spine, clk at its middle
-set spine_left [expr {$left + $shard_width + 2 * $halo}]
-set spine_right [expr {$east_x - 2 * $halo}]
-set spine_middle [expr {($spine_left + $spine_right) / 2}]
-place_pin -pin_name clk -layer M5 -location [list $spine_middle 0] -force_to_die_boundary
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $spine_left [expr {$spine_middle - 1}]] -group -order \
-    -pin_names [concat ring_clk ring_rst_n ring_req_valid ring_req_ready ring_req_write [bus ring_req_addr 16] \
-        [bus ring_req_wdata 32] ring_rsp_valid ring_rsp_ready [bus ring_rsp_rdata 32] ring_rsp_error]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$spine_middle + 1}] $spine_right] -group -order \
-    -pin_names [concat rst_n scan_en [bus scan_in 21] [bus scan_out 21]]
-place_pins -hor_layers "M4 M6" -ver_layers "M5 M7" -min_distance 1 -min_distance_in_tracks
+    # Put the ring, clocks, resets and scan at the south end of the spine, clk at its middle
+    set spine_left [expr {$left + $shard_width + 2 * $halo}]
+    set spine_right [expr {$east_x - 2 * $halo}]
+    set spine_middle [expr {($spine_left + $spine_right) / 2}]
+    place_pin -pin_name clk -layer M5 -location [list $spine_middle 0] -force_to_die_boundary
+    set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $spine_left [expr {$spine_middle - 1}]] -group -order \
+        -pin_names [concat ring_clk ring_rst_n ring_req_valid ring_req_ready ring_req_write [bus ring_req_addr 16] \
+            [bus ring_req_wdata 32] ring_rsp_valid ring_rsp_ready [bus ring_rsp_rdata 32] ring_rsp_error]
+    set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$spine_middle + 1}] $spine_right] -group -order \
+        -pin_names [concat rst_n scan_en [bus scan_in 21] [bus scan_out 21]]
+    place_pins -hor_layers "M4 M6" -ver_layers "M5 M7" -min_distance 1 -min_distance_in_tracks
+}
 
 # Swap the flops to scan flops
 swap_scan_flops scan_en

@@ -63,12 +63,12 @@ foreach mode {func shift} {
     route_repairs $results/6_eco_drc.rpt
 }
 
-# Speed up again the paths that the hold passes left short of the margin
+# Speed up again the paths that the hold passes left short of the margin, where hold allows it
 # A hold buffer at a register's input, in shift mode above all, lies on that register's long paths too.
 set ::env(SIGNOFF_MODE) func
 read_constraints $::env(SDC)
 extract_for_timing $rules
-speed_up_critical_paths ss $::env(SHARD_SPEEDUP_MARGIN) 3
+speed_up_critical_paths ss $::env(SHARD_SPEEDUP_MARGIN) 3 [expr {$::env(SHARD_ECO_HOLD_MARGIN) + 10}]
 check_supplies
 check_macros
 

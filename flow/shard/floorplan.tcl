@@ -50,9 +50,16 @@ set site_width [expr {[$site getWidth] / double($units)}]
 set row_height [expr {[$site getHeight] / double($units)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_height / $row_height))}]
+puts [format "floorplan: %.1f um2 of cells with scan flops, %.1f um2 blocked by macros and halos, %d rows at %.0f%%" \
+    $cell_area $blocked $rows [expr {100 * $utilization}]]
+
+# Keep the rows of the released outline where the settings pin them
+# A row more makes the top, which two shards and the channel set, larger than its die-area goal.
+if {$::env(SHARD_CORE_ROWS) ne ""} {
+    set rows $::env(SHARD_CORE_ROWS)
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-puts [format "floorplan: %.1f um2 of cells with scan flops, %.1f um2 blocked by macros and halos" $cell_area $blocked]
 puts [format "floorplan: core %.3f x %.3f um, %d rows of %d sites, aspect %.2f" \
     $core_width $core_height $rows $sites [expr {$core_width / $core_height}]]
 
@@ -92,21 +99,26 @@ tapcell -distance $::env(SHARD_TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -e
     -halo_width_x $halo -halo_width_y $halo
 
 # Group the ports by interface along the east edge, the clock at its middle
+# A pin plan from a released layout, where the settings name one, keeps every port where that release had it.
 set layer $::env(SHARD_PIN_LAYER)
-proc span {low high} {
-    upvar #0 die_height height
-    format "right:%.2f-%.2f" [expr {$low * $height}] [expr {$high * $height}]
+if {$::env(SHARD_PIN_PLAN) ne ""} {
+    source $::env(SHARD_PIN_PLAN)
+} else {
+    proc span {low high} {
+        upvar #0 die_height height
+        format "right:%.2f-%.2f" [expr {$low * $height}] [expr {$high * $height}]
+    }
+    place_pin -pin_name clk -layer $layer -location [list $die_right [expr {$die_height / 2}]] -force_to_die_boundary
+    set_io_pin_constraint -region [span 0.54 0.97] -group -order \
+        -pin_names [concat event_valid [bus event_data 256] event_credit]
+    set_io_pin_constraint -region [span 0.44 0.53] -group -order \
+        -pin_names [concat rst_n scan_en [bus scan_in 4] [bus scan_out 4] [bus shard_index 2]]
+    set_io_pin_constraint -region [span 0.08 0.43] -group -order \
+        -pin_names [concat publish_valid publish_delta [bus publish_data 256] publish_taken]
+    set_io_pin_constraint -region [span 0.01 0.07] -group -order \
+        -pin_names [concat ring_in_valid [bus ring_in_data 16] ring_out_valid [bus ring_out_data 16]]
+    place_pins -hor_layers $layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 }
-place_pin -pin_name clk -layer $layer -location [list $die_right [expr {$die_height / 2}]] -force_to_die_boundary
-set_io_pin_constraint -region [span 0.54 0.97] -group -order \
-    -pin_names [concat event_valid [bus event_data 256] event_credit]
-set_io_pin_constraint -region [span 0.44 0.53] -group -order \
-    -pin_names [concat rst_n scan_en [bus scan_in 4] [bus scan_out 4] [bus shard_index 2]]
-set_io_pin_constraint -region [span 0.08 0.43] -group -order \
-    -pin_names [concat publish_valid publish_delta [bus publish_data 256] publish_taken]
-set_io_pin_constraint -region [span 0.01 0.07] -group -order \
-    -pin_names [concat ring_in_valid [bus ring_in_data 16] ring_out_valid [bus ring_out_data 16]]
-place_pins -hor_layers $layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # Swap the flops to scan flops
 swap_scan_flops scan_en
