@@ -88,12 +88,17 @@ check-floorplan-fault: $(SHARD_DIR)/2_place.odb
 	echo "check-floorplan-fault: the check failed as it must"
 
 # Full sign-off of both levels in both speed grades from synthesis to GDS, then the project's own target checks at
-# both periods, outside CI. One layout of each level serves both grades. Every step runs; the summary names the ones
-# that failed. SIGNOFF_RECORD=--record writes each configuration's figures to runs/signoff.csv, each grade's shard
-# first, since the top of that grade counts the shard's run.
-SIGNOFF_STEPS := signoff-shard signoff-shard-1100 signoff-publisher signoff-publisher-1100 targets
+# both periods, outside CI. One layout of each level serves both grades: the layouts are built first, then both
+# grades of a level are signed off side by side, each with its log in build/signoff-logs. Every step runs; the
+# summary names the ones that failed. SIGNOFF_RECORD=--record writes each configuration's figures to
+# runs/signoff.csv, the shards' first, since the top of each grade counts its shard's run.
+SIGNOFF_LOGS := build/signoff-logs
+SIGNOFF_STAGES := signoff-shard,signoff-shard-1100 signoff-publisher,signoff-publisher-1100 targets
 SIGNOFF_RECORD ?=
-.PHONY: signoff signoff-shard signoff-shard-1100 signoff-publisher signoff-publisher-1100 release
+.PHONY: signoff signoff-layouts signoff-shard signoff-shard-1100 signoff-publisher signoff-publisher-1100 release
+signoff-layouts:
+	$(MAKE) finish-shard views-shard
+	$(MAKE) finish-publisher targets-bump-plan
 signoff-shard:
 	$(MAKE) finish-shard views-shard
 	$(SIGNOFF) run signoff/shard.toml $(SIGNOFF_RECORD)
@@ -107,25 +112,43 @@ signoff-publisher-1100:
 	$(MAKE) finish-publisher targets-bump-plan
 	$(SIGNOFF) run signoff/publisher_1100.toml $(SIGNOFF_RECORD)
 
+# Run each stage's steps side by side, each with its log, and name the steps that failed
+# run_stages: stages, each a comma-separated list of make targets
+define run_stages
+	mkdir -p $(SIGNOFF_LOGS); \
+	failed=""; \
+	for stage in $(1); do \
+	    steps=$$(echo $$stage | tr , ' '); \
+	    for step in $$steps; do \
+	        echo "$@: $$step, log in $(SIGNOFF_LOGS)/$$step.log"; \
+	        ( start=$$SECONDS; status=0; \
+	          $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 || status=$$?; \
+	          echo "$$status $$((SECONDS - start))" > $(SIGNOFF_LOGS)/$$step.status ) & \
+	    done; \
+	    wait; \
+	    for step in $$steps; do \
+	        read status seconds < $(SIGNOFF_LOGS)/$$step.status; \
+	        tail -n 3 $(SIGNOFF_LOGS)/$$step.log; \
+	        echo "$@: $$step ended with status $$status after $$seconds s"; \
+	        test "$$status" = 0 || failed="$$failed $$step"; \
+	    done; \
+	done; \
+	echo "$@: failed:$${failed:- none}"; \
+	test -z "$$failed"
+endef
+
+signoff:
+	$(MAKE) --no-print-directory signoff-layouts
+	$(call run_stages,$(SIGNOFF_STAGES))
+
 # Release bars of every configuration, after make signoff SIGNOFF_RECORD=--record
 # Each configuration runs in a folder of its own, so that each top still finds its grade's recorded shard run.
-RELEASE_CONFIGURATIONS := shard shard_1100 publisher publisher_1100
+RELEASE_STAGES := release-shard,release-shard_1100 release-publisher,release-publisher_1100
+.PHONY: $(foreach stage,$(RELEASE_STAGES),$(subst $(comma), ,$(stage)))
+release-%:
+	$(SIGNOFF) run signoff/$*.toml --release --out build/signoff/$*-release
 release:
-	failed=""; \
-	for level in $(RELEASE_CONFIGURATIONS); do \
-	    echo "release: $$level"; \
-	    $(SIGNOFF) run signoff/$$level.toml --release --out build/signoff/$$level-release || failed="$$failed $$level"; \
-	done; \
-	echo "release: failed:$${failed:- none}"; \
-	test -z "$$failed"
-signoff:
-	failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "signoff: $$step"; \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	echo "signoff: failed:$${failed:- none}"; \
-	test -z "$$failed"
+	$(call run_stages,$(RELEASE_STAGES))
 
 # Bump plan: the drop analysis's feed points under each bump pad, from the routed grid
 .PHONY: bump-plan
