@@ -76,7 +76,8 @@ MUTANTS_TIMING ?= dirty_bit_ask86 drain_oldest_bank0 pending_set2_bank0 delta_pa
 mutant-bench:
 	sh tests/mutants/run_bench.sh --jobs $(MUTANT_JOBS) design $(MUTANTS_TIMING)
 
-# The floorplan check must fail on a placed shard with one order bank turned away from its strip
+# The floorplan check must fail on a placed shard with one order bank turned away from its strip, and on one a row
+# taller than the released outline
 .PHONY: check-floorplan-fault
 check-floorplan-fault: $(SHARD_DIR)/2_place.odb
 	mkdir -p build/faults
@@ -85,6 +86,11 @@ check-floorplan-fault: $(SHARD_DIR)/2_place.odb
 	    > build/faults/turned_bank.log 2>&1; then \
 	    echo "check-floorplan-fault: the check passed a turned bank"; exit 1; fi
 	grep FAIL build/faults/turned_bank.log
+	awk -f tests/faults/taller_die.awk $(SHARD_DIR)/2_place.def > build/faults/taller_die.def
+	if $(CHECK_FLOORPLAN) --level shard --def build/faults/taller_die.def --limits signoff/shard.limits.toml \
+	    > build/faults/taller_die.log 2>&1; then \
+	    echo "check-floorplan-fault: the check passed a shard one row taller"; exit 1; fi
+	grep 'FAIL die area' build/faults/taller_die.log
 	echo "check-floorplan-fault: the check failed as it must"
 
 # Full sign-off of both levels in both speed grades from synthesis to GDS, then the project's own target checks at

@@ -304,6 +304,19 @@ class Level:
             raise Failure(f"{port} at {position:.1f} um, middle of the {edge} edge at {middle:.1f}")
         return f"{port} at {position:.1f} um, middle at {middle:.1f}"
 
+    # Die area against the limits' goal
+    def die_area(self):
+        goals = [goal for goal in self.limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+        if len(goals) != 1 or "max" not in goals[0]:
+            raise Failure("the limits have no single die_area_um2 goal with a max")
+        die = self.layout["die"]
+        width = die[2] - die[0]
+        height = die[3] - die[1]
+        area = width * height
+        if area > goals[0]["max"]:
+            raise Failure(f"die {width:.1f} x {height:.1f} um, {area:.0f} um2, over the goal of {goals[0]['max']} um2")
+        return f"die {width:.1f} x {height:.1f} um, {area:.0f} um2, goal {goals[0]['max']} um2"
+
     # Routing and supply layers against the limits
     def layers(self):
         routing = self.limits.get("routing", {})
@@ -444,6 +457,7 @@ class Level:
 
 def check_shard(level):
     chains = int(level.setting("SCAN_CHAINS"))
+    level.check("die area", level.die_area)
     level.check("utilization", level.utilization)
     level.check("halos", level.halos)
 
@@ -519,6 +533,7 @@ def check_publisher(level):
         return f"{names} face the logic across " + \
             ", ".join(f"{facing[name][1]:.1f} um" if facing[name] else "the spine" for name in names)
 
+    level.check("die area", level.die_area)
     level.check("halos", level.halos)
     level.check("shard orientation and channels", shards)
     level.check("gap-fill macro orientation", buffers)
