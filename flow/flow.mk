@@ -48,7 +48,7 @@ $(SHARD_DIR)/6_eco.odb: $(SHARD_DIR)/5_route.odb flow/shard/eco.tcl
 $(SHARD_DIR)/final.odb: $(SHARD_DIR)/6_eco.odb flow/shard/finish.tcl flow/common/merge_gds.py
 	$(call run_stage,$(SHARD_DIR),flow/shard/finish.tcl,7_finish)
 
-$(SHARD_DIR)/final.def $(SHARD_DIR)/final.gds $(SHARD_DIR)/final.v $(SHARD_DIR)/final.spef: $(SHARD_DIR)/final.odb
+$(SHARD_DIR)/final.def $(SHARD_DIR)/final.gds $(SHARD_DIR)/final.v $(SHARD_DIR)/final.spef: $(SHARD_DIR)/final.odb ;
 
 # Abstract and timing views of the final layout, one corner a session
 SHARD_VIEW_CORNERS := slow typical fast
@@ -56,7 +56,7 @@ SHARD_VIEW_CORNERS := slow typical fast
 $(SHARD_DIR)/shard_%.lib: $(SHARD_DIR)/final.odb flow/shard/views.tcl
 	VIEW_CORNER=$* $(PNR) -threads $(LAYOUT_THREADS) -exit flow/shard/views.tcl 2>&1 | tee $(SHARD_DIR)/8_views_$*.log
 
-$(SHARD_DIR)/shard.lef: $(SHARD_DIR)/shard_slow.lib
+$(SHARD_DIR)/shard.lef: $(SHARD_DIR)/shard_slow.lib ;
 
 $(SHARD_DIR)/%.png: $(SHARD_DIR)/%.odb $(PICTURE_TCL)
 	$(call draw,$(SHARD_DIR)/$*.def,$@,$(SHARD_DIR)/$*_picture.log)
@@ -104,7 +104,7 @@ $(PUBLISHER_DIR)/5_eco.odb: $(PUBLISHER_DIR)/4_route.odb $(PUBLISHER_SHARD_FAST_
 $(PUBLISHER_DIR)/final.gds: $(PUBLISHER_DIR)/5_eco.odb $(SHARD_GDS) flow/publisher/finish.tcl flow/common/merge_gds.py
 	$(call run_stage,$(PUBLISHER_DIR),flow/publisher/finish.tcl,6_finish)
 
-$(PUBLISHER_DIR)/final.def $(PUBLISHER_DIR)/final.odb: $(PUBLISHER_DIR)/final.gds
+$(PUBLISHER_DIR)/final.def $(PUBLISHER_DIR)/final.odb: $(PUBLISHER_DIR)/final.gds ;
 
 $(PUBLISHER_DIR)/final.png: $(PUBLISHER_DIR)/final.gds $(PICTURE_TCL)
 	$(call draw,$(PUBLISHER_DIR)/final.def,$@,$(PUBLISHER_DIR)/final_picture.log)
@@ -121,7 +121,7 @@ $(PUBLISHER_DIR)/publisher_%.lib $(PUBLISHER_DIR)/publisher_%.spef: $(PUBLISHER_
 	VIEW_CORNER=$* MACRO_LIBS="$(PUBLISHER_MACRO_LIBS) $(SHARD_DIR)/shard_$*.lib" \
 	    $(PNR) -threads $(LAYOUT_THREADS) -exit flow/publisher/views.tcl 2>&1 | tee $(PUBLISHER_DIR)/7_views_$*.log
 
-$(PUBLISHER_DIR)/publisher.lef: $(PUBLISHER_DIR)/publisher_slow.lib
+$(PUBLISHER_DIR)/publisher.lef: $(PUBLISHER_DIR)/publisher_slow.lib ;
 
 # Clock arrival of each tree group against its target at the slow and the fast corner, one corner a session
 $(PUBLISHER_DIR)/clock_groups_%.rpt: $(PUBLISHER_DIR)/final.odb $(SHARD_DIR)/shard_%.lib flow/publisher/clock_groups.tcl
@@ -226,7 +226,7 @@ $(ECO_PNR)/5_eco.odb: $(ECO_PNR)/4_route.odb $(PUBLISHER_SHARD_FAST_LIB) flow/ec
 $(ECO_PNR)/final.gds: $(ECO_PNR)/5_eco.odb $(SHARD_GDS) flow/publisher/finish.tcl flow/common/merge_gds.py
 	$(call run_stage,$(ECO_PNR),flow/publisher/finish.tcl,6_finish)
 
-$(ECO_PNR)/final.def $(ECO_PNR)/final.odb $(ECO_PNR)/final.v: $(ECO_PNR)/final.gds
+$(ECO_PNR)/final.def $(ECO_PNR)/final.odb $(ECO_PNR)/final.v: $(ECO_PNR)/final.gds ;
 
 $(ECO_PNR)/final.png: $(ECO_PNR)/final.gds $(PICTURE_TCL)
 	$(call draw,$(ECO_PNR)/final.def,$@,$(ECO_PNR)/final_picture.log)
@@ -239,7 +239,7 @@ $(ECO_PNR)/publisher_%.lib $(ECO_PNR)/publisher_%.spef: $(ECO_PNR)/final.odb $(S
 	VIEW_CORNER=$* MACRO_LIBS="$(PUBLISHER_MACRO_LIBS) $(SHARD_DIR)/shard_$*.lib" \
 	    $(PNR) -threads $(LAYOUT_THREADS) -exit flow/publisher/views.tcl 2>&1 | tee $(ECO_PNR)/7_views_$*.log
 
-$(ECO_PNR)/publisher.lef: $(ECO_PNR)/publisher_slow.lib
+$(ECO_PNR)/publisher.lef: $(ECO_PNR)/publisher_slow.lib ;
 
 .PHONY: patch-eco repair-eco finish-eco views-eco
 patch-eco: $(ECO_PNR)/4_route.odb
