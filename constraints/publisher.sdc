@@ -55,12 +55,15 @@ if {![info exists ::env(SDC_TIMING_VIEW)] || !$::env(SDC_TIMING_VIEW)} {
 }
 set_load 5 [all_outputs]
 
-# Budgets count from one register of the top, which arrives at the mean clock arrival of the top's own registers
+# Budgets count from one register of the top, which arrives near the mean clock arrival of the top's own registers
 # The top's own analysis and flat timing of both levels read the same register. Flat timing's own mean would count the
-# shards' registers too, and the output hold checks' pessimism removal depends on which register is chosen.
+# shards' registers too, and the output hold checks' pessimism removal depends on which register is chosen. The
+# register lies within 5 ps of that mean at every corner, which flat timing checks, so every budget is widened by
+# 5 ps on both sides and stays no easier than the specification's against the mean.
 set ::port_reference_registers [dict create \
-    clk {u_gap_fill.replay_misses\[31\]$_DFFE_PP_} \
+    clk {u_gap_fill.miss_above_start\[9\]$_DFF_P_} \
     ring_clk {u_ring_controller.ring_rsp_rdata\[28\]$_DFFE_PP_}]
+set ::port_reference_spread 5
 source /opt/signoff/sdc.tcl
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set core_clock [list -clock clk -reference_pin [get_pins "[dict get $::port_reference_registers clk]/CLK"]]
@@ -68,6 +71,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 } else {
     set core_clock [at_mean_arrival clk]
     set ring_clock [at_mean_arrival ring_clk]
+}
+
+# Set a late and an early delay outside the block, each widened by the reference register's spread
+proc port_budget {direction clock late early ports} {
+    set_${direction}_delay {*}$clock -max [expr {$late + $::port_reference_spread}] $ports
+    set_${direction}_delay {*}$clock -min [expr {$early - $::port_reference_spread}] $ports
 }
 
 set ingest_inputs [get_ports {ingest_valid ingest_data[*]}]
@@ -86,55 +95,39 @@ set core_output_hold -35
 
 if {$timing_mode eq "func"} {
     # Ingest interface
-    set_input_delay {*}$core_clock -max 450 $ingest_inputs
-    set_input_delay {*}$core_clock -min 0 $ingest_inputs
-    set_output_delay {*}$core_clock -max 450 [get_ports ingest_ready]
-    set_output_delay {*}$core_clock -min $core_output_hold [get_ports ingest_ready]
+    port_budget input $core_clock 450 0 $ingest_inputs
+    port_budget output $core_clock 450 $core_output_hold [get_ports ingest_ready]
 
     # Egress interface
-    set_input_delay {*}$core_clock -max 400 [get_ports egress_ready]
-    set_input_delay {*}$core_clock -min 0 [get_ports egress_ready]
-    set_output_delay {*}$core_clock -max 400 $egress_outputs
-    set_output_delay {*}$core_clock -min $core_output_hold $egress_outputs
+    port_budget input $core_clock 400 0 [get_ports egress_ready]
+    port_budget output $core_clock 400 $core_output_hold $egress_outputs
 
     # Gap request interface
-    set_input_delay {*}$core_clock -max 500 $gap_inputs
-    set_input_delay {*}$core_clock -min 0 $gap_inputs
-    set_output_delay {*}$core_clock -max 500 [get_ports gap_ready]
-    set_output_delay {*}$core_clock -min $core_output_hold [get_ports gap_ready]
+    port_budget input $core_clock 500 0 $gap_inputs
+    port_budget output $core_clock 500 $core_output_hold [get_ports gap_ready]
 
     # Register ring interface
-    set_input_delay {*}$ring_clock -max 5000 $ring_inputs
-    set_input_delay {*}$ring_clock -min 0 $ring_inputs
-    set_output_delay {*}$ring_clock -max 5000 $ring_outputs
-    set_output_delay {*}$ring_clock -min 0 $ring_outputs
+    port_budget input $ring_clock 5000 0 $ring_inputs
+    port_budget output $ring_clock 5000 0 $ring_outputs
 
     # Scan data moves only in shift mode. In functional mode the chain ends keep a fifth of their clock's
     # period, which leaves room for the wire inside the shard's own 250 ps at its scan pins.
     set scan_budget [expr {0.2 * $core_period}]
-    set_input_delay {*}$core_clock -max $scan_budget $core_scan_inputs
-    set_input_delay {*}$core_clock -min 0 $core_scan_inputs
-    set_output_delay {*}$core_clock -max $scan_budget $core_scan_outputs
-    set_output_delay {*}$core_clock -min 0 $core_scan_outputs
-    set_input_delay {*}$ring_clock -max 2000 $ring_scan_input
-    set_input_delay {*}$ring_clock -min 0 $ring_scan_input
-    set_output_delay {*}$ring_clock -max 2000 $ring_scan_output
-    set_output_delay {*}$ring_clock -min 0 $ring_scan_output
+    port_budget input $core_clock $scan_budget 0 $core_scan_inputs
+    port_budget output $core_clock $scan_budget 0 $core_scan_outputs
+    port_budget input $ring_clock 2000 0 $ring_scan_input
+    port_budget output $ring_clock 2000 0 $ring_scan_output
 } else {
     # Tester budget on the core clock
     set core_inputs [concat $ingest_inputs [get_ports egress_ready] $gap_inputs $core_scan_inputs]
-    set core_outputs [concat [get_ports ingest_ready] $egress_outputs [get_ports gap_ready] $core_scan_outputs]
-    set_input_delay {*}$core_clock -max 3000 $core_inputs
-    set_input_delay {*}$core_clock -min 0 $core_inputs
-    set_output_delay {*}$core_clock -max 3000 $core_outputs
-    set_output_delay {*}$core_clock -min $core_output_hold $core_outputs
-    set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+    set core_outputs [concat [get_ports ingest_ready] $egress_outputs [get_ports gap_ready]]
+    port_budget input $core_clock 3000 0 $core_inputs
+    port_budget output $core_clock 3000 $core_output_hold $core_outputs
+    port_budget output $core_clock 3000 0 $core_scan_outputs
 
     # Tester budget on the ring clock, ring chain included
-    set_input_delay {*}$ring_clock -max 3000 [concat $ring_inputs $ring_scan_input]
-    set_input_delay {*}$ring_clock -min 0 [concat $ring_inputs $ring_scan_input]
-    set_output_delay {*}$ring_clock -max 3000 [concat $ring_outputs $ring_scan_output]
-    set_output_delay {*}$ring_clock -min 0 [concat $ring_outputs $ring_scan_output]
+    port_budget input $ring_clock 3000 0 [concat $ring_inputs $ring_scan_input]
+    port_budget output $ring_clock 3000 0 [concat $ring_outputs $ring_scan_output]
 }
 
 # Clock domain crossings, both ways through synchronizers or held data

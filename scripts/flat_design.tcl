@@ -132,8 +132,9 @@ proc read_flat_parasitics {} {
 read_flat_parasitics
 
 # Check the register that the top's constraints name for the mean clock arrival at the top's own registers
-# The port budgets count from it in the top's analysis and here alike. It must arrive within the tolerance of the
-# mean of the top's registers, midway between early and late, at every corner loaded. Registers that drive a clock
+# The port budgets count from it in the top's analysis and here alike. It must arrive within the spread that the
+# constraints widen the budgets by, from the mean of the top's registers, midway between early and late, at every
+# corner loaded. Registers that drive a clock
 # (clock gates) and macros are no sinks of the tree.
 proc check_reference_register {clock register shard_pattern tolerance} {
     set head "([get_name [get_clocks $clock]] ^) r "
@@ -174,6 +175,18 @@ proc check_reference_register {clock register shard_pattern tolerance} {
         puts [format "flat: %s at %s, mean arrival %.1f ps over %d registers of the top, reference %s %+.1f ps" \
             $clock [string toupper $corner] $mean [dict size $pins] $reference $gap]
     }
+    set gaps {}
+    foreach name [dict keys [dict get $arrivals [lindex $::corners 0]]] {
+        set gap 0.0
+        dict for {corner pins} $arrivals {
+            set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+            set gap [expr {max($gap, abs([dict get $pins $name] - $mean))}]
+        }
+        lappend gaps [list $gap $name]
+    }
+    foreach entry [lrange [lsort -real -index 0 $gaps] 0 4] {
+        puts [format "flat: %s register %s lies %.1f ps from the mean at most" $clock [lindex $entry 1] [lindex $entry 0]]
+    }
     if {$worst > $tolerance} {
         error [format "flat: the reference register of %s lies %.1f ps from the top's mean, over the %.1f ps allowed" \
             $clock $worst $tolerance]
@@ -183,8 +196,7 @@ proc check_reference_register {clock register shard_pattern tolerance} {
 # Check the reference registers once the tree is built, where the port budgets are timed
 # The clock report times no port and skips it.
 if {$::clock_tree_built && ![info exists ::flat_skip_reference]} {
-    set tolerance [expr {[info exists ::env(FLAT_REFERENCE_TOLERANCE_PS)] ? $::env(FLAT_REFERENCE_TOLERANCE_PS) : 5.0}]
     dict for {clock register} $::port_reference_registers {
-        check_reference_register $clock $register {^u_shard[0-9]+/} $tolerance
+        check_reference_register $clock $register {^u_shard[0-9]+/} $::port_reference_spread
     }
 }
