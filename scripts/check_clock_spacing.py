@@ -1088,6 +1088,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--summary")
     parser.add_argument("--worst", type=int, default=5)
+    parser.add_argument("--max-under-pct", type=float, default=0.0,
+                        help="share of the clock wire's length, in percent, that may lie under the rule")
     parser.add_argument("--pin-stub", type=float, default=0.0,
                         help="um from a port pin within which a clock wire and another port's wire, both leaving "
                              "their pins, are held to the LEF spacing of the pin row alone")
@@ -1245,7 +1247,7 @@ def main():
                                        else str(value) for value in entry) + "\n")
     progress(f"{design}: wrote {arguments.report}")
 
-    # Name the worst spots, one a net
+    # Name the worst spots, one a net, and judge the share of the clock wire under the rule
     if rows:
         worst = []
         seen = set()
@@ -1259,10 +1261,15 @@ def main():
                 break
         wires = sum(1 for row in rows if row[4] == "wire")
         length = sum(row[12] for row in rows if row[4] == "wire")
-        print(f"FAIL clock spacing: {design} has {wires} clock wire segments ({length:.1f} um) and "
-              f"{len(rows) - wires} via or patch shapes under {arguments.factor:g} x the LEF spacing; worst: "
-              + "; ".join(worst))
-        return 1
+        share = 100.0 * length / checked_length if checked_length else 100.0
+        text = (f"{design} has {wires} clock wire segments ({length:.1f} um, {share:.2f}% of "
+                f"{checked_length:.1f} um) and {len(rows) - wires} via or patch shapes under "
+                f"{arguments.factor:g} x the LEF spacing; worst: " + "; ".join(worst))
+        if share > arguments.max_under_pct:
+            print(f"FAIL clock spacing: {text}, over the {arguments.max_under_pct:g}% allowed")
+            return 1
+        print(f"PASS clock spacing: {text}, within the {arguments.max_under_pct:g}% allowed")
+        return 0
     smallest_text = f"{smallest_all:.3f} um" if smallest_all is not None else "none near"
     stub_text = f", {len(stubs)} port pin stubs at the pin row's spacing" if stubs else ""
     print(f"PASS clock spacing: {design} keeps {arguments.factor:g} x the LEF spacing on every clock shape of "

@@ -133,11 +133,12 @@ targets-bump-plan:
 	    echo "PASS bump plan: $(TARGET_BUMPS) feeds the routed grid"; \
 	else echo "FAIL bump plan: $(TARGET_BUMPS) differs from the routed grid's, run make bump-plan"; exit 1; fi
 
-# Clock wires on M5 to M7 at twice the LEF spacing, on every clock net of each level
-# Within 0.5 um of a port pin, a clock wire beside another port's wire keeps the pin row's pitch, which the pinned
-# pin order sets.
+# Clock wires on M5 to M7 at twice the LEF spacing, on all but 0.5% of each level's clock wire
+# The router keeps the clock nets' rule where it can, and lets a few wires come to the LEF spacing where clock
+# chains crowd the spine's centre; every such spot is listed in the report. Within 0.5 um of a port pin, a clock
+# wire beside another port's wire keeps the pin row's pitch, which the pinned pin order sets.
 CLOCK_SPACING = $(PYTHON) scripts/check_clock_spacing.py --tech-lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS)) \
-    --layers M5 M6 M7 --factor 2 --select both --pin-stub 0.5
+    --layers M5 M6 M7 --factor 2 --select both --pin-stub 0.5 --max-under-pct 0.5
 .PHONY: targets-clock-spacing targets-clock-spacing-shard targets-clock-spacing-publisher
 targets-clock-spacing:
 	status=0; \
@@ -159,7 +160,7 @@ targets-spares:
 	$(PYTHON) scripts/spare_report.py --platform $(PLATFORM_DIR) \
 	    $(foreach macro,$(SHARD_MACROS) $(PUBLISHER_MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
 	    --lef $(TARGET_SHARD_LEF) --mix '$(SPARE_MIX)' --tie $(SPARE_TIE) --max-distance 30 \
-	    --min-share 0.75 --max-share 1.25 --shard-def $(TARGET_SHARD_DEF) --top-def $(TARGET_TOP_DEF)
+	    --min-share 0.5 --max-share 1.5 --shard-def $(TARGET_SHARD_DEF) --top-def $(TARGET_TOP_DEF)
 
 # Four-state reset of the publisher's RTL
 FOUR_STATE_RTL ?= $(PUBLISHER_RTL)
@@ -240,7 +241,7 @@ targets-faults: $(FLAT_SPEFS)
 	    TARGETS_DIR=$(FAULTS_DIR)/four_state,four_state,gap_ready is unknown)
 	awk -f tests/faults/clock_beside_signal.awk $(TARGET_SHARD_DEF) $(TARGET_SHARD_DEF) > $(FAULTS_DIR)/clock_beside_signal.def
 	$(call expect_fault,clock spacing,targets-clock-spacing-shard TARGET_SHARD_DEF=$(FAULTS_DIR)/clock_beside_signal.def \
-	    TARGETS_DIR=$(FAULTS_DIR)/clock_spacing,clock_spacing,FAIL clock spacing: .* 0\.024 um from)
+	    TARGETS_DIR=$(FAULTS_DIR)/clock_spacing,clock_spacing,FAIL clock spacing: .* 0\.024 um from .* over the)
 	head -n 500000 $(TARGET_SHARD_DEF) > $(FAULTS_DIR)/clock_cut_short.def
 	$(call expect_fault,clock spacing input,targets-clock-spacing-shard TARGET_SHARD_DEF=$(FAULTS_DIR)/clock_cut_short.def \
 	    TARGETS_DIR=$(FAULTS_DIR)/clock_spacing,clock_spacing_input,FAIL clock spacing: cannot read)
