@@ -339,8 +339,10 @@ Release 1.2: REPLAY_ENABLE
 
 ``REPLAY_ENABLE`` meets the gap request port in the cases below. Each row
 gives the outcome that the interface specification states (Where requests
-meet) and the runs of the patched testbench that cover it. A monitor in every
-run of the patched bench also holds ``gap_ready`` low from the first ``clk``
+meet) and the runs of the testbench that cover it. Release 1.2 ran them on a
+patched copy of the sources; release 1.3 merged the change, and the top's
+bench list runs them. A monitor in every run also holds ``gap_ready`` low from
+the first ``clk``
 edge after the response of a write of 0 until a write of 1, and high at the
 first edge after the response of a write of 1 unless an answer is under way.
 Both new runs fail on the RTL of release 1.1 (runs/eco-replay-enable-bench.rst).
@@ -392,3 +394,77 @@ The data of a refused read is not specified, so a fault that returns the bit
 on a refused read of 0x00F or 0x017 passes every run (runs/eco-replay-enable-bench.rst,
 Mutants). A ring reset while a write of the register is on its way is not
 run.
+
+Release 1.3: plan review
+------------------------
+
+The plan of release 1.3 (the 1.1 GHz grade on a new base with
+``REPLAY_ENABLE`` merged, spare cells and a tree that holds its offsets at SS
+and FF) was reviewed before the work. Each finding below names the run or
+check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 30 28 28
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - serious
+     - With buffer chains as the group offsets, a launch group lands about
+       7 ps after the shard registers at FF, 19 ps short of its 26 ps aim; a
+       looser SS tolerance breaks the aim and the skew table
+     - The SS tolerance stays. Clock gates and tap trees are SLVT, each chain
+       mixes a delay cell that shrinks less than the shard's tree with one
+       that shrinks more, tuned at SS and FF, and the routed repair trims the
+       groups at both corners. The launch groups arrive at least 21.3 ps after
+       the shard registers at FF, and the shard's input hold minimum of 20 ps
+       follows from that (doc/plan.rst, Clock plan)
+     - ``make clock-groups-publisher`` at SS and FF; flat hold at FF and the
+       port budgets at FF in ``make targets`` (runs/publisher-09-clock-corners.rst,
+       runs/release-1.3.rst)
+   * - 2
+     - serious
+     - Merging ``rtl/``, ``tb/`` and the cases alone leaves the model and the
+       bench list out, so ``replay_enable`` and ``replay_reset`` don't run and
+       the ECO steps stop on an applied patch
+     - All four patches merged into ``rtl/``, ``model/``, ``tb/``,
+       ``tests/cases/`` and the design description, with the cases path at
+       ``tests/cases``; the 1.2 ECO's own steps retired, its method kept in
+       ``eco/``
+     - ``signoff lock``; the top's bench (``make bench-publisher``, both grades'
+       sign-off) running both runs; ``make cases`` leaves the tree unchanged;
+       CI
+   * - 3
+     - minor
+     - Both grades' power and drop would come from the 1.0 GHz workload and
+       shard run
+     - Each grade's configuration runs the workload at its period, scales the
+       SRAM power additions with the clock and counts its own grade's shard
+       run (``shard_run`` in each top configuration)
+     - power and IR of all four configurations in the release run
+       (runs/release-1.3.rst)
+   * - 4
+     - minor
+     - Spares without a stated reason read as cells that serve no function
+     - The reason is in the specification (doc/plan.rst, Spare cells); the
+       spares are counted apart from the function
+     - ``make targets-spares`` and ``targets-shares``
+       (runs/spares-01-clusters.rst)
+   * - 5
+     - minor
+     - A shard sized again from a larger netlist would push the top past its
+       die-area goal
+     - Rows, pins and macro placement pinned to release 1.2's
+       (``SHARD_CORE_ROWS``, ``flow/*/pins.tcl``)
+     - the die-area goals of all four configurations; the floorplan check in
+       CI with its taller-die fault (runs/floorplan-01-release-outline.rst)
+
+The two items that release 1.2 left open stay open, since the testbench is
+locked: the data of a refused read is not specified, so the mutant that
+returns the bit on a refused read of 0x00F or 0x017 survives, and a ring reset
+while a write of ``REPLAY_ENABLE`` is in flight is not run.
+
