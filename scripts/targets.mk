@@ -246,6 +246,5 @@ targets-faults: $(FLAT_SPEFS)
 	$(call expect_fault,clock spacing input,targets-clock-spacing-shard TARGET_SHARD_DEF=$(FAULTS_DIR)/clock_cut_short.def \
 	    TARGETS_DIR=$(FAULTS_DIR)/clock_spacing,clock_spacing_input,FAIL clock spacing: cannot read)
 	awk -f tests/faults/dropped_cluster.awk $(TARGET_TOP_DEF) $(TARGET_TOP_DEF) > $(FAULTS_DIR)/dropped_cluster.def
-	$(call expect_fault,spares,targets-spares TARGET_TOP_DEF=$(FAULTS_DIR)/dropped_cluster.def,spares,\
-	    FAIL spare_report: top .* from a complete cluster)
+	$(call expect_fault,spares,targets-spares TARGET_TOP_DEF=$(FAULTS_DIR)/dropped_cluster.def,spares,FAIL spare_report: top .* from a complete cluster)
 	echo "targets-faults: every check failed on its fault"
