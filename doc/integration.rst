@@ -11,8 +11,9 @@ Views
 -----
 
 ``make handoff`` gathers the views of both levels in ``build/handoff/`` from
-the routed layouts that ``make signoff`` builds. From release 1.2 the top's
-views are those of the ECO'd top (eco/README.rst). It starts no layout run. It
+the routed layouts that ``make signoff`` builds. One layout of each level
+serves both speed grades, and the timing views and constraints come once for
+each grade, under ``1100/`` (0.909 ns) and ``1000/`` (1.000 ns). It starts no layout run. It
 stops with a message when a layout is missing or older than its scripts, and
 it builds the publisher's timing views and abstract when they are missing.
 The manifest ``manifest.tsv`` gives the SHA-256, size and a one-line
@@ -30,12 +31,13 @@ has passed. Nothing built is committed.
        it stands alone at the chip's merge.
    * - ``shard/shard.lef``, ``publisher/publisher.lef``
      - Abstracts for placement and routing at the chip.
-   * - ``shard/shard_slow.lib``, ``_typical.lib``, ``_fast.lib`` and the same
-       for ``publisher``
+   * - ``shard/GRADE/shard_slow.lib``, ``_typical.lib``, ``_fast.lib`` and the
+       same for ``publisher``
      - Timing views at SS, TT and FF, each written in a session that loads
-       only its own corner and from constraints without the driving cells.
-       Use the publisher's views when you time the chip with the block as a
-       macro.
+       only its own corner, from constraints without the driving cells at the
+       grade's period. Use the publisher's views when you time the chip with
+       the block as a macro. The arcs do not depend on the period, and both
+       grades' views came out identical in release 1.3's hand-off.
    * - ``shard/shard.v``, ``publisher/publisher.v``
      - Routed netlists of each level. The publisher's netlist instantiates
        ``shard`` four times (``u_shard0`` to ``u_shard3``).
@@ -57,12 +59,14 @@ has passed. Nothing built is committed.
      - Reads the publisher's SPEF and the shard's SPEF under each instance
        path (``read_spef -path``) at every defined corner, for flat timing
        of the hierarchical netlists linked with ``link_design -hier``.
-   * - ``shard/shard_MODE_CORNER.sdc``
+   * - ``shard/GRADE/shard_MODE_CORNER.sdc``
      - The shard's budgets: its sign-off constraints in ``func`` and
-       ``shift`` at ``slow``, ``typical`` and ``fast``, written out with
-       numbers (see Standalone constraints).
-   * - ``publisher/publisher_MODE_CORNER.sdc``
-     - The publisher's constraints, written out in the same way.
+       ``shift`` at ``slow``, ``typical`` and ``fast``, at the grade's period,
+       written out with numbers (see Standalone constraints).
+   * - ``publisher/GRADE/publisher_MODE_CORNER.sdc``
+     - The publisher's constraints, written out in the same way. The grades
+       differ in the core period, the crossing and reset bound (one period)
+       and the scan ports' functional budget (a fifth of it).
    * - ``budgets/u_shard0.tsv`` to ``u_shard3.tsv``
      - Port budgets of each shard instance against flat timing (see Port
        budgets of the shard).

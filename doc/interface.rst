@@ -17,7 +17,8 @@ Conventions
 -----------
 
 All signals are active high unless their name ends in ``_n``. A cycle is one
-period of ``clk`` (1.000 ns in functional mode). A transfer on a valid/ready
+period of ``clk`` (1.000 ns in functional mode, 0.909 ns in the 1.1 GHz
+grade). A transfer on a valid/ready
 interface happens at a rising edge at which both are high. A valid, once
 asserted, stays asserted with its data unchanged until the transfer. Bit 0 is
 the least significant bit. Reserved fields are written as zero and ignored on
@@ -34,7 +35,8 @@ Clocks, modes and resets
      - Function
    * - ``clk``
      - clock
-     - Core clock, 1.000 ns in ``func`` and 10.0 ns in ``shift``
+     - Core clock, 1.000 ns (0.909 ns in the 1.1 GHz grade) in ``func`` and
+       10.0 ns in ``shift``
    * - ``ring_clk``
      - clock
      - Register ring front end, 10.0 ns, asynchronous to ``clk``
@@ -97,14 +99,16 @@ Port timing
 
 Every budget of a port on ``clk`` counts from one reference: the mean arrival
 of ``clk`` at the publisher level's own registers, midway between early and
-late arrival, not at the shards' registers and not at the clock pin. An
-analysis that loads both levels uses the top register nearest that mean. The
-ingest inputs arrive up to 450 ps after the reference, ``egress_ready``
-up to 400 ps and the gap requests up to 500 ps, and every input holds from
-0 ps. The outputs leave the outside 450 ps (``ingest_ready``), 400 ps
-(egress) and 500 ps (``gap_ready``) of the cycle, so they are valid 550, 600
-and 500 ps after the reference, and they change no earlier than 35 ps after
-it. The ring ports count from the mean arrival of ``ring_clk`` at the top's
+late arrival, not at the shards' registers and not at the clock pin. The
+block's constraints name one top register of each clock that stands for that
+mean in every analysis, and keep 5 ps more on each side of every budget, the
+most that the register may lie from the mean. The ingest inputs arrive up to
+450 ps after the reference, ``egress_ready`` up to 400 ps and the gap requests
+up to 500 ps, and every input holds from 0 ps. The outputs leave the outside
+450 ps (``ingest_ready``), 400 ps (egress) and 500 ps (``gap_ready``) of the
+cycle, so they are valid 550, 600 and 500 ps after the reference in the
+1.0 GHz grade and 459, 509 and 409 ps after it in the 1.1 GHz grade, and they
+change no earlier than 35 ps after it. The ring ports count from the mean arrival of ``ring_clk`` at the top's
 registers, with 5 ns each way.
 
 Top-level ports

@@ -9,7 +9,10 @@ order queue while deltas keep flowing. The last 512 published beats can be
 replayed on request. The chip carries two publishers.
 
 The design is one top level, ``publisher``, over four copies of one hardened
-partition, ``shard``, in ASAP7 at 1.0 GHz. What is seen at the ports and
+partition, ``shard``, in ASAP7. It comes in two speed grades on one layout of
+each level: the specification's 1.0 GHz and a 1.1 GHz grade (0.909 ns). The
+layouts are closed at 0.909 ns and signed off at both periods, and the
+interface delays outside the block are the same time at both. What is seen at the ports and
 registers is defined in the interface specification, *Publisher interface*.
 This document gives the structure, the sizes and margins, the clock and power
 plans, the floorplan and the scan plan.
@@ -99,13 +102,20 @@ Clocks, modes and corners
      - ``shift``
      - Reaches
    * - ``clk``
-     - 1.000 ns
+     - 1.000 ns, or 0.909 ns in the 1.1 GHz grade
      - 10.0 ns
      - every register of the core and all 26 macros, at both levels
    * - ``ring_clk``
      - 10.0 ns
      - 10.0 ns
      - the ring controller's front end in the top only
+
+The constraints of both levels take the functional period of ``clk`` from
+``CORE_PERIOD_PS``, which the flow sets to 909 and each sign-off
+configuration to its grade's period. The bound on the crossings and on the
+raw resets is one core period, and the top's scan ports keep a fifth of it in
+functional mode. The ingest (450 ps), egress (400 ps), gap request (500 ps) and
+ring (5 ns) budgets outside the block do not change with the grade.
 
 ``scan_en`` is held 0 in ``func`` and 1 in ``shift`` by case analysis. Setup
 is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip
@@ -369,8 +379,14 @@ group lies between them.
      - 100 ps (specification), the sum of the rows above
 
 SRAM clock pins are on the register tree, not on a tree of their own, and lead
-it slightly to cover part of the macros' 50 ps hold time. Clock wires use
-double spacing on M5 to M7 at the minimum width. The plan asked for double
+it slightly to cover part of the macros' 50 ps hold time. Every clock net of
+both levels carries a rule of double spacing on M5 to M7 at the minimum width.
+The router keeps it on all but a small share of the wire, where the top's
+clock chains crowd the spine's centre, so the plan holds at least 99.5% of
+each level's clock wire on M5 to M7 to it; ``make targets-clock-spacing``
+measures it and lists every spot under it. The ``ring_clk`` port stands one
+track from ``ring_rst_n`` in the pinned pin order, and the wire leaving it
+keeps only the LEF spacing for 0.1 um. The plan asked for double
 width too, but the ASAP7 width tables allow no width between the minimum and
 0.12 um on M5 and M6, and those wider wires spread the extracted register
 arrivals of the shard over 37 ps. ``ring_clk`` has its own small tree at
@@ -383,14 +399,15 @@ insertion delay, so a launch and capture pair shares all of the tree but its
 last levels. The top's launch registers toward a shard are aimed 26 ps late
 and its capture registers from a shard 20 ps early, against the shard's
 registers. The shard's input hold budget counts on 20 ps of late launch, and
-the tree's tuning tolerance of 6 ps is added to it. Setup has about 0.9 ns to
-spare on these register-to-register paths, so the offset costs nothing there.
+the launch groups aim 6 ps further. Setup has about 0.9 ns to spare on these
+register-to-register paths, so the offset costs nothing there.
 
 The shard's own budgets at its scan ports differ from those at its data
 ports. In functional mode a chain end carries nothing that is captured, and it
-runs between a scan port of the top, which keeps 200 ps outside the top, and
-the end flop through up to 450 ps of spine wire, so 650 ps lie outside the
-shard. The top's scan ports hold no minimum from the top registers' mean,
+runs between a scan port of the top, which keeps a fifth of the 1.0 GHz period
+(200 ps) outside the top, and the end flop through the spine's wire and
+buffers. Flat timing put the outside part at 494 ps at most, so 550 ps lie
+outside the shard in both grades. The top's scan ports hold no minimum from the top registers' mean,
 which runs about 11 ps ahead of the shard registers' mean, so the shard takes
 scan inputs up to 30 ps ahead of its clock in both modes.
 
@@ -400,18 +417,40 @@ not consume the top's input and output budgets. The integrator's clock
 arrives at the publisher's registers at their mean, and the budgets (450 ps
 ingest input, 400 ps egress output, 500 ps gap input) are met from there. The
 mean is that of the publisher level's own registers, in the top's timing and
-in flat timing of both levels alike, where the top register nearest it stands
-for it. The interface outputs hold 35 ps past that mean. Release 1.0 let flat
+in flat timing of both levels alike. The top's constraints name one register
+of each clock that stands for it in both (``u_gap_fill.miss_above_start[9]``
+for ``clk``, ``u_ring_controller.ring_rsp_rdata[28]`` for ``ring_clk``), and
+widen every budget by 5 ps on both sides. Flat timing fails when the register
+lies more than those 5 ps from the mean at any corner, so every budget stays
+no easier than the specification's against the mean. The interface outputs
+hold 35 ps past that mean. Release 1.0 let flat
 timing count the shards' registers into its mean as well, which put its
 reference 58 ps after the egress launch at FF, and padded the outputs against
 that; release 1.1 uses the one reference (runs/publisher-07-hold-causes.rst).
 
-The tree is tuned on the shard's slow view. At FF the shard's own tree shrinks
-less than the top's chains (220.0 ps at SS, 134.8 ps at FF), so the top's
-core groups arrive 10 to 20 ps before the shards' registers and the launch
-groups only 2 to 7 ps after them. The shard's input budgets still hold at FF,
-since the launch register's clock-to-output covers the 20 ps of hold that
-they ask.
+The tree is tuned at SS and at FF. The offsets hold at both corners while
+every delay shrinks from SS to FF, the shard's own tree 1.6 times. A launch
+chain must therefore shrink less than the shard's tree and a capture chain
+more. The top's tap trees, trim cells and clock gates are SLVT, and every
+chain mixes ``BUFx12f`` SLVT delay buffers, which shrink about 1.5 times, with
+``BUFx4`` RVT ones, about 1.9 times. The tree stage reads each group back at
+FF in a session of its own and sets each chain's mix so that its group lies
+within 3 ps of its target at SS and 4 ps at FF. Its estimates price the long
+repeater chains from the centre about 8% slow, so the centre branch aims
+6 ps late. Once routed, the repair stage reads every group at SS and FF on
+the extracted wires and trims any group more than 4 ps (boundary groups at
+SS) or 8 ps off its target by the size of its tap driver and last delay
+buffer. The clock plan allows 6 ps at SS for the boundary groups and 12 ps
+for every group at SS and FF (``make clock-groups-publisher``).
+
+At FF the launch groups then reach a shard 21.3 to 25.3 ps after its
+registers on the working tree's routed top (runs/publisher-09-clock-corners.rst;
+the release run's figures are in runs/release-1.3.rst). The shard's input
+hold minimum follows from the least of these. A boundary input is launched by
+a top register at least 20 ps after the shard's registers at either corner,
+so the shard's boundary inputs take a minimum input delay of 20 ps against
+the shard's mean register clock, with no credit for the launch register's
+clock-to-output or the wire.
 
 The top's scan chains run through the clock groups in order of their planned
 arrival, launch groups first and capture groups last, so that no shift path
@@ -520,7 +559,13 @@ only the difference is configured.
 The 256x64's Liberty view alone draws more than its figure, and an addition
 must be positive, so its Liberty power stands. This counts 1.7 mW a shard more
 than the specification. The top counts each shard with the power of the
-shard's recorded sign-off run.
+shard's recorded sign-off run of the same grade.
+
+The 1.1 GHz grade runs the workload at 0.909 ns. The specification's figures
+are taken at 1.0 GHz and scaled with the clock, as are the Liberty views'
+draws, so each addition grows by the same 10%: 0.18 mW for a 256x128 and
+1.84 mW for a 256x256. The 256x64's view still draws more than its scaled
+2.2 mW.
 
 Bumps
 ~~~~~
@@ -629,3 +674,41 @@ a port pair of its own (21 chains in all). No chain mixes clocks or ends on a
 synchronizer's first stage. Clock gates take ``scan_en`` on their test input.
 The ASAP7 scan flop has only an inverted output, so chains invert at each
 flop; a shift test accounts for it.
+
+Spare cells
+-----------
+
+Each level carries spare cells so that a later functional fix can be made in
+the metal layers alone, as release 1.2's was made in all layers. They stand
+in clusters of 13 cells on a grid over the area where the level's logic lies:
+the shard's core outside the macros and their halos, and at the top the spine,
+the east column and the logic beside the gap-fill macros, never in the 10 um
+channels. Clusters are added where a cell of the function would lie more than
+27 um from one, which keeps every register and gate within 30 um of a
+complete cluster after legalization and repair.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``INVx1``
+     - 4
+   * - ``AND2x2``, ``OR2x2``
+     - 2 each
+   * - ``AO32x1``, ``OA331x1``, ``OAI22x1``
+     - 1 each
+   * - ``SDFHx1`` (scan flop)
+     - 1
+   * - ``TIELOx1``, tying every input of the cluster
+     - 1
+
+The mix follows the cells that release 1.2's ECO cones used (23 inverters,
+12 AND, 11 OR, 6 AO, 5 OA and 3 OAI gates and 5 registers), all RVT. Every
+input is tied low and every output is left open. No spare is in a scan chain
+or on a clock tree: a spare flop's clock pin is on its cluster's tie net.
+Spare gates and ties are held against repair by ``dont_touch``; spare flops are
+not, since the tree builder stops on a held flop. Spare cells and their ties
+are named ``spare_<cluster>_...`` and are counted apart from the function in
+the cell counts, the hold-buffer share and the SLVT share. An ECO that uses a
+spare must first release it and its tie net.

@@ -1,6 +1,78 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 adds a 1.1 GHz speed grade. Both levels were laid out again on a
+new base and closed at 0.909 ns, and the specification's 1.0 GHz grade is
+signed off on the same layouts: ``shard`` and ``publisher`` keep the
+specification's limits, and ``shard_1100`` and ``publisher_1100`` take the
+same limits with ``clk`` at 0.909 ns and the crossing bound at one period.
+The interface delays outside the block stay the same time in both grades.
+RELEASE_RUN_SENTENCE
+
+What changed from release 1.2:
+
+* ``REPLAY_ENABLE`` is merged into ``rtl/``, ``model/``, ``tb/``,
+  ``tests/cases/`` and the design description, and the top's bench runs
+  ``replay_enable`` and ``replay_reset`` in both grades. The ECO's patches,
+  its patched copy and bench and its sign-off configuration are retired; its
+  method stays in ``eco/`` for the next ECO.
+* Each mode's constraints take the core period from the configuration
+  (``CORE_PERIOD_PS``), and the layout closes at 909 ps. Paths short of their
+  margin after the routed repair take SLVT twins of their cells, and every
+  repair pass is routed before the next one is timed
+  (runs/signoff-03-grade-1100.rst, runs/publisher-08-shift-hold.rst).
+* The top's clock tree holds its groups on target at SS and FF: SLVT tap
+  trees and clock gates, chains that mix two delay cells, tuning at both
+  corners and a trim on the routed wires (runs/publisher-09-clock-corners.rst).
+* One named register of the top is the reference of its port budgets in the
+  top's own timing and in flat timing, and every budget is widened by the
+  5 ps that the register may lie from the mean
+  (runs/publisher-10-reference-register.rst).
+* Both levels carry spare cells for a fix in the metal layers alone
+  (runs/spares-01-clusters.rst), and every shard clock net is double-spaced
+  like the top's; ``make targets`` measures the clock wires' spacing
+  (runs/clock-spacing-01.rst).
+* The shard's rows and both levels' ports are pinned to release 1.2's
+  (runs/floorplan-01-release-outline.rst).
+* The shard's functional scan budget is 550 ps, rebuilt from flat timing.
+* ``make signoff`` signs off both grades of each level side by side, ``make
+  targets`` runs every target check at both periods, ``make handoff`` writes
+  the Liberty views and standalone constraints of each grade, and ``make
+  release`` applies the release bars to all four configurations.
+
+RELEASE_TABLES
+
+Rebuilding release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is commit a53fe70 (its documents end at 1e75401). Its RTL,
+testbench and ECO live in that commit, not in this one: ``rtl/`` here holds
+the merged RTL, and the ECO's patches are gone. To rebuild it, clone the
+repository into a folder of its own beside the locked limits, check out
+1e75401, link its ``build`` to an empty folder and run ``make signoff
+SIGNOFF_RECORD=--record``, ``make handoff`` and ``make release`` there, as
+runs/release-1.2.rst describes.
+
+This was tried on a clean clone of 1e75401 with an empty build folder. Run
+as ``make signoff`` runs them, one make call for the shard's layout and views,
+one for the top's and one for the ECO's, the synthesized top, both levels'
+routed DEFs and netlists and the ECO'd top's DEF and netlist came out equal
+to those of run release-1.2, and the GDS files equal apart from their time
+stamps. A single make call that builds
+both levels does not give the same top: release 1.2 chose the shard's view
+for the top's synthesis only when it existed as make started, so such a call
+synthesized the top over a black box. Build the levels in separate make calls,
+as ``make signoff`` does (release 1.3 no longer has this trap). Sign-off of
+the rebuilt release 1.2 was not run again. Its ``signoff lock`` now fails
+beside the current locked limits, whose ``rtl/``, ``tb/`` and cases are
+release 1.3's; every other check reads the checkout's own files.
+
+Release 1.1 (commit 4302b9a) and release 1.0 (commit 39fb4d5) rebuild the
+same way from their own commits (below).
+
 Release 1.2
 -----------
 
@@ -159,7 +231,8 @@ Contents
    * - RTL
      - ``rtl/``: the top level ``publisher`` and the partition ``shard``, one
        module a file, with SRAMs, clock gates and synchronizers behind
-       wrappers. Frozen since the third design review (runs/rtl-freeze.rst).
+       wrappers. Frozen since the third design review (runs/rtl-freeze.rst),
+       with release 1.2's ``REPLAY_ENABLE`` merged in release 1.3.
    * - Verification
      - The reference model (``model/``), the generated cases
        (``tests/cases/``), the testbench (``tb/``) with its runs, coverage
@@ -172,9 +245,10 @@ Contents
        tree, routing, ECO and finish scripts of both levels (``flow/``,
        ``tools/``), and the bump plan (``scripts/bump_plan.py``).
    * - Sign-off
-     - ``signoff/``: the sign-off configuration of each level with the
-       specification's limits, and the project's target checks
-       (``scripts/targets.mk``) with the faults that each must fail on.
+     - ``signoff/``: the sign-off configurations of each level in both
+       grades, with the specification's limits and the 1.1 GHz grade's, and
+       the project's target checks (``scripts/targets.mk``) with the faults
+       that each must fail on.
    * - Hand-off views
      - ``make handoff``: GDS, LEF and Liberty (SS, TT, FF) of both levels,
        the hierarchical and flat netlists, the SPEFs with the file that reads
@@ -186,11 +260,10 @@ Contents
        at SS and FF), ``make group-hold-publisher`` (hold lacking between
        groups, and after a step of each group's clock) and
        ``scripts/hold_buffers.py`` (hold buffers by the end of their chain).
-   * - Release 1.2's ECO
-     - ``eco/``: the patches of the RTL, model, testbench and cases, the
-       scripts that find the changed cones and sort the rerouted nets, and
-       the ECO's layout stages (``flow/eco/``); ``signoff/publisher_eco.toml``
-       (eco/README.rst).
+   * - Functional ECO method
+     - ``eco/``: the scripts that find the changed cones, sort the rerouted
+       nets and draw the ECO's region, and the ECO's layout stages
+       (``flow/eco/``), as release 1.2 used them (eco/README.rst).
    * - Documents
      - The specification (doc/plan.rst), the interface (doc/interface.rst),
        the design reviews (doc/design_review.rst), the integration notes
