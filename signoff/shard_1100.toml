@@ -15,4 +15,6 @@ vars = { CORE_PERIOD_PS = "909" }
 # the 3.12 mW that the Liberty view draws at 0.909 ns (its 2.84 mW at 1.0 GHz, scaled alike). The 256x64's view
 # stays above its scaled 2.2 mW and gets nothing.
 [power]
+# The workload runs the core clock at this grade's period
+workload = "test=workload +period_ns=0.909"
 macro_mw.fakeram_256x128 = 0.18
