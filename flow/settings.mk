@@ -60,7 +60,9 @@ export SHARD_PIN_PLAN := flow/shard/pins.tcl
 export SHARD_TAP_DISTANCE := 25
 
 # Shard power grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6
-export SHARD_STRAP_PITCH := 6.48
+# At 6.48 um the 10 um rows of the strips between facing banks had one M5 strap, and a clock root buffer at a row's
+# end read 1.013% of static drop on VDD at 1.1 GHz against the shard's 1%. At 4.32 um the worst drop was 0.45%.
+export SHARD_STRAP_PITCH := 4.32
 export SHARD_M5_WIDTH := 0.216
 export SHARD_M6_WIDTH := 0.288
 
