@@ -61,7 +61,7 @@ set_load 5 [all_outputs]
 # register lies within 5 ps of that mean at every corner, which flat timing checks, so every budget is widened by
 # 5 ps on both sides and stays no easier than the specification's against the mean.
 set ::port_reference_registers [dict create \
-    clk {u_gap_fill.miss_above_start\[9\]$_DFF_P_} \
+    clk {u_steer.shard_send\[2\]$_DFF_P_} \
     ring_clk {u_ring_controller.ring_rsp_rdata\[28\]$_DFFE_PP_}]
 set ::port_reference_spread 5
 source /opt/signoff/sdc.tcl
