@@ -418,7 +418,7 @@ arrives at the publisher's registers at their mean, and the budgets (450 ps
 ingest input, 400 ps egress output, 500 ps gap input) are met from there. The
 mean is that of the publisher level's own registers, in the top's timing and
 in flat timing of both levels alike. The top's constraints name one register
-of each clock that stands for it in both (``u_gap_fill.miss_above_start[9]``
+of each clock that stands for it in both (``u_steer.shard_send[2]``
 for ``clk``, ``u_ring_controller.ring_rsp_rdata[28]`` for ``ring_clk``), and
 widen every budget by 5 ps on both sides. Flat timing fails when the register
 lies more than those 5 ps from the mean at any corner, so every budget stays
@@ -627,9 +627,14 @@ middle. M8 and M9 carry no signals, so their straps are the kit's widest
 square then spreads current like a plane of 1.6 ohm a square in each
 direction, and a 16 um pad covers two straps of its net each way. M7 also
 carries the top's vertical signals over the shards. Its regular straps keep
-the pitch of the shard's M6 grid doubled (12.96 um), which takes 8.4% of the
-M7 tracks over a shard for both nets, and the feed column another 2 um in
-each shard's middle.
+a multiple of the shard's M6 grid (12.96 um, three times its 4.32 um pitch),
+which takes 8.4% of the M7 tracks over a shard for both nets, and the feed
+column another 2 um in each shard's middle.
+
+The shard's own M5 and M6 straps stand every 4.32 um. At 6.48 um the 10 um
+rows of the strips between facing banks had one M5 strap, and a clock root
+buffer at the end of such a row read 1.013% of static drop on VDD in the
+1.1 GHz grade, against the shard's 1% (runs/release-1.3.rst).
 
 .. list-table:: Current-weighted mean drop on VSS by layer (mV)
    :header-rows: 1

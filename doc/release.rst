@@ -272,19 +272,26 @@ Contents
 Known limitations
 -----------------
 
-* Release 1.2's ECO repaired only its own cells and nets, so the ECO'd top
-  keeps release 1.1's near-margin paths and slacks (runs/eco-replay-enable.rst).
-* The ECO's changed registers were found by comparing each register's cone in
-  both syntheses, over every leaf value for cones of up to 20 leaves and on
-  random values for the 1,600 larger ones. The sign-off's equivalence of the
-  ECO'd layout with the patched synthesis is what proves that none was missed.
 * The data of a refused register read is not specified. A fault of
   ``REPLAY_ENABLE``'s read-back that returns the bit on a refused read of
   0x00F or 0x017 passes every run of the testbench. A ring reset while a write
   of the register is on its way is not run, and at the ports an acceptance in
   the cycle of a write of 0 cannot be told from one a cycle earlier
-  (runs/eco-replay-enable-bench.rst).
-
+  (runs/eco-replay-enable-bench.rst). The testbench is locked, so release 1.3
+  leaves both as they were.
+* The router keeps the clock nets' double spacing on all but 0.28% of the
+  top's clock wire on M5 to M7 and 0.2 um of the shard's; the plan claims at
+  least 99.5% (runs/clock-spacing-01.rst).
+* The top's tree is tuned and trimmed at SS and FF, not at TT. The routed trim
+  can only size a group's tap driver and last delay buffer, so a group that
+  routing makes later than those can take back stays late (within the 12 ps
+  goal on every layout tried).
+* The spare cells are unused. An ECO that uses one must release it and its tie
+  net from ``dont_touch`` first. The top's farthest cell of the function lies
+  2 um inside the 30 um reach.
+* The functional ECO method's repair stage (``flow/eco/repair.tcl``) still
+  repairs both modes before routing their changes, the order that release 1.3
+  changed in the levels' own repair stages.
 * The SRAMs have typical-only timing views and abstract power figures. Every
   path through an SRAM is timed on the typical view with a 10% derate, and
   the power and static drop figures rest on the specification's SRAM power.
@@ -294,22 +301,13 @@ Known limitations
   rules that stock ASAP7 blocks break too (10 in the shard, 13 at the top).
   ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and
   extracts no device.
-* The shard's port budgets for the scan ports in functional mode (650 ps)
+* The shard's port budgets for the scan ports in functional mode (550 ps)
   and for its inputs (300 ps) were derived from the layout's wires and flat
-  timing. They are wider than the 250 ps that the clock plan first gave each
-  side (doc/integration.rst, Port budgets of the shard).
-* The top's clock tree is tuned on the shard's slow view only. At FF the core
-  groups arrive 10 to 20 ps and the launch groups toward the shards 17 to
-  24 ps ahead of their targets, so the launch registers run only 2 to 7 ps
-  after the shards' registers there. The shard's port budgets and flat hold
-  still pass at FF (flat hold into the shards at least 34.1 ps). The tree
-  was not tuned at both corners: a run with SLVT clock cells, whose delay
-  shrinks from SS to FF about as the shard's tree does, cut the largest error
-  at FF from 23.8 to 15.7 ps but took the top's hold buffers to 1,523
-  (runs/publisher-07-hold-causes.rst).
-* The egress outputs take the largest share of the top's hold buffers (303
-  cells, 27.3 um2), since they hold 35 ps past the mean and the egress
-  registers' inputs leave no room for a later clock.
+  timing, not from the clock plan's first 250 ps a side (doc/integration.rst,
+  Port budgets of the shard). They are times, the same in both grades.
+* The egress outputs take a large share of the top's hold buffers, since
+  they hold 35 ps past the mean, 40 ps with the reference register's spread,
+  and the egress registers' inputs leave no room for a later clock.
 * The hand-off SPEFs come from OpenROAD's extraction. The router's own SPEFs
   read flat setup about 12 ps lower at SS in release 1.0, and are not handed
   off.
@@ -317,7 +315,9 @@ Known limitations
   no port can see are proved equivalent to the design (``make
   mutant-proofs``). Of the five that only move timing, the pass time of a
   quiet shard (*Publisher interface*) catches one, and four survive, each
-  with its reason in tb/README.rst.
+  with its reason in tb/README.rst. The mutant proofs and the mutant bench
+  were not run again on release 1.3's RTL, which merged ``REPLAY_ENABLE``;
+  the sign-off's own mutant check ran on it.
 
 Release 1.0
 -----------

@@ -201,6 +201,74 @@ report lines, diagnosis and fix, is the file of the same name.
      - 0
      - 3,610 (top)
 
+   * - publisher-08-shift-hold
+     - release 1.2's repair stage run again from its routed base, each
+       mode's repairs routed before the next is timed
+     - +25.2 (top, router)
+     - 0
+     - +14.6 (top, router)
+     - –
+     - 0
+     - 3,573 (top)
+   * - signoff-03-grade-1100
+     - both levels laid out and closed at 0.909 ns: scan budget, SLVT pass,
+       routed repair passes
+     - +55.4 (shard), +40.6 (top), +51.9 (flat)
+     - 0
+     - +6.0 (shard), +14.4 (top), +3.1 (flat)
+     - –
+     - 0
+     - 5,052 (shard), 3,470 (top)
+   * - publisher-09-clock-corners
+     - top's tree tuned at SS and FF and trimmed on the routed wires
+     - +40.6 (top, router)
+     - 0
+     - +14.4 (top, router)
+     - –
+     - 0
+     - 3,470 (top)
+   * - publisher-10-reference-register
+     - one named register for the top's budgets, budgets widened by 5 ps
+     - +51.9 (flat)
+     - 0
+     - +3.1 (flat)
+     - –
+     - –
+     - –
+   * - spares-01-clusters
+     - spare clusters in both levels, placed, routed and reported
+     - –
+     - –
+     - –
+     - –
+     - 0
+     - 25.5 (shard), 29.5 (top) of spares
+   * - clock-spacing-01
+     - clock wire spacing measured on release 1.2's and 1.3's layouts
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+   * - floorplan-01-release-outline
+     - shard rows and both levels' ports pinned to release 1.2's
+     - –
+     - –
+     - –
+     - –
+     - –
+     - 16,563 and 102,919 (dies)
+   * - release-1.3
+     - both levels in both grades, clean checkout, whole sign-off, target
+       checks at both periods, hand-off and release bars
+     - RELEASE_ROW_WNS
+     - 0
+     - RELEASE_ROW_HOLD
+     - 0 routed
+     - 0
+     - 5,052 (shard), 3,470 (top)
+
 The 18 um check lies outside the specification's 10 um channel limit and
 served only to exercise the later stages of the top's flow.
 
@@ -213,5 +281,5 @@ Placed layouts
 .. image:: images/publisher_placed.png
    :alt: Placed top level
 
-The placed shard and top level of the frozen RTL, drawn by
-``make doc-pictures`` from the placement DEFs.
+The placed shard and top level of release 1.3, drawn by ``make
+doc-pictures`` from the placement DEFs.

@@ -35,20 +35,23 @@ failed. Every budget is therefore widened by 5 ps on both sides, and flat
 timing fails when the named register lies more than those 5 ps from the mean.
 Once the outline and pins were pinned to release 1.2's, the first choice for
 ``clk`` lay 5.5 ps off, and the register was chosen again from flat timing's
-list.
+list. The shard's denser straps moved the top's tree once more, and the second
+choice lay 5.3 ps off at FF, so the register was chosen a third time. A
+change of the tree can move any named register, and flat timing is what
+catches it.
 
-.. list-table:: Named registers on the release layout
+.. list-table:: Named registers on the layout of commit 69a7a93, flat timing of the working tree
    :header-rows: 1
 
    * - Clock
      - Register
      - Off the top's mean, SS / FF
    * - ``clk``
-     - ``u_gap_fill.miss_above_start[9]``
-     - -0.6 / -1.5 ps
+     - ``u_steer.shard_send[2]``
+     - -1.3 / -0.4 ps
    * - ``ring_clk``
      - ``u_ring_controller.ring_rsp_rdata[28]``
-     - -0.3 / -0.4 ps
+     - +0.0 / +0.1 ps
 
 Results
 -------
