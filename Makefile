@@ -149,10 +149,15 @@ signoff:
 
 # Release bars of every configuration, after make signoff SIGNOFF_RECORD=--record
 # Each configuration runs in a folder of its own, so that each top still finds its grade's recorded shard run.
+# A phony target takes no pattern rule, so each configuration's step is a rule of its own.
+RELEASE_CONFIGURATIONS := shard shard_1100 publisher publisher_1100
 RELEASE_STAGES := release-shard,release-shard_1100 release-publisher,release-publisher_1100
-.PHONY: $(foreach stage,$(RELEASE_STAGES),$(subst $(comma), ,$(stage)))
-release-%:
-	$(SIGNOFF) run signoff/$*.toml --release --out build/signoff/$*-release
+define release_step
+.PHONY: release-$(1)
+release-$(1):
+	$$(SIGNOFF) run signoff/$(1).toml --release --out build/signoff/$(1)-release
+endef
+$(foreach configuration,$(RELEASE_CONFIGURATIONS),$(eval $(call release_step,$(configuration))))
 release:
 	$(call run_stages,$(RELEASE_STAGES))
 
