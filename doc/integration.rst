@@ -117,11 +117,13 @@ changed (``tests/faults/``). In run release-1.2, ``make handoff`` took
 3 minutes 1 second from an empty ``build/handoff/``, the publisher's
 timing views included.
 
-The figures in the sections below come from the hand-off of run release-1.1.
-The hand-off of the ECO'd top in run release-1.2 was compared with them for
-the port budget table and the insertion delays: every margin and arrival lies
-within 0.1 ps of them, and the top's registers are one more (5,440 sinks).
-The other figures were not compared again.
+The figures in the sections below come from the hand-off of run release-1.1,
+and the hand-off of release 1.2 was compared with them for the port budget
+table and the insertion delays. Release 1.3 laid both levels out anew, with
+another clock tree at the top, so its arrivals, budgets and margins differ
+from these: runs/release-1.3.rst gives its insertion delay, skew and least
+budget margins, and ``make handoff`` writes its full tables. The sections
+below were not brought up to date with them.
 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -51,9 +51,12 @@ chains before routing. Release 1.2 changed the routed top by a functional ECO
 that added ``REPLAY_ENABLE`` (runs/eco-replay-enable.rst). Its patched
 synthesis has 16,158 cells at the top, but only the cones of the five changed
 and new registers were taken from it: the ECO added 79 cells and removed 19.
-Placed cells are counted after global placement and its repair, routed cells
-after the clock tree, hold repair and the repair on extracted wires. Neither
-count includes tap and filler cells.
+Release 1.3 synthesized both levels again at 0.909 ns, with ``REPLAY_ENABLE``
+merged, and laid them out anew (runs/release-1.3.rst). Placed cells are
+counted after global placement and its repair, routed cells after the clock
+tree, hold repair and the repair on extracted wires. Neither count includes
+tap and filler cells, nor release 1.3's spare cells (247 in each level,
+1,235 in all; Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -64,24 +67,36 @@ count includes tap and filler cells.
      - Routed, 1.0
      - Routed, 1.1
      - Routed, 1.2
+     - Synthesized, 1.3
+     - Placed, 1.3
+     - Routed, 1.3
    * - ``publisher``, own logic
      - 16,153
      - 21,711
      - 26,376
      - 24,576
      - 24,636
+     - 16,154
+     - 21,459
+     - 24,217
    * - ``shard``, each copy
      - 24,186
      - 26,427
      - 28,308
      - 28,308
      - 28,308
+     - 24,743
+     - 26,742
+     - 28,696
    * - In all, with four shards
      - 112,897
      - 127,419
      - 139,608
      - 137,808
      - 137,868
+     - 115,126
+     - 128,427
+     - 139,001
 
 The difference from the first plan lies in three places. Synthesis gave 15%
 more cells than planned at the top and 10% more in the shard (10,900 cells in

@@ -10,7 +10,10 @@ signed off on the same layouts: ``shard`` and ``publisher`` keep the
 specification's limits, and ``shard_1100`` and ``publisher_1100`` take the
 same limits with ``clk`` at 0.909 ns and the crossing bound at one period.
 The interface delays outside the block stay the same time in both grades.
-RELEASE_RUN_SENTENCE
+It was signed off from a clean checkout of commit 69a7a93 in run release-1.3
+(runs/release-1.3.rst): SIGNOFF PASS for ``shard``, ``shard_1100``, ``publisher`` and ``publisher_1100``; the release bars gave
+SIGNOFF PASS for all four. Later commits change only documents and run records, and the
+release steps' rule in the Makefile.
 
 What changed from release 1.2:
 
@@ -37,13 +40,22 @@ What changed from release 1.2:
   (runs/clock-spacing-01.rst).
 * The shard's rows and both levels' ports are pinned to release 1.2's
   (runs/floorplan-01-release-outline.rst).
+* The shard's M5 and M6 straps stand every 4.32 um, not 6.48 um: at the wider
+  pitch the 1.1 GHz shard read 1.013% of static drop against its 1%
+  (runs/release-1.3.rst). The top's drop on VSS rose from 0.62% to 1.27% at
+  1.0 GHz (1.40% at 1.1 GHz), at the SLVT delay buffers of a launch group's
+  clock chain, within the top's 2%.
 * The shard's functional scan budget is 550 ps, rebuilt from flat timing.
 * ``make signoff`` signs off both grades of each level side by side, ``make
   targets`` runs every target check at both periods, ``make handoff`` writes
   the Liberty views and standalone constraints of each grade, and ``make
   release`` applies the release bars to all four configurations.
 
-RELEASE_TABLES
+The figures of both grades against release 1.2 are in runs/release-1.3.rst.
+Two of the plan's targets are missed by a little in both grades, and are
+listed under Known limitations: the shard's port budgets, rebuilt from flat
+timing, miss by 1.9 ps on one port side at SS, and one core clock group lies
+12.1 ps from its target at FF, against 12 ps.
 
 Rebuilding release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -279,8 +291,18 @@ Known limitations
   the cycle of a write of 0 cannot be told from one a cycle earlier
   (runs/eco-replay-enable-bench.rst). The testbench is locked, so release 1.3
   leaves both as they were.
-* The router keeps the clock nets' double spacing on all but 0.28% of the
-  top's clock wire on M5 to M7 and 0.2 um of the shard's; the plan claims at
+* The top's path to ``u_shard1``'s ``publish_taken`` takes 301.9 ps at SS of
+  the 300 ps that the shard's input budget leaves outside it, while the shard
+  uses 156.6 ps of its 579.0 ps. The whole path meets setup, but the port
+  budget target fails on that port side in both modes and grades. Raising the
+  shard's input budget to 320 ps, rebuilt from flat timing as its scan budget
+  was, or speeding up the top's side of that path would close it; neither was
+  run.
+* The core clock group ``gate_2`` lies 12.1 ps late at FF against the 12 ps
+  goal. The routed trim had no faster tap driver for it; removing one of its
+  delay buffers would, and was not tried.
+* The router keeps the clock nets' double spacing on all but 0.09% of the
+  top's clock wire on M5 to M7 and all of the shard's; the plan claims at
   least 99.5% (runs/clock-spacing-01.rst).
 * The top's tree is tuned and trimmed at SS and FF, not at TT. The routed trim
   can only size a group's tap driver and last delay buffer, so a group that

@@ -262,12 +262,12 @@ report lines, diagnosis and fix, is the file of the same name.
    * - release-1.3
      - both levels in both grades, clean checkout, whole sign-off, target
        checks at both periods, hand-off and release bars
-     - RELEASE_ROW_WNS
+     - +57.4 (top, 1.1 GHz), +53.9 (flat, 1.1 GHz)
      - 0
-     - RELEASE_ROW_HOLD
+     - +11.7 (top), +4.7 (flat)
      - 0 routed
      - 0
-     - 5,052 (shard), 3,470 (top)
+     - 5,073 (shard), 3,619 (top)
 
 The 18 um check lies outside the specification's 10 um channel limit and
 served only to exercise the later stages of the top's flow.

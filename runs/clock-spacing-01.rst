@@ -45,9 +45,12 @@ wire on M5 to M7 may lie under the rule, and the check lists every spot.
    * - release 1.2
      - 503.7 um of 14,069 um, leaves without the rule
      - 0.2 um of 5,674 um (0.1 um at the ``ring_clk`` pin)
-   * - release 1.3, working tree at commit 0f7942d
+   * - working tree at commit 0f7942d
      - 0.2 um of 11,554 um (0.00%)
      - 17.5 um of 6,173 um (0.28%)
+   * - release 1.3 (commit 69a7a93, shard straps every 4.32 um)
+     - none of 11,466 um
+     - 5.1 um of 6,009 um (0.09%)
 
 The release run's figures are in runs/release-1.3.rst.
 

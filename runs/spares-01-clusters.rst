@@ -34,8 +34,8 @@ apart.
 Results
 -------
 
-From ``make targets`` (``scripts/spare_report.py``) on the layouts of the
-working tree at commit 0f7942d, which the release run rebuilds:
+From ``make targets`` (``scripts/spare_report.py``) on release 1.3's layouts
+(commit 69a7a93):
 
 .. list-table::
    :header-rows: 1
@@ -45,21 +45,24 @@ working tree at commit 0f7942d, which the release run rebuilds:
      - Top
    * - Clusters, all complete
      - 19
-     - 22 (3 added for reach)
+     - 19
    * - Spare cells with their ties
      - 247
-     - 286
+     - 247
    * - Share of the function's cells
-     - 0.86% of 28,875
-     - 1.25% of 22,791
+     - 0.86% of 28,696
+     - 1.02% of 24,217
    * - Spare area, share of cell area
      - 25.5 um2, 0.50%
-     - 29.5 um2, 0.85%
+     - 25.5 um2, 0.71%
    * - Farthest register or gate from a complete cluster
-     - 17.95 um (``rebuffer152``)
-     - 27.98 um (``load_slew9378``)
+     - 18.24 um (``_30777_``)
+     - 27.70 um (``hold10023``)
 
-The top's reach leaves out its 897 channel repeaters, which stand in the
+On the layout of commit 0f7942d the top had 22 clusters (1.25%), three of them
+added for reach beside the gap-fill macros.
+
+The top's reach leaves out its channel repeaters, which stand in the
 10 um channels where no spare may stand, and the clock tree buffers of both
 levels.
 
@@ -72,6 +75,6 @@ Not checked
 -----------
 
 No ECO has used a spare yet. Such an ECO must first release the spare and its
-tie net from ``dont_touch``. The top's farthest cell lies 2 um inside the
-30 um limit, beside the gap-fill macros, and later repair buffers there could
-cross it; the report runs on every release layout.
+tie net from ``dont_touch``. The top's farthest cell lies 2.3 um inside the
+30 um limit, and later repair buffers could cross it; the report runs on every
+release layout.
