@@ -90,12 +90,16 @@ set gap $::env(PUBLISHER_CLOCK_PIN_GAP)
 set spine_x [expr {($spine_left + $spine_right) / 2}]
 set boundary {}
 set role_of {}
+set launch_pins {}
 foreach shard $shards {
     set edge [boundary_registers $shard clk]
     foreach role {launch capture} {
         foreach register [dict get $edge $role] {
             dict set role_of $register [list [$shard getName] $role]
         }
+    }
+    foreach register [dict get $edge launch] {
+        lappend launch_pins [dict get $edge pins $register]
     }
     foreach register [concat [dict get $edge launch] [dict get $edge capture]] {
         lassign [pin_centre [dict get $edge pins $register]] x y
@@ -158,6 +162,28 @@ insert_spares -mix $::env(SPARE_MIX) -tie $::env(SPARE_TIE) -pitch $::env(PUBLIS
 estimate_parasitics -placement
 repair_design_case_ports
 repair_timing -setup -skip_pin_swap
+
+# Take setup repair's buffers off the nets from the launch registers into the shards
+# Each launch register stands at the shard pin that it feeds, hold across the boundary is closed by clock arrival,
+# and setup has most of the period to spare there, so a buffer that repair puts on such a net serves no path and
+# only spends the top's share of the shard's input budget. Release 1.3's placement put three in series on u_shard1's
+# publish_taken, 95 ps of the 300 ps at SS. A chain of single-load buffers that repair added is removed; the tree
+# stage's hold repair pads any such net again if hold needs it.
+set repair_buffers {}
+foreach pin $launch_pins {
+    set net [$pin getNet]
+    while {[llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
+        set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+        if {$driver eq "" || [$driver getSourceType] ne "TIMING" || ![string match BUF* [[$driver getMaster] getName]]} break
+        lappend repair_buffers [$driver getName]
+        set net [[$driver findITerm A] getNet]
+    }
+}
+puts "place: [llength $repair_buffers] repair buffers on the nets from the launch registers into the shards:\
+    [lrange $repair_buffers 0 9]"
+if {[llength $repair_buffers]} {
+    remove_buffers {*}$repair_buffers
+}
 detailed_placement
 check_placement -verbose
 
