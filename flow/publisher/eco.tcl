@@ -82,6 +82,29 @@ proc swap_held_cell {inst cell} {
     $inst setDoNotTouch $held
 }
 
+# Give a pin's late rising arrival at the slow corner, in ps
+proc pin_arrival {iterm} {
+    get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
+}
+
+# Take the last delay buffer out of a chain: its input net drives what it drove, and its output net goes
+proc remove_last_delay {chain count} {
+    set block [ord::get_db_block]
+    set inst [$block findInst "${chain}_wait_$count"]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    odb::dbInst_destroy $inst
+    foreach load $loads {
+        $load disconnect
+        $load connect $input
+    }
+    odb::dbNet_destroy $output
+    if {[$input getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input getWire]
+    }
+}
+
 # Trim the clock groups that routing moved off their targets
 # The tree stage tunes the chains on placement estimates, and the routed wires move some groups by up to 13 ps. A
 # group off its tolerance at either corner takes the size of its tap driver and of its last delay buffer among the
@@ -124,8 +147,25 @@ proc trim_routed_groups {errors} {
             swap_held_cell $last $wait_cell
         }
         swap_held_cell $driver $cell
+
+        # A group that no size brings within both tolerances, and that is late, loses its last delay buffer
+        # The sizes move a group by a few ps only; one delay buffer moves it by its whole delay (about 14 ps at SS
+        # and 9 at FF), which release 1.3's gate_2 needed at +6.7 ps at SS and +12.1 at FF.
+        set removed 0
+        if {$count > 1 && $miss > 1.0 && $slow_error + $shift > 0 && $fast_error + $shift / $ratio > 0} {
+            set wait_delay [expr {[pin_arrival [$last findITerm Y]] - [pin_arrival [$last findITerm A]]}]
+            set removed_shift [expr {$shift - $wait_delay}]
+            set removed_miss [expr {max(abs($slow_error + $removed_shift) / $slow_tolerance, \
+                abs($fast_error + $removed_shift / $ratio) / $fast_tolerance)}]
+            if {$removed_miss < $miss} {
+                remove_last_delay $chain $count
+                set shift $removed_shift
+                set removed 1
+            }
+        }
         puts [format "clock trim: %-12s %+5.1f ps at SS and %+5.1f ps at FF, shifted %+5.1f ps by %s and %s" \
-            $name $slow_error $fast_error $shift [expr {$count ? $wait_cell : "no delay buffer"}] $cell]
+            $name $slow_error $fast_error $shift \
+            [expr {$removed ? "removing delay buffer $count" : $count ? $wait_cell : "no delay buffer"}] $cell]
         incr trimmed
     }
     return $trimmed
@@ -134,7 +174,7 @@ proc trim_routed_groups {errors} {
 # Trim the clock groups on the routed wires, and route the trimmed nets again
 set ::env(SIGNOFF_MODE) func
 read_constraints $::env(SDC)
-for {set pass 1} {$pass <= 2} {incr pass} {
+for {set pass 1} {$pass <= 3} {incr pass} {
     extract_for_timing $rules
     global_route -start_incremental
     set trimmed [trim_routed_groups [routed_group_errors]]
