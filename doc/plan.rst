@@ -455,17 +455,24 @@ repeater chains from the centre about 8% slow, so the centre branch aims
 6 ps late. Once routed, the repair stage reads every group at SS and FF on
 the extracted wires and trims any group more than 4 ps (boundary groups at
 SS) or 8 ps off its target by the size of its tap driver and last delay
-buffer. The clock plan allows 6 ps at SS for the boundary groups and 12 ps
+buffer, or, for a group late at both corners that no size brings in, by
+removing its last delay buffer. The clock plan allows 6 ps at SS for the boundary groups and 12 ps
 for every group at SS and FF (``make clock-groups-publisher``).
 
-At FF the launch groups then reach a shard 21.3 to 25.3 ps after its
-registers on the working tree's routed top (runs/publisher-09-clock-corners.rst;
-the release run's figures are in runs/release-1.3.rst). The shard's input
-hold minimum follows from the least of these. A boundary input is launched by
-a top register at least 20 ps after the shard's registers at either corner,
-so the shard's boundary inputs take a minimum input delay of 20 ps against
-the shard's mean register clock, with no credit for the launch register's
-clock-to-output or the wire.
+At FF the launch groups then reach a shard 19.9 to 25.8 ps after its
+registers on the routed top of commit 954b9d8
+(runs/publisher-11-launch-buffers.rst; the release run's figures are in
+runs/release-1.3.rst), and later at SS. The shard's input hold minimum
+follows from the least of these. A boundary input is launched by a top
+register at least 19.9 ps after the shard's registers at either corner, so
+the shard's boundary inputs take a minimum input delay of 20 ps against the
+shard's mean register clock. That counts 0.1 ps of the launch register's
+clock-to-output and nothing of the wire; the port budgets'
+hold side checks every input against it from flat timing.
+
+Placement's setup repair buffers no net from a launch register to its shard
+pin: such a buffer serves neither setup nor hold there and only spends the
+top's share of the input budget (runs/publisher-11-launch-buffers.rst).
 
 The top's scan chains run through the clock groups in order of their planned
 arrival, launch groups first and capture groups last, so that no shift path
