@@ -337,8 +337,9 @@ Known limitations
   no port can see are proved equivalent to the design (``make
   mutant-proofs``). Of the five that only move timing, the pass time of a
   quiet shard (*Publisher interface*) catches one, and four survive, each
-  with its reason in tb/README.rst. The mutant proofs and the mutant bench
-  were not run again on release 1.3's RTL, which merged ``REPLAY_ENABLE``;
+  with its reason in tb/README.rst. On release 1.3's RTL, which merged
+  ``REPLAY_ENABLE``, the mutant proofs, their faults and the mutant bench
+  were run again with the same outcome (runs/mutants-01-survivors.rst), and
   the sign-off's own mutant check ran on it.
 
 Release 1.0

@@ -99,3 +99,20 @@ the specification's input rules, so it still counts the five proved mutants
 as survivors, and they stay listed with their proofs. The RTL and the shard's
 synthesis are unchanged, so synthesis was not run again.
 
+
+Again on release 1.3's RTL
+--------------------------
+
+Release 1.3 merged ``REPLAY_ENABLE`` into the RTL and the testbench. On
+commit 3fa3005 (the merged RTL and testbench, unchanged since), outside CI
+and beside a release run:
+
+* ``make mutant-proofs``: the five mutants that no port can see proved
+  equivalent by induction (depths 2 to 6), 1 min 40 s.
+* ``make mutant-proofs-faults``: each of the five weakened proofs fails with
+  a trace, as it must.
+* ``make mutant-bench`` (four jobs, 9 min): the design passes every run,
+  ``dirty_bit_ask86`` fails eight runs on the pass time of a quiet shard, and
+  ``drain_oldest_bank0``, ``pending_set2_bank0``, ``delta_pack_ready`` and
+  ``image_pack_reset`` pass every run, now with the ``replay_enable`` and
+  ``replay_reset`` runs among them. The outcome is release 1.2's.
