@@ -113,17 +113,15 @@ Checks of the views
 
 ``make handoff-faults`` shows that the first two checks fail on a flat
 netlist with one instance dropped and on an SDC with one output delay
-changed (``tests/faults/``). In run release-1.2, ``make handoff`` took
-3 minutes 1 second from an empty ``build/handoff/``, the publisher's
-timing views included.
+changed (``tests/faults/``). In run release-1.3, ``make handoff`` took
+3 minutes 25 seconds from an empty ``build/handoff/``, the timing views and
+standalone constraints of both grades included.
 
-The figures in the sections below come from the hand-off of run release-1.1,
-and the hand-off of release 1.2 was compared with them for the port budget
-table and the insertion delays. Release 1.3 laid both levels out anew, with
-another clock tree at the top, so its arrivals, budgets and margins differ
-from these: runs/release-1.3.rst gives its insertion delay, skew and least
-budget margins, and ``make handoff`` writes its full tables. The sections
-below were not brought up to date with them.
+The figures in the sections below come from the hand-off of run release-1.3
+(runs/release-1.3.rst), on the layouts that both speed grades share. Clock
+arrivals and insertion delays do not depend on the period; the port budget
+table is at 0.909 ns, where the layouts were closed, and the power figures
+are given for each grade.
 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -163,29 +161,32 @@ of the level:
      - FF
      - From
    * - The publisher's own registers, ``clk``
-     - 459.7 ps
-     - 268.6 ps
-     - ``publisher_func_slow.sdc``, ``publisher_func_fast.sdc``, run release-1.1
+     - 382.8 ps
+     - 237.9 ps
+     - ``publisher_func_slow.sdc``, ``publisher_func_fast.sdc``, run release-1.3
    * - The publisher's own registers, ``ring_clk``
-     - 67.6 ps
-     - 38.2 ps
-     - ``publisher_func_slow.sdc``, ``publisher_func_fast.sdc``, run release-1.1
+     - 53.6 ps
+     - 31.2 ps
+     - ``publisher_func_slow.sdc``, ``publisher_func_fast.sdc``, run release-1.3
    * - Each shard instance's registers, from the publisher's ``clk``
-     - 463.9 to 464.5 ps
-     - 280.1 to 280.6 ps
-     - flat port budgets, ``make handoff``, run release-1.1
+     - 390.7 to 391.1 ps
+     - 239.7 to 240.2 ps
+     - flat port budgets, ``make handoff``, run release-1.3
    * - A shard's registers, from its own ``clk`` pin
-     - 219.5 ps
-     - 129.3 ps
-     - ``shard_func_slow.sdc``, ``shard_func_fast.sdc``
+     - 219.2 ps
+     - 129.8 ps
+     - ``shard_func_slow.sdc``, ``shard_func_fast.sdc``, run release-1.3
 
-The first row is the reference of every port budget on ``clk``. Flat timing
-of both levels takes the same mean and reads 459.7 ps at SS and 268.6 ps at
-FF with the hand-off SPEF, with ``u_ingest.skid_data[95]`` as the register
-nearest it. The top's own sign-off extracts the layout afresh and takes its
-own nearest register (``u_tdma.skid_data[23]`` in run release-1.1) by the same
-rule. The shards' registers lie 4 to 5 ps after the top's at SS and 12 ps
-after them at FF, since the tree is tuned at SS (runs/publisher-07-hold-causes.rst).
+The first row is the reference of every port budget on ``clk``. The top's
+constraints name one register for each clock that stands for that mean in
+every analysis: ``u_steer.shard_send[2]`` for ``clk`` and
+``u_ring_controller.ring_rsp_rdata[28]`` for ``ring_clk``. Flat timing of both
+levels takes the same mean and fails when the named register lies more than
+5 ps from it; in run release-1.3 they lay -0.2 and +0.7 ps (``clk``) and +0.0
+and +0.2 ps (``ring_clk``) from it at SS and FF. The standalone constraints
+give every port delay against these registers (``-reference_pin``). The
+shards' registers lie 8 ps after the top's at SS and 2 ps after them at FF,
+since the tree is tuned at both corners (runs/publisher-09-clock-corners.rst).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -196,22 +197,22 @@ for all sinks. It gives the earliest, mean and latest arrival of the rising
 edge of ``clk`` from the publisher's clock port, each the late arrival with
 the SDC's derates, at SS and FF in functional mode. Clock gates are left out.
 ``scripts/clock_report.tcl`` writes it from flat timing of both levels. An
-excerpt from ``make handoff`` in run release-1.1:
+excerpt from ``make handoff`` in run release-1.3:
 
 .. code-block:: text
 
    Cor Group                                             Sinks Earliest     Mean   Latest   Spread
-   SS  top registers                                      5439    465.3    491.6    523.3     57.9
-   SS  macro u_gap_fill.g_macro[0].u_buffer.u_macro          1    480.0    480.0    480.0      0.0
-   SS  u_shard0 registers                                 7433    488.9    498.2    512.4     23.5
-   SS  macro u_shard0/u_level_bid.u_macro                    1    489.9    489.9    489.9      0.0
-   SS  macro u_shard0/u_node_bank2.u_macro                   1    501.7    501.7    501.7      0.0
-   SS  u_shard1 registers                                 7433    489.6    498.8    513.0     23.5
-   SS  u_shard2 registers                                 7433    488.7    497.9    512.2     23.5
-   SS  u_shard3 registers                                 7433    489.3    498.6    512.8     23.5
-   SS  all sinks                                         35197    465.3             523.3     57.9
-   FF  top registers                                      5439    277.2    286.4    308.9     31.7
-   FF  all sinks                                         35197    277.2             312.1     34.9
+   SS  top registers                                      5440    387.8    411.3    438.6     50.8
+   SS  macro u_gap_fill.g_macro[0].u_buffer.u_macro          1    399.6    399.6    399.6      0.0
+   SS  u_shard0 registers                                 7433    409.7    421.1    432.2     22.5
+   SS  macro u_shard0/u_level_ask.u_macro                    1    417.2    417.2    417.2      0.0
+   SS  macro u_shard0/u_node_bank2.u_macro                   1    422.0    422.0    422.0      0.0
+   SS  u_shard1 registers                                 7433    409.6    421.1    432.2     22.5
+   SS  u_shard2 registers                                 7433    409.2    420.7    431.7     22.5
+   SS  u_shard3 registers                                 7433    409.3    420.8    431.8     22.5
+   SS  all sinks                                         35198    387.8             438.6     50.8
+   FF  top registers                                      5440    231.7    254.3    278.8     47.1
+   FF  all sinks                                         35198    231.7             278.8     47.1
 
 Port budgets of the shard
 -------------------------
@@ -243,21 +244,22 @@ clock arrival at the shard's registers:
      - The wire with its buffer and the top's capture register, which is
        clocked about 20 ps early. Hold takes no credit for the early capture.
    * - ``scan_in[*]``
-     - 650 / -30 ps
+     - 550 / -30 ps
      - 3500 / -30 ps
-     - 200 ps outside the top and up to 450 ps of spine wire in ``func``;
-       the tester's 3 ns and up to 500 ps of wire in ``shift``. The top's
-       scan ports count from the top registers' mean, about 11 ps ahead of
-       the shard's, so an input may arrive 30 ps ahead of the clock.
+     - 200 ps outside the top and the spine's wire and buffers in ``func``,
+       which flat timing put at 494 ps at most together; the tester's 3 ns
+       and up to 500 ps of wire in ``shift``. The top's scan ports count
+       from the top registers' mean, up to 8 ps ahead of the shard's, so an
+       input may arrive 30 ps ahead of the clock.
    * - ``scan_out[*]``
-     - 650 / 0 ps
+     - 550 / 0 ps
      - 3500 / 0 ps
      - As ``scan_in``.
 
 The shard keeps the rest of the cycle: the period less the 30 ps setup
-uncertainty and the budget for setup (670 ps behind an input, 720 ps ahead of
-an output in ``func``), and the 10 ps hold uncertainty less the budget for
-hold.
+uncertainty and the budget for setup (in ``func``, 579 ps behind an input and
+629 ps ahead of an output at 0.909 ns, 670 and 720 ps at 1.000 ns), and the
+10 ps hold uncertainty less the budget for hold.
 
 ``scripts/port_budgets.tcl`` rebuilds both sides of every port from flat
 timing of both levels, one mode and corner a session, and
@@ -272,10 +274,10 @@ earliest delay and must reach its share. The two margins of one port add up
 to its flat slack.
 
 The table below was generated by ``scripts/budget_tables.py`` in
-``make handoff`` on the layouts of run release-1.1 (commit 4302b9a), and
+``make handoff`` on the layouts of run release-1.3 (commit 954b9d8), and
 ``make handoff`` writes it again for each new layout. Each cell
 gives the least margin of the top's side against the budget over both modes
-at SS and FF, setup then hold, in ps.
+at SS and FF, setup then hold, in ps, at 0.909 ns.
 
 .. list-table::
    :header-rows: 1
@@ -290,52 +292,52 @@ at SS and FF, setup then hold, in ps.
    * - ``event_valid``
      - input
      - 300 / 20
-     - 131.1 / 14.2
-     - 126.8 / 17.7
-     - 122.8 / 19.2
-     - 120.2 / 15.7
+     - 138.1 / 26.7
+     - 123.7 / 32.6
+     - 100.4 / 45.5
+     - 116.8 / 35.9
    * - ``publish_taken``
      - input
      - 300 / 20
-     - 103.1 / 25.4
-     - 90.0 / 32.1
-     - 114.9 / 22.1
-     - 96.8 / 24.8
+     - 105.9 / 38.3
+     - 88.9 / 45.3
+     - 118.4 / 37.5
+     - 87.7 / 46.7
    * - ``ring_in_valid``
      - input
      - 300 / 20
-     - 139.4 / 11.7
-     - 68.5 / 39.3
-     - 139.8 / 12.2
-     - 84.2 / 30.7
+     - 139.6 / 25.5
+     - 96.7 / 39.3
+     - 139.6 / 29.4
+     - 96.3 / 42.7
    * - ``rst_n``
      - input
      - 300 / 20
-     - 127.1 / 16.1
-     - 120.2 / 20.2
-     - 127.0 / 17.3
-     - 114.3 / 17.9
+     - 121.0 / 33.2
+     - 118.3 / 34.5
+     - 124.5 / 35.9
+     - 116.7 / 35.7
    * - ``event_data[*]``
      - input
      - 300 / 20
-     - 59.6 / 7.7
-     - 71.7 / 6.1
-     - 87.2 / 9.9
-     - 70.5 / 7.6
+     - 70.1 / 25.3
+     - 64.5 / 26.4
+     - 100.6 / 25.6
+     - 97.7 / 26.9
    * - ``ring_in_data[*]``
      - input
      - 300 / 20
-     - 87.0 / 12.1
-     - 135.9 / 13.0
-     - 93.4 / 11.5
-     - 130.7 / 10.1
+     - 85.0 / 24.7
+     - 138.6 / 24.0
+     - 90.7 / 28.9
+     - 134.4 / 25.7
    * - ``scan_in[*]``
      - input
-     - 650 / -30, shift 3500 / -30
-     - 348.4 / 24.6
-     - 155.6 / 97.6
-     - 388.3 / 15.0
-     - 134.9 / 81.4
+     - 550 / -30, shift 3500 / -30
+     - 265.3 / 31.7
+     - 90.0 / 95.8
+     - 311.6 / 14.3
+     - 82.7 / 109.0
    * - ``shard_index[*]``
      - input
      - 300 / 20
@@ -346,58 +348,59 @@ at SS and FF, setup then hold, in ps.
    * - ``event_credit``
      - output
      - 250 / 0
-     - 168.2 / 31.2
-     - 164.4 / 31.6
-     - 166.1 / 29.9
-     - 160.0 / 34.5
+     - 160.9 / 28.8
+     - 160.1 / 32.4
+     - 156.9 / 31.7
+     - 161.5 / 28.3
    * - ``publish_delta``
      - output
      - 250 / 0
-     - 156.8 / 39.0
-     - 149.7 / 41.2
-     - 153.1 / 39.3
-     - 147.3 / 44.1
+     - 172.2 / 28.6
+     - 144.3 / 43.2
+     - 145.2 / 41.9
+     - 144.8 / 40.6
    * - ``publish_valid``
      - output
      - 250 / 0
-     - 158.3 / 38.3
-     - 152.4 / 40.2
-     - 155.4 / 38.6
-     - 148.5 / 43.8
+     - 173.3 / 28.3
+     - 144.8 / 43.2
+     - 173.9 / 30.1
+     - 145.7 / 40.3
    * - ``ring_out_valid``
      - output
      - 250 / 0
-     - 143.6 / 38.2
-     - 140.1 / 39.3
-     - 141.7 / 37.9
-     - 89.1 / 64.5
+     - 138.0 / 35.9
+     - 136.9 / 38.7
+     - 137.4 / 38.1
+     - 133.7 / 38.4
    * - ``publish_data[*]``
      - output
      - 250 / 0
-     - 166.4 / 23.1
-     - 159.3 / 27.1
-     - 163.7 / 11.7
-     - 157.9 / 15.8
+     - 158.1 / 23.5
+     - 156.6 / 16.5
+     - 161.1 / 12.0
+     - 160.0 / 12.3
    * - ``ring_out_data[*]``
      - output
      - 250 / 0
-     - 125.3 / 36.8
-     - 166.1 / 28.3
-     - 144.8 / 36.4
-     - 113.5 / 43.0
+     - 141.6 / 12.8
+     - 164.4 / 27.0
+     - 140.2 / 37.6
+     - 115.0 / 25.8
    * - ``scan_out[*]``
      - output
-     - 650 / 0, shift 3500 / 0
-     - 339.1 / 41.6
-     - 124.1 / 104.8
-     - 341.2 / 39.2
-     - 104.7 / 123.6
+     - 550 / 0, shift 3500 / 0
+     - 248.2 / 27.7
+     - 62.7 / 95.6
+     - 244.6 / 23.6
+     - 24.5 / 77.8
 
 ``shard_index`` is tied at the top, so it carries no timed signal. Ports
 without a load or a driver inside the shard (196 in each mode, such as
 ``event_data[191:160]``) have no budget and are left out of their group. The
-least margin is 6.1 ps, on the hold of ``event_data[75]`` of ``u_shard1`` at
-FF.
+least margin is 12.0 ps, on the hold of ``publish_data[105]`` of ``u_shard2``
+at SS. At 1.000 ns the chain ends' ``func`` sides grow with the period, and
+``scan_out[2]`` of ``u_shard3`` keeps 6.3 ps at SS (runs/publisher-11-launch-buffers.rst).
 
 Reset and scan
 --------------
@@ -427,26 +430,34 @@ bumps to the shard pins; each shard takes 1% inside.
 
 The chip's grid must deliver the block's current at its bumps. The figures
 below come from the publisher's sign-off power and drop analysis of run
-release-1.1, with the workload's activity at TT and the SRAM power of
-the specification, so they are estimates:
+release-1.3 (``publisher`` and ``publisher_1100``), with the workload's
+activity at TT and the SRAM power of the specification, so they are
+estimates:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 1.0 GHz
+     - 1.1 GHz
    * - Power of one publisher, four shards included
-     - 110.6 mW (each shard 22.8 mW)
+     - 111.8 mW (each shard 22.9 mW)
+     - 122.5 mW (each shard 25.1 mW)
    * - Supply
      - 0.70 V
+     - 0.70 V
    * - Mean current of each rail, ``VDD`` in and ``VSS`` out
-     - 158 mA
+     - 160 mA
+     - 175 mA
    * - Mean current of one bump, 77 a rail
      - 2.1 mA
+     - 2.3 mA
    * - Largest current in one segment of the block's grid
-     - 1.94 mA (``VDD``), 1.87 mA (``VSS``)
+     - 1.84 mA (``VDD``), 1.78 mA (``VSS``)
+     - 2.01 mA (``VDD``), 1.95 mA (``VSS``)
    * - Worst static drop inside the block
-     - 0.51% (``VDD``), 0.62% (``VSS``), of the block's 2%
+     - 0.66% (``VDD``), 1.10% (``VSS``), of the block's 2%
+     - 0.73% (``VDD``), 1.21% (``VSS``), of the block's 2%
 
 Interfaces on the chip
 ----------------------
@@ -459,7 +470,7 @@ the mean clock arrival at the publisher level's own registers, not the
 shards' (*Publisher interface*, Port timing). In a timing run that loads both
 levels, take the top register nearest that mean as the reference pin, as the
 standalone constraints and ``scripts/flat_design.tcl`` do; the shards'
-registers lie about 13 ps later at FF and 6 ps later at SS. The outputs on
+registers lie about 8 ps later at SS and 2 ps later at FF. The outputs on
 ``clk`` change no earlier than 35 ps after that mean, so a capture register on
 the chip that is clocked up to 35 ps late still holds.
 
