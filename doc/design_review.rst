@@ -420,12 +420,13 @@ check that covers it.
      - The SS tolerance stays. Clock gates and tap trees are SLVT, each chain
        mixes a delay cell that shrinks less than the shard's tree with one
        that shrinks more, tuned at SS and FF, and the routed repair trims the
-       groups at both corners. The launch groups arrive at least 21.3 ps after
-       the shard registers at FF, and the shard's input hold minimum of 20 ps
-       follows from that (doc/plan.rst, Clock plan)
+       groups at both corners. On the release layout the launch groups
+       arrive 19.9 to 25.8 ps after the shard registers at FF, and the
+       shard's input hold minimum of 20 ps follows from that, with 0.1 ps of
+       the launch register's clock-to-output (doc/plan.rst, Clock plan)
      - ``make clock-groups-publisher`` at SS and FF; flat hold at FF and the
        port budgets at FF in ``make targets`` (runs/publisher-09-clock-corners.rst,
-       runs/release-1.3.rst)
+       runs/publisher-11-launch-buffers.rst, runs/release-1.3.rst)
    * - 2
      - serious
      - Merging ``rtl/``, ``tb/`` and the cases alone leaves the model and the

@@ -10,10 +10,11 @@ signed off on the same layouts: ``shard`` and ``publisher`` keep the
 specification's limits, and ``shard_1100`` and ``publisher_1100`` take the
 same limits with ``clk`` at 0.909 ns and the crossing bound at one period.
 The interface delays outside the block stay the same time in both grades.
-It was signed off from a clean checkout of commit 69a7a93 in run release-1.3
-(runs/release-1.3.rst): SIGNOFF PASS for ``shard``, ``shard_1100``, ``publisher`` and ``publisher_1100``; the release bars gave
-SIGNOFF PASS for all four. Later commits change only documents and run records, and the
-release steps' rule in the Makefile.
+It was signed off from a clean checkout of commit 954b9d8 in run release-1.3
+(runs/release-1.3.rst): SIGNOFF PASS for ``shard``, ``shard_1100``,
+``publisher`` and ``publisher_1100``, every target check passing at both
+periods, and SIGNOFF PASS for all four under the release bars. Later commits
+change only documents and run records.
 
 What changed from release 1.2:
 
@@ -30,6 +31,11 @@ What changed from release 1.2:
 * The top's clock tree holds its groups on target at SS and FF: SLVT tap
   trees and clock gates, chains that mix two delay cells, tuning at both
   corners and a trim on the routed wires (runs/publisher-09-clock-corners.rst).
+* Placement takes setup repair's buffers off the nets from the top's launch
+  registers into the shards, which only spent the top's share of the shard's
+  input budget, and the routed clock trim may remove a group's last delay
+  buffer (runs/publisher-11-launch-buffers.rst). A first release run without
+  them missed the port budgets by 1.9 ps and one clock group by 0.1 ps.
 * One named register of the top is the reference of its port budgets in the
   top's own timing and in flat timing, and every budget is widened by the
   5 ps that the register may lie from the mean
@@ -42,8 +48,8 @@ What changed from release 1.2:
   (runs/floorplan-01-release-outline.rst).
 * The shard's M5 and M6 straps stand every 4.32 um, not 6.48 um: at the wider
   pitch the 1.1 GHz shard read 1.013% of static drop against its 1%
-  (runs/release-1.3.rst). The top's drop on VSS rose from 0.62% to 1.27% at
-  1.0 GHz (1.40% at 1.1 GHz), at the SLVT delay buffers of a launch group's
+  (runs/release-1.3.rst). The top's drop on VSS rose from 0.62% to 1.10% at
+  1.0 GHz (1.21% at 1.1 GHz), at the SLVT delay buffers of a launch group's
   clock chain, within the top's 2%.
 * The shard's functional scan budget is 550 ps, rebuilt from flat timing.
 * ``make signoff`` signs off both grades of each level side by side, ``make
@@ -52,10 +58,7 @@ What changed from release 1.2:
   release`` applies the release bars to all four configurations.
 
 The figures of both grades against release 1.2 are in runs/release-1.3.rst.
-Two of the plan's targets are missed by a little in both grades, and are
-listed under Known limitations: the shard's port budgets, rebuilt from flat
-timing, miss by 1.9 ps on one port side at SS, and one core clock group lies
-12.1 ps from its target at FF, against 12 ps.
+Every target of the release is met in both grades.
 
 Rebuilding release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -291,26 +294,16 @@ Known limitations
   the cycle of a write of 0 cannot be told from one a cycle earlier
   (runs/eco-replay-enable-bench.rst). The testbench is locked, so release 1.3
   leaves both as they were.
-* The top's path to ``u_shard1``'s ``publish_taken`` takes 301.9 ps at SS of
-  the 300 ps that the shard's input budget leaves outside it, while the shard
-  uses 156.6 ps of its 579.0 ps. The whole path meets setup, but the port
-  budget target fails on that port side in both modes and grades. Raising the
-  shard's input budget to 320 ps, rebuilt from flat timing as its scan budget
-  was, or speeding up the top's side of that path would close it; neither was
-  run.
-* The core clock group ``gate_2`` lies 12.1 ps late at FF against the 12 ps
-  goal. The routed trim had no faster tap driver for it; removing one of its
-  delay buffers would, and was not tried.
-* The router keeps the clock nets' double spacing on all but 0.09% of the
+* The router keeps the clock nets' double spacing on all but 0.08% of the
   top's clock wire on M5 to M7 and all of the shard's; the plan claims at
   least 99.5% (runs/clock-spacing-01.rst).
 * The top's tree is tuned and trimmed at SS and FF, not at TT. The routed trim
-  can only size a group's tap driver and last delay buffer, so a group that
-  routing makes later than those can take back stays late (within the 12 ps
-  goal on every layout tried).
+  sizes a group's tap driver and last delay buffer, and may remove that
+  buffer from a late group; the removal has not yet run on any layout, and a
+  group that routing makes early can only take back what the sizes give.
 * The spare cells are unused. An ECO that uses one must release it and its tie
   net from ``dont_touch`` first. The top's farthest cell of the function lies
-  2 um inside the 30 um reach.
+  2.4 um inside the 30 um reach.
 * The functional ECO method's repair stage (``flow/eco/repair.tcl``) still
   repairs both modes before routing their changes, the order that release 1.3
   changed in the levels' own repair stages.

@@ -259,15 +259,24 @@ report lines, diagnosis and fix, is the file of the same name.
      - –
      - –
      - 16,563 and 102,919 (dies)
+   * - publisher-11-launch-buffers
+     - repair buffers taken off the launch nets into the shards; trim may
+       remove a delay buffer
+     - +56.5 (flat)
+     - 0
+     - +4.7 (flat)
+     - –
+     - –
+     - 3,603 (top)
    * - release-1.3
      - both levels in both grades, clean checkout, whole sign-off, target
        checks at both periods, hand-off and release bars
-     - +57.4 (top, 1.1 GHz), +53.9 (flat, 1.1 GHz)
+     - +55.9 (top, 1.1 GHz), +56.5 (flat, 1.1 GHz)
      - 0
-     - +11.7 (top), +4.7 (flat)
+     - +10.6 (top), +4.7 (flat)
      - 0 routed
      - 0
-     - 5,073 (shard), 3,619 (top)
+     - 5,073 (shard), 3,603 (top)
 
 The 18 um check lies outside the specification's 10 um channel limit and
 served only to exercise the later stages of the top's flow.

@@ -2,35 +2,35 @@ name,figure,value
 publisher,bench_cycles,25268
 publisher,bench_delta_latency_cycles,14
 publisher,bench_event_interval_cycles,3
-publisher,cell_area_um2,3619.25
+publisher,cell_area_um2,3603.17
 publisher,core_area_um2,101524
 publisher,die_area_um2,102919
 publisher,excepted_endpoints,360
 publisher,exceptions,8
-publisher,hold_slack_ns,0.011726
+publisher,hold_slack_ns,0.010602
 publisher,max_delays_ns,1
 publisher,period_ns,1
-publisher,power_mw,111.893
-publisher,setup_slack_ns,0.148356
+publisher,power_mw,111.831
+publisher,setup_slack_ns,0.14694
 publisher,synth_cells,16154
 publisher,timed_endpoints,25704
-publisher,wire_length_um,533099
+publisher,wire_length_um,531406
 publisher_1100,bench_cycles,25268
 publisher_1100,bench_delta_latency_cycles,14
 publisher_1100,bench_event_interval_cycles,3
-publisher_1100,cell_area_um2,3619.25
+publisher_1100,cell_area_um2,3603.17
 publisher_1100,core_area_um2,101524
 publisher_1100,die_area_um2,102919
 publisher_1100,excepted_endpoints,360
 publisher_1100,exceptions,8
-publisher_1100,hold_slack_ns,0.011726
+publisher_1100,hold_slack_ns,0.010602
 publisher_1100,max_delays_ns,0.909
 publisher_1100,period_ns,0.909
-publisher_1100,power_mw,122.597
-publisher_1100,setup_slack_ns,0.057356
+publisher_1100,power_mw,122.53
+publisher_1100,setup_slack_ns,0.05594
 publisher_1100,synth_cells,16154
 publisher_1100,timed_endpoints,25704
-publisher_1100,wire_length_um,533099
+publisher_1100,wire_length_um,531406
 publisher_eco,bench_cycles,25268
 publisher_eco,bench_delta_latency_cycles,14
 publisher_eco,bench_event_interval_cycles,3
