@@ -275,13 +275,16 @@ release-1.2 (its ECO'd top), release 1.3's from run release-1.3 (commit
      - +12.0 ps, +12.3 ps
    * - CI
      - 23 min 45 s
-     - 27 min 22 s, beside a release run
+     - 23 min 1 s
      - the same
 
 The flat and target figures come from the target checks of this run's
 ``make signoff``.
 
 CI: ``.ci/run`` from a clean clone with an empty ``HOME`` passed 10 of 10
-steps in 27 min 22 s on commit a4e9a92, run beside a release run; the two
-testbench runs set its length (1,642 s and 1,334 s). Release 1.2's took
-23 min 45 s.
+steps in 23 min 1 s on commit fc0139c, the release run's commit with its
+documents and records, with nothing else running; the two testbench runs set
+its length (1,380 s for the top and 1,036 s for the shard, side by side). An
+earlier run on commit a4e9a92, beside a release run, took 27 min 22 s.
+Release 1.2's took 23 min 45 s. The commit after fc0139c changes only this
+figure and the README's.
