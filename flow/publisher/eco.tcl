@@ -94,12 +94,20 @@ proc remove_last_delay {chain count} {
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
     set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set held [$input isDoNotTouch]
+    $inst setDoNotTouch 0
+    $input setDoNotTouch 0
+    $output setDoNotTouch 0
     odb::dbInst_destroy $inst
     foreach load $loads {
+        set load_held [[$load getInst] isDoNotTouch]
+        [$load getInst] setDoNotTouch 0
         $load disconnect
         $load connect $input
+        [$load getInst] setDoNotTouch $load_held
     }
     odb::dbNet_destroy $output
+    $input setDoNotTouch $held
     if {[$input getWire] ne "NULL"} {
         odb::dbWire_destroy [$input getWire]
     }
