@@ -299,8 +299,10 @@ Known limitations
   least 99.5% (runs/clock-spacing-01.rst).
 * The top's tree is tuned and trimmed at SS and FF, not at TT. The routed trim
   sizes a group's tap driver and last delay buffer, and may remove that
-  buffer from a late group; the removal has not yet run on any layout, and a
-  group that routing makes early can only take back what the sizes give.
+  buffer from a late group; the removal was tried on the first release
+  layout only (runs/publisher-11-launch-buffers.rst), not on a signed-off
+  one, and a group that routing makes early can only take back what the
+  sizes give.
 * The spare cells are unused. An ECO that uses one must release it and its tie
   net from ``dont_touch`` first. The top's farthest cell of the function lies
   2.4 um inside the 30 um reach.

@@ -79,7 +79,31 @@ removal brings both corners nearer (about -14 ps at SS and -9 ps at FF for a
 
 On the new placement the removal was not needed: the first pass resized
 ``gate_2``, ``gate_4`` and ``gate_7``, and the second found every group
-within tolerance. The removal has not run on any layout yet.
+within tolerance.
+
+The removal was tried afterwards on the routed top of the first release run
+(commit e797360's ``4_route.odb``, in a scratch folder), with the trim of
+commit 954b9d8. It stopped on the buffer's ``dont_touch`` (ODB-0362); the
+next commit releases the hold on the buffer, its nets and its load and
+restores it after. Then the second pass removed ``gate_2``'s twelfth delay
+buffer (estimated -15.0 ps at SS; read -16.6 ps), and the third pass sized
+the group back by +7.4 ps:
+
+.. list-table:: Repair stage of the first release layout with the trim that removes
+   :header-rows: 1
+
+   * - Figure
+     - Sizes only (release run)
+     - With the removal
+   * - ``gate_2`` at SS and FF
+     - +6.7 ps, +12.1 ps
+     - -3.7 ps, +3.5 ps
+   * - Largest error: boundary at SS, all at SS, all at FF
+     - 3.2, 6.7, 12.1 ps
+     - 3.1, 6.5, 8.6 ps
+
+That layout was not finished or signed off; the release layout takes no
+removal, and its routed DEF is the same with either version of the trim.
 
 .. list-table:: Largest clock-group error on the routed top (``make clock-groups-publisher``)
    :header-rows: 1
@@ -114,5 +138,6 @@ Not checked
 -----------
 
 Why placement's setup repair chose those three buffers was not traced; the
-fix removes them whatever the reason. The removal of a delay buffer in the
-trim has not been exercised.
+fix removes them whatever the reason. The removal of a delay buffer was
+tried on one layout only, and no layout with a removed buffer was signed
+off.
