@@ -14,7 +14,10 @@ It was signed off from a clean checkout of commit 954b9d8 in run release-1.3
 (runs/release-1.3.rst): SIGNOFF PASS for ``shard``, ``shard_1100``,
 ``publisher`` and ``publisher_1100``, every target check passing at both
 periods, and SIGNOFF PASS for all four under the release bars. Later commits
-change only documents and run records.
+change documents and run records, and release the ``dont_touch`` of a clock
+delay buffer before the routed trim removes it (2492229); the release layout
+takes no removal, and the repair stage rebuilt on that commit gives the same
+routed DEF.
 
 What changed from release 1.2:
 
