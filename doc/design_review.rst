@@ -390,8 +390,8 @@ Both new runs fail on the RTL of release 1.1 (runs/eco-replay-enable-bench.rst).
        refused, ``GAP_REQUESTS`` and ``REPLAY_MISSES`` unchanged in meaning
      - ``replay_enable``, register part; ``ring`` (0x008 refused)
 
-The data of a refused read is not specified, so a fault that returns the bit
-on a refused read of 0x00F or 0x017 passes every run (runs/eco-replay-enable-bench.rst,
+The testbench does not check the data of a refused read, so a fault that
+returns the bit on a refused read of 0x00F or 0x017 passes every run (runs/eco-replay-enable-bench.rst,
 Mutants). A ring reset while a write of the register is on its way is not
 run.
 
@@ -465,7 +465,7 @@ check that covers it.
        CI with its taller-die fault (runs/floorplan-01-release-outline.rst)
 
 The two items that release 1.2 left open stay open, since the testbench is
-locked: the data of a refused read is not specified, so the mutant that
-returns the bit on a refused read of 0x00F or 0x017 survives, and a ring reset
+locked: the testbench does not check the data of a refused read, so the
+mutant that returns the bit on a refused read of 0x00F or 0x017 survives, and a ring reset
 while a write of ``REPLAY_ENABLE`` is in flight is not run.
 

@@ -84,13 +84,17 @@ A reset takes effect when its synchronized copy asserts, two to three cycles
 of the domain's clock after the pin falls. A transfer accepted in that window
 is lost to the reset. ``ring_req_ready`` may stay high for up to 40 ns after
 ``rst_n`` falls; a request accepted then completes with ``ring_rsp_error``. A
-response presented when ``ring_rst_n`` falls is withdrawn.
+request accepted before ``rst_n`` falls and answered in the 40 ns after it may
+complete without ``ring_rsp_error``. A response presented when ``ring_rst_n``
+falls is withdrawn.
 
 After ``rst_n`` rises, ``ingest_ready`` and ``gap_ready`` rise within 4
 cycles, and ``egress_valid`` rises within 4 cycles and then carries idle beats.
 The shards clear their tables in 256 cycles; events accepted before that wait
 in the top. After ``ring_rst_n`` rises (with the core out of reset),
-``ring_req_ready`` rises within 4 ``ring_clk`` cycles. An access presented in
+``ring_req_ready`` rises within 4 ``ring_clk`` cycles. After ``rst_n`` rises
+(with ``ring_rst_n`` high), ``ring_req_ready`` rises within 4 ``ring_clk``
+cycles once any pending response has been transferred. An access presented in
 the first cycle after a reset ends is accepted once the ready rises and never
 earlier.
 
@@ -201,7 +205,8 @@ Top-level ports
      - out
      - 32
      - ring_clk
-     - Read data (0 for a write)
+     - Read data; 0 for a write and for every response with
+       ``ring_rsp_error``
    * - ``ring_rsp_error``
      - out
      - 1
@@ -272,6 +277,16 @@ Every shard port is registered inside the shard, and every top-side
 counterpart is registered in the top, so each boundary path runs from one
 register to another through one wire.
 
+The shard has one parameter, ``STAGING_DEPTH``: the depth of its delta queue
+in beats, 2 to 6, default 4. The image queue holds two beats at every depth.
+In the testbench's workload run, with the top taking beats in its fixed frame
+of four cycles, the slowest shard applies one event every 3.025 cycles at
+depth 2 and every 3.000 cycles at depths 3 to 6
+(runs/staging-depth-01.rst). The staging model of the first synthesis held
+back the applier at depth 3 as well (71 cycles in 20,000) and not from depth
+4, so one event every three cycles needs a depth of 4 or more; both levels are
+built at 4.
+
 .. list-table::
    :header-rows: 1
 
@@ -322,7 +337,9 @@ register to another through one wire.
    * - ``clk``, ``rst_n``
      - in
      - 1, 1
-     - Clock and synchronous reset from the top
+     - Clock and synchronous reset from the top. ``rst_n`` low for at least
+       3 cycles of ``clk`` resets the shard; the top's 60 ns core reset gives
+       it at least 59 at 1.0 GHz
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
@@ -531,6 +548,8 @@ carries the low seven bits of a stamp in [121:115].
      - none
      - count [105:96] (1 to 512), first beat number [47:0]; shard field 0
 
+Bits that a message's row does not name are reserved.
+
 The as-of stamp of an image message is the stamp of the last event that the
 shard had applied (accepted or rejected) when the walker read the entry that
 the message reports, or 0 before the first event.
@@ -550,9 +569,10 @@ stamp is the ``PASS_START``'s as-of stamp P, which is the stamp of the last
 delta to enter the delta stream before it (0 when no event has been applied
 since reset). It follows every delta with a stamp at or below P, goes ahead of
 every later one, and leaves the egress before its ``PASS_START``. The next pass
-``STAMP`` comes only after that ``PASS_START`` has left. A pass ``STAMP`` is
-not a stamped message for the rule above, so the first delta after reset still
-has a ``STAMP`` of its own. ``STAMP`` messages stand nowhere else.
+``STAMP`` comes only after that ``PASS_START`` has been taken from the shard.
+A pass ``STAMP`` is not a stamped message for the rule above, so the first
+delta after reset still has a ``STAMP`` of its own. ``STAMP`` messages stand
+nowhere else.
 
 A joiner extends the seven low bits of each message with the upper bits of
 the last ``STAMP`` or pass marker of that stream and shard.
@@ -592,9 +612,9 @@ because the waiting event applies within the 6 cycles that the bank rule
 allows an event and its delta enters the queue 2 cycles later. A delta whose
 event is the last one to reach the shard is never held, so a replay never
 keeps it waiting: it goes ahead of the replay in its shard's slot. At the full
-event rate delta beats carry two deltas and leave about a third of the slot to
-images. Without contention no event is waiting, and a delta is offered at
-once.
+event rate, while the walker has image beats ready, delta beats carry two
+deltas and leave about a third of the slot to images. Without contention no
+event is waiting, and a delta is offered at once.
 
 At the egress port the hold is seen as follows. A delta whose event was
 accepted while no other delta of its shard was in flight leaves within 22
@@ -608,7 +628,8 @@ Egress frame
 
 The egress runs a frame of four slots, slot i for shard i. The slot advances
 with every transfer at the egress port, and ``egress_valid`` stays high once
-out of reset. In slot i the egress sends the first of:
+out of reset. After a core reset the frame starts at slot 0. In slot i the
+egress sends the first of:
 
 1. shard i's offer, if it is a delta beat;
 2. the next replay beat, if a replay is under way;
@@ -635,14 +656,21 @@ beats transferred at the port by up to two (three under backpressure). The answe
 2. each held requested beat in ascending order, bit for bit as first sent.
 
 ``gap_ready`` is low from acceptance until the last beat of the answer has
-been transferred. For three cycles after acceptance, while the answer is
-prepared, no numbered beat is issued (also after a request with a count of
-0), and afterwards a slot carries a replay
-beat only once one has been read from the buffer; until then such slots carry
-what rules 3 and 4 give. While the answer is under way, a beat that would overwrite a
-held beat not yet replayed does not go out; its slot carries the next replay
-beat instead, and the shard keeps its offer. Every beat held at acceptance is
-therefore replayed.
+been transferred. ``gap_ready`` rises again within 4 cycles after the
+answer's last beat is transferred, or after a request with a count of 0 is
+accepted, while ``REPLAY_ENABLE`` is 1. For three cycles after acceptance,
+while the answer is prepared, no numbered beat is issued (also after a request
+with a count of 0), and afterwards a slot carries a replay beat only once one
+has been read from the buffer; until then such slots carry what rules 3 and 4
+give. This holds for every beat of the answer, because a read can wait for a
+write to the same macro. While the answer is under way, a beat that would
+overwrite a held beat not yet replayed does not go out; its slot carries the
+next replay beat instead, and the shard keeps its offer. Every beat held at
+acceptance is therefore replayed.
+
+A requested range does not wrap: beat numbers above 2^48 - 1 count as at or
+above B. After the beat number wraps to 0, the beats numbered before the wrap
+are no longer held.
 
 Software can stop replays with ``REPLAY_ENABLE`` (added in release 1.2).
 While its bit 0 is 0, ``gap_ready`` stays low and no request is accepted. An
@@ -671,11 +699,11 @@ to that of its ``PASS_END``. A level that the walker finds empty just before
 an add joins it is imaged by the next pass, if it still holds the order.
 After a core reset every bit is clear, and a pass over an empty book is a
 ``PASS_START`` followed by a ``PASS_END``. A pass starts only when no delta
-waits to enter the delta queue and the previous ``PASS_START`` has left the
-egress. It also waits for a cycle in which no event is on its way through the
-shard, unless events have been on their way for seven cycles in a row, so
-that its pass ``STAMP`` does not delay a delta of a shard without contention.
-Clearing ``WALKER_ENABLE`` lets the current level image finish with its
+waits to enter the delta queue, and once the top has taken every image beat
+of the shard. It also waits for a cycle in which no event is on its way
+through the shard, unless events have been on their way for seven cycles in
+a row, so that its pass ``STAMP`` does not delay a delta of a shard without
+contention. Clearing ``WALKER_ENABLE`` lets the current level image finish with its
 ``LEVEL_END``, and no further image message is sent; setting it again starts a
 new pass.
 
@@ -684,8 +712,9 @@ message carries its own as-of stamp, and the walker's reads see every write of
 the events that the stamp counts, including writes still waiting for their
 bank. An order that leaves the queue ahead of
 the walker is skipped; an order that joins the tail before the walker reaches
-the tail is included. ``LEVEL_END`` has ``changed`` set when an update reached
-the level while its image was under way.
+the tail is included. ``LEVEL_END``'s ``changed`` is set when an accepted
+event on that side and level has a stamp above the ``LEVEL`` as-of stamp and
+at or below the ``LEVEL_END`` as-of stamp.
 
 Rebuilding a book
 ~~~~~~~~~~~~~~~~~
@@ -720,7 +749,9 @@ the walker's cursor past the last order. One image can hold the same handle twic
 deleted and its handle added again at the tail before the walker reached the
 tail). The price of a level is ``BAND_BASE`` plus the level. After
 ``PASS_END``, with every later delta applied, the joiner's book equals the
-shard's.
+shard's. A ``PASS_START`` can arrive before the ``PASS_END`` of the pass under
+way, when ``WALKER_ENABLE`` was cleared and set again. Such a ``PASS_START``
+ends the pass under way unfinished; start again with the new pass.
 
 Pass time
 ~~~~~~~~~
@@ -790,8 +821,8 @@ The bound holds once the shard has completed a pass that started after its
 last event. Until then the level map can still mark levels that were emptied
 since the previous pass, and the walker visits each of them for about 6 cycles
 without a message. While events arrive, delta beats take the shard's slots
-first and images get the rest (about a third of the slots at the full event
-rate), so no bound is given under load.
+first and images get the rest (up to about a third of the slots at the full
+event rate), so no bound is given under load.
 
 After a core reset
 ~~~~~~~~~~~~~~~~~~
@@ -821,13 +852,15 @@ A request at the ring port travels the internal ring as a packet of four
 16-bit flits on consecutive cycles: the address, a control flit, write data
 [15:0] and write data [31:16]. Control bit 0 is the write bit, bit 1 is set by
 the node that answers, and bit 2 is set by that node when the register is not
-defined or is read-only on a write. The packet passes the top's node, shard 0,
-shard 1, shard 2 and shard 3, and returns to the controller. Every boundary
+defined, is read-only on a write, or the node refuses a ``BAND_BASE`` write.
+The packet passes the top's node, shard 0, shard 1, shard 2 and shard 3, and
+returns to the controller. Every boundary
 between them is registered on both sides, so the time a packet takes around
 the ring is a fixed number of cycles that the controller does not need to
-know. The answering node replaces the data flits with the read data. One
-request is outstanding at a time. A write takes effect at the node as the
-packet passes.
+know. On a read the answering node replaces the data flits with the read
+data; on a write the data flits pass unchanged. One request is outstanding at
+a time: ``ring_req_ready`` is low from an acceptance until its response has
+been transferred. A write takes effect at the node as the packet passes.
 
 Node 0 is the top and node 1 + i is shard i. Registers are 32 bits; unused
 bits read 0.
@@ -905,7 +938,8 @@ bits read 0.
      - ``WALKER_ENABLE``
      - RW
      - 1
-     - Bit 0 enables images
+     - Bit 0 enables images. A write of 1 while the bit is 1 changes
+       nothing
    * - 0x002
      - ``EVENTS_APPLIED``
      - RO
@@ -986,7 +1020,8 @@ Where requests meet
    * - A ring reset while ``REPLAY_ENABLE`` is 0
      - The bit stays 0
    * - A ring request and a core reset
-     - The request completes with ``ring_rsp_error``
+     - The request completes with ``ring_rsp_error``, unless it was accepted
+       before ``rst_n`` fell and is answered in the 40 ns after
    * - A ring request and a ring reset
      - The response is discarded; a write may have taken effect
 
@@ -1004,4 +1039,4 @@ transfer to the egress transfer of the beat that carries the delta, with
 
 Each shard sustains one event every three cycles under the bank rule above.
 The egress gives each shard one beat every four cycles, which carries two
-deltas when they queue.
+deltas while the walker has image beats ready (`Beats`_).

@@ -274,7 +274,13 @@ Each shard applies one event every three cycles and publishes one
 delta-stream message per event, so 0.33 messages a cycle. Its egress slot
 carries one beat of two messages every four cycles, 0.5 messages a cycle, of
 which deltas take two thirds at the full event rate and images the rest. A
-beat therefore carries two deltas whenever deltas queue.
+delta beat therefore carries two deltas while the walker has image beats
+ready: a lone delta is held back only then (*Publisher interface*, Beats).
+
+The shard's size parameter, ``STAGING_DEPTH``, is the depth of its delta queue
+in beats (2 to 6, default 4). One event every three cycles needs a depth of 4
+or more, and both levels are built at 4; the rate at each depth is given under
+Shard ports in *Publisher interface*.
 
 The stamps are global. At the full ingest rate of one event a cycle they
 advance by one a cycle, so each stream of every shard needs a ``STAMP`` every

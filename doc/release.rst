@@ -290,7 +290,8 @@ Contents
 Known limitations
 -----------------
 
-* The data of a refused register read is not specified. A fault of
+* The testbench does not check the data of a refused register read, which
+  is 0 (*Publisher interface*, Top-level ports). A fault of
   ``REPLAY_ENABLE``'s read-back that returns the bit on a refused read of
   0x00F or 0x017 passes every run of the testbench. A ring reset while a write
   of the register is on its way is not run, and at the ports an acceptance in

@@ -277,6 +277,14 @@ report lines, diagnosis and fix, is the file of the same name.
      - 0 routed
      - 0
      - 5,073 (shard), 3,603 (top)
+   * - staging-depth-01
+     - RTL, testbench's workload run at depths 2 to 6
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
 
 The 18 um check lies outside the specification's 10 um channel limit and
 served only to exercise the later stages of the top's flow.
