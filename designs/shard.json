@@ -58,13 +58,13 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=gap",
-      "+test=ring",
+      "+test=gap,held_delta",
+      "+test=ring,band_base,replay_enable,replay_reset +cases=tests/cases",
       "+test=same_level",
-      "+test=busy_level",
+      "+test=busy_level,dirty_race",
       "+test=backpressure",
       "+test=errors",
-      "+test=stamps"
+      "+test=stamps,stamp_placement,quiet_stamp"
     ],
     "instance": "dut.u_shard0"
   },
