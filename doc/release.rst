@@ -298,6 +298,11 @@ Known limitations
   the cycle of a write of 0 cannot be told from one a cycle earlier
   (runs/eco-replay-enable-bench.rst). The testbench is locked, so release 1.3
   leaves both as they were.
+* The shard's shortest reset, 3 cycles of ``clk`` (*Publisher interface*,
+  Shard ports), is read from the RTL: the shard registers ``rst_n`` once,
+  every register with a reset clears in one cycle, and the ring input register
+  clears a cycle after the previous node's output. No run resets a shard for
+  less than the top's 60 ns core reset.
 * The router keeps the clock nets' double spacing on all but 0.08% of the
   top's clock wire on M5 to M7 and all of the shard's; the plan claims at
   least 99.5% (runs/clock-spacing-01.rst).
