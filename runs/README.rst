@@ -285,6 +285,14 @@ report lines, diagnosis and fix, is the file of the same name.
      - –
      - –
      - –
+   * - shard-07-bench-entries
+     - shard sign-off, both grades, with the top's twelve bench entries
+     - +54.8 (1.1 GHz), +145.8 (1.0 GHz)
+     - 0
+     - +4.8
+     - 0 routed
+     - 0
+     - 5,073
 
 The 18 um check lies outside the specification's 10 um channel limit and
 served only to exercise the later stages of the top's flow.
